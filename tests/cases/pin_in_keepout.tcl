@@ -1,0 +1,16 @@
+# ============================================================================
+# pin_in_keepout.tcl    bad case: one host pin moved into the keep-out
+# ============================================================================
+# Writes a scratch copy of the placed design with host_link_up[7] moved to
+# the north edge inside the northeast keep-out. check_floorplan must fail it
+# on the keep-out and on the pin's port eighth.
+source flow/settings.tcl
+source flow/outline.tcl
+read_db $build/3_1_place_global.odb
+
+set x [expr {$die_width - $keepout_size / 2}]
+place_pin -pin_name {host_link_up[7]} -layer M5 -location [list $x $die_height] \
+    -pin_size {0.024 0.192} -force_to_die_boundary
+
+file mkdir build/flow/tests
+write_db build/flow/tests/pin_in_keepout.odb
