@@ -70,7 +70,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=stress"
     ]
   },
   "spec": "doc/spec.rst",

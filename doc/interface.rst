@@ -131,7 +131,9 @@ Ingress credits
 ---------------
 
 Each ingress link has a queue of 4 entries for each class, so a link holds up
-to 8 pending lookups. The partner holds one credit for each free entry and
+to 8 pending lookups. Credit-based flow control works as usual for
+input-buffered routers (Design of a Reconfigurable Network on Chip for Next
+Generation FPGA Using Dynamic Partial Reconfiguration, section 2.4.1). The partner holds one credit for each free entry and
 spends one for each header of that class. The slice returns a credit as a
 one-cycle pulse on the class's ``*_in_credit`` bit, at most one pulse in a
 cycle for each class. A credit is returned when the lookup in that entry has
@@ -185,6 +187,10 @@ The slice is deadlock free only if its partners keep these rules.
 5. A Blk form is naturally aligned: the line address of a two-line form has
    bit 0 clear, and that of a four-line form has bits 1 and 0 clear.
 6. A host echoes the line address, BITag and LD-ID of a BISnp in its BIRsp.
+7. A line address names one line of one LD, and only the host that owns that
+   LD sends requests for the line. The hazard compare uses the line address
+   alone, so a request from another host would make a valid BISnp look like a
+   ``ROUTE_MISMATCH``.
 
 Lookups
 =======
@@ -416,8 +422,9 @@ Core reset alone
 
 A core reset clears the link queues, credits, counters, route table, error
 status and enables, and drops every lookup and queued message. The link-ready
-outputs fall with ``core_rst_n``. No credit pulse and no header leave the
-slice until they rise again.
+outputs fall with ``core_rst_n``. The valid and credit outputs are 0 from the
+first rising edge of ``core_clk`` after ``core_rst_n`` falls, and no credit
+pulse and no header leave the slice until the link-ready outputs rise again.
 
 The SRAMs have no reset. When the core leaves reset, every bank writes both
 ways of its 256 sets free, one set a cycle. The link-ready outputs rise when

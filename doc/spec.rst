@@ -72,6 +72,10 @@ devices complete admitted requests without      otherwise a BISnp held on a requ
 waiting for a BIRsp                             the device that waits for its BIRsp
 bank cadence of two reads and one write         a bank that only alternates reads and writes cannot
                                                 make up for cycles with no pending lookup
+an SNP credit is reserved only for the oldest   a younger BISnp that takes the host's last credit
+pending BISnp of its set in a link              waits behind an older one that needs it
+a line is requested only by the host that owns  the compare uses the line address alone
+its LD
 =============================================== =====================================================
 
 Clocks, resets and modes
