@@ -1,9 +1,7 @@
 # ============================================================================
 # pin_in_keepout.tcl    bad case: one host pin moved into the keep-out
 # ============================================================================
-# Writes a scratch copy of the placed design with host_link_up[7] moved to
-# the north edge inside the northeast keep-out. check_floorplan must fail it
-# on the keep-out and on the pin's port eighth.
+# check_floorplan must fail this copy on the keep-out and the port eighth.
 source flow/settings.tcl
 source flow/outline.tcl
 read_db $build/3_1_place_global.odb

@@ -1,0 +1,113 @@
+# ============================================================================
+# Makefile    bir_slice build targets
+# ============================================================================
+# Stages rerun when the content of their inputs changes, never on dates:
+# each stage depends on a stamp that holds its inputs' hashes.
+
+include flow/settings.mk
+BUILD := $(FLOW_BUILD)
+LOGS  := $(FLOW_LOGS)
+export VARIANT DESIGN_JSON PLACE_EFFORT FLOW_BUILD
+
+RTL := $(shell python3 flow/design_files.py $(VARIANT) --make $(if $(DESIGN_JSON),--json $(DESIGN_JSON)) 2>/dev/null)
+PLACE_COMMON := flow/settings.tcl flow/load.tcl flow/outline.tcl
+
+# Stop on a constraint that matches nothing
+define sdc_matched
+	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(1)
+endef
+
+.PHONY: all synth floorplan pdn scan place_global place flow_ci check_ci outline \
+        check_floorplan test_check_floorplan clean_flow FORCE
+.DELETE_ON_ERROR:
+all: place
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+synth:        $(BUILD)/1_synth.v
+floorplan:    $(BUILD)/2_1_floorplan.odb
+pdn:          $(BUILD)/2_2_pdn.odb
+scan:         $(BUILD)/2_3_scan.odb
+place_global: $(BUILD)/3_1_place_global.odb
+place:        $(BUILD)/3_2_place.odb
+
+$(BUILD)/synth.stamp: FORCE
+	@mkdir -p $(LOGS)
+	@test -n "$(RTL)" || { python3 flow/design_files.py $(VARIANT) $(if $(DESIGN_JSON),--json $(DESIGN_JSON)); exit 1; }
+	@flow/stamp.sh $@ flow/settings.tcl flow/synth.tcl flow/design_files.py flow/unit_report.py $(RTL)
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.stamp
+	$(YOSYS) -l $(LOGS)/synth.log -c flow/synth.tcl
+
+$(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/floorplan.tcl $<
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.stamp
+	$(OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl
+
+$(BUILD)/pdn.stamp: $(BUILD)/2_1_floorplan.odb FORCE
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/pdn.tcl $<
+
+$(BUILD)/2_2_pdn.odb: $(BUILD)/pdn.stamp
+	$(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
+
+$(BUILD)/scan.stamp: $(BUILD)/2_2_pdn.odb FORCE
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/scan.tcl $<
+
+$(BUILD)/2_3_scan.odb: $(BUILD)/scan.stamp
+	$(OPENROAD) -log $(LOGS)/scan.log flow/scan.tcl
+
+$(BUILD)/place_global.stamp: $(BUILD)/2_3_scan.odb FORCE
+	@STAMP_EXTRA="effort=$(PLACE_EFFORT)" flow/stamp.sh $@ $(PLACE_COMMON) flow/place_global.tcl flow/scan_stitch.tcl \
+	    constraints/bir_slice_func.sdc $(BUILD)/reports/sync_instances.txt $<
+
+$(BUILD)/3_1_place_global.odb: $(BUILD)/place_global.stamp
+	$(OPENROAD) -log $(LOGS)/place_global.log flow/place_global.tcl
+	$(call sdc_matched,$(LOGS)/place_global.log)
+
+$(BUILD)/place.stamp: $(BUILD)/3_1_place_global.odb FORCE
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/place.tcl flow/place_image.tcl constraints/bir_slice_func.sdc $<
+
+$(BUILD)/3_2_place.odb: $(BUILD)/place.stamp
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
+	$(call sdc_matched,$(LOGS)/place.log)
+
+# ----------------------------------------------------------------------------
+# CI and checks
+# ----------------------------------------------------------------------------
+# Base revision through global placement, placed by wire length alone in a
+# tree of its own. The stages stop on an illegal macro, a supply pin off the
+# grid, an unconstrained endpoint or a constraint that matches nothing.
+CI_BUILD := build/flow/ci_base
+
+flow_ci:
+	$(MAKE) VARIANT=base PLACE_EFFORT=ci FLOW_BUILD=$(CI_BUILD) place_global
+
+check_ci:
+	$(MAKE) VARIANT=base FLOW_BUILD=$(CI_BUILD) check_floorplan
+
+# The checks read the checkpoints as built and never rebuild them
+check_floorplan:
+	$(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# The bad case moves one host pin into the keep-out and must fail
+test_check_floorplan:
+	@mkdir -p $(FLOW_TESTS)
+	$(OPENROAD) -log $(FLOW_TESTS)/pin_in_keepout_build.log tests/cases/pin_in_keepout.tcl
+	@if CHECK_ODB=$(FLOW_TESTS)/pin_in_keepout.odb \
+	    $(OPENROAD) -log $(FLOW_TESTS)/pin_in_keepout.log scripts/check_floorplan.tcl; then \
+	    echo "check_floorplan passed a pin in the keep-out"; exit 1; \
+	else \
+	    grep 'FAIL keep-out' $(FLOW_TESTS)/pin_in_keepout.log | grep -qF 'host_link_up[7]' && \
+	    echo "check_floorplan failed the bad case as it must"; \
+	fi
+
+# Outline from the base netlist, for flow/outline.tcl
+outline: build/flow/base/1_synth.v
+	python3 flow/outline.py build/flow/base/reports/synth_summary.json
+
+clean_flow:
+	rm -rf $(BUILD)
+
+FORCE:

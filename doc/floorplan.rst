@@ -1,0 +1,249 @@
+==============================================================
+Back-Invalidate Routing and Hazard Slice: Floorplan
+==============================================================
+
+.. sectnum::
+
+Design
+======
+
+``bir_slice`` is placed flat in one rectangular outline that both revisions
+share, together with their pin placement. Data flows from north to south.
+The host links sit in a band under the north edge, the 16 SRAMs fill a macro
+band across the middle in four tiles, and the device links sit in a band over
+the south edge. The AHB-Lite slave, registers, reset synchronizers and the
+clock entry take a strip on the west side of the macro band. A 24 x 24 um
+keep-out at the northeast corner holds the switch's process and thermal
+monitor and takes no cells, macros or pins.
+
+The flow that builds the floorplan is listed below.
+
+================ ========================= ===========================================
+Stage            Script                    Checkpoint in ``build/flow/VARIANT``
+================ ========================= ===========================================
+synthesis        ``flow/synth.tcl``        ``1_synth.v``
+floorplan        ``flow/floorplan.tcl``    ``2_1_floorplan.odb``
+power grid       ``flow/pdn.tcl``          ``2_2_pdn.odb``
+scan flops       ``flow/scan.tcl``         ``2_3_scan.odb``
+global placement ``flow/place_global.tcl`` ``3_1_place_global.odb``, ``scan_chains.txt``
+placement        ``flow/place.tcl``        ``3_2_place.odb``
+================ ========================= ===========================================
+
+Outline
+=======
+
+Derivation
+----------
+
+The core area is the standard-cell area divided by the starting utilization,
+plus the macros and the keep-out. Utilization is the standard-cell area (taps
+included, fill excluded) over the core area less macros and keep-out. The
+outline below comes from a base synthesis of the RTL before its freeze and is
+kept in ``flow/outline.tcl``. It is derived once more at RTL freeze and then
+never changes. ``make outline`` prints the derivation from the current base
+netlist.
+
+The derivation is given below.
+
+======================================= ==============
+Item                                    Value
+======================================= ==============
+standard cells, base synthesis          12,726 um2
+taps and end caps, estimate             198 um2
+cells over 0.44                         29,372 um2
+16 SRAMs of 16.72 x 42.0 um             11,236 um2
+keep-out                                576 um2
+core area                               41,184 um2
+core, at 1.5:1                          248.562 x 165.780 um
+core margin on every side               1.080 um
+die                                     250.722 x 167.940 um
+======================================= ==============
+
+The core width is a multiple of the 0.054 um site and its height a multiple
+of the 0.270 um row. The margin of four rows leaves room for the pins'
+shapes between the die edge and the first row.
+
+Utilization targets
+-------------------
+
+The ``blk`` revision adds about 8% of logic in the same outline. Its
+starting utilization is about 48%. The project's floorplan check holds the
+base revision to 44% within 1 point and ``blk`` to 48% within 2 points,
+measured on the floorplan checkpoint of each revision.
+
+Regions
+=======
+
+The regions follow from the macro band, which is centred in the core. Their
+sizes are given below.
+
+============== ================================ =================================================
+Region         Size                             Content
+============== ================================ =================================================
+north band     248.6 x 40.8 um                  8 host ``bir_link_rx`` and ``bir_link_tx``, port 0 west
+macro band     248.6 x 85.0 um                  4 tiles of two SRAM columns
+channels       4 of 23.0 x 85.0 um              bank logic, bank arbiter, crossbar slices
+west strip     22.8 x 85.0 um                   AHB-Lite slave, registers, synchronizers, clock entry
+south band     248.6 x 40.0 um                  8 device ``bir_link_rx`` and ``bir_link_tx``, route table
+keep-out       24 x 24 um at the northeast      nothing
+============== ================================ =================================================
+
+The channel width is ``channel_target`` in ``flow/settings.tcl``. The west
+strip takes the rest of the width and is never narrower than 10 um.
+
+Macros
+======
+
+Placement
+---------
+
+The 16 ``fakeram_256x64`` instances are found by master name and sorted by
+the bank and way numbers in their instance names. Bank b sits in tile b/2,
+even banks in the west column of the tile and odd banks in the east column.
+The columns of a tile face each other across the tile's channel, because
+every signal pin of the SRAM lies on one long edge (M4). Way 1 is the lower
+SRAM of a column and way 0 the upper one, mirrored so that the address,
+control and clock pins of both ways meet at the column's centre line. The
+tiles abut back to back, so the east column of one tile touches the west
+column of the next. The east column of the last tile is flush with the
+core's east edge.
+
+The orientations are listed below.
+
+============= ============ =============
+Column        Way 1 (low)  Way 0 (high)
+============= ============ =============
+west (even)   ``MY``       ``R180``
+east (odd)    ``R0``       ``MX``
+============= ============ =============
+
+Alignment
+---------
+
+Every macro lies on the manufacturing grid. The lower way starts on a row
+edge at a multiple of 48 nm, so its M4 pins sit on the M4 tracks (pitch
+48 nm, offset 12 nm). The gap between the two ways is 1.032 um, which gives
+the mirrored upper way the same track alignment. Rows are cut 1.08 um around
+every macro. The floorplan stage stops when a macro leaves the core, overlaps
+another, is off the grid or has a pin off its track.
+
+Pins
+====
+
+Pins are placed by a formula, not by the pin placer, so both revisions get
+the same positions. North and south pins are on M5 and M7 in turn (both
+vertical in ASAP7), west pins on M4 and M6 in turn (both horizontal), each on
+its layer's track grid. Every port of the RTL must belong to one side, or the
+floorplan stage stops.
+
+The sides are listed below.
+
+======= =============================================== ====== ====================================
+Edge    Ports                                           Pins   Span
+======= =============================================== ====== ====================================
+north   ``host_*``, in port order, port 0 at the west   1,352  1 um from the west corner to 1 um
+                                                               short of the keep-out
+south   ``dev_*``, in port order, port 0 at the west    1,336  1 um from each corner
+west    ``ahb_*``, ``core_clk``, ``core_rst_n``,        136    120 um centred on the edge
+        ``scan_*``, ``test_mode``
+======= =============================================== ====== ====================================
+
+A link port's pins are spread evenly over its own eighth of its edge, in the
+order valid, class, header bits, credits in, then the output direction and
+``link_up``. On the north edge an eighth is 28.1 um for 169 pins, a pitch of
+0.17 um. On the south edge it is 31.1 um for 167 pins, a pitch of 0.19 um.
+The west pins are 0.88 um apart. The west pins run from
+north to south as AHB-Lite inputs, AHB-Lite outputs, ``ahb_hclk``,
+``ahb_hresetn``, ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
+``scan_in`` and ``scan_out``, so the clocks enter near the middle of the
+edge.
+
+Power grid
+==========
+
+The grid is built by ``flow/pdn.tcl`` on VDD and VSS. Its layers are given
+below.
+
+======= ========== ========== =============================================
+Layer   Width      Pitch      Use
+======= ========== ========== =============================================
+M1, M2  0.018 um   0.54 um    rails along the rows
+M5      0.120 um   5.4 um     straps over the standard-cell area
+M5      0.120 um   2.7 um     straps over each SRAM, from its M4 supply rails
+M6      0.288 um   5.4 um     straps across the die, block supply pins
+======= ========== ========== =============================================
+
+The SRAM's VDD and VSS pins are M4 rails across the macro. A macro grid for
+each SRAM crosses them with M5 straps at half the core pitch and joins those
+to the M6 straps, so the macro band is denser than the rest. The M6 straps
+are the block's supply pins, except those that cross the keep-out, which
+carry no pin. The grid stays below M7, so the via spacing of M6 to M7
+straps and the missing resistance of M8 and M9 do not arise. The power grid
+stage stops when an instance's supply pin is on no net or the grid is not
+connected.
+
+Static IR drop is limited to 3% per rail, with every SRAM counted at 3 mW.
+It has not been analysed at this stage.
+
+Clocks and resets
+=================
+
+Both clocks and both resets enter on the west edge near its middle. The
+clock tree is built in a later stage from these pins. The SRAM clock pins are
+to hang on their bank's own branch of the register tree and be clocked
+slightly early, which absorbs the SRAM's 50 ps hold requirement without
+buffer chains.
+
+The constraints are in ``constraints/bir_slice_func.sdc`` and
+``constraints/bir_slice_shift.sdc``. Port budgets count from the mean clock
+arrival at the registers. They are listed below.
+
+================================= ===================== ============== =============
+Ports                             Clock                 ``func``       ``shift``
+================================= ===================== ============== =============
+``host_*``                        ``core_clk``          450 ps         2,000 ps
+``dev_*``                         ``core_clk``          400 ps         2,000 ps
+``ahb_*``                         ``ahb_hclk``          1,250 ps       2,000 ps
+``scan_in``, ``scan_out`` 0 to 14 ``core_clk``          200 ps         2,000 ps
+``scan_in``, ``scan_out`` 15      ``ahb_hclk``          500 ps         2,000 ps
+``scan_en``, ``test_mode``        ``core_clk``          200 ps, held 0 2,000 ps, held 1
+``core_rst_n``, ``ahb_hresetn``   none                  bounded        2,000 ps
+================================= ===================== ============== =============
+
+In ``func`` the resets are asynchronous inputs into their synchronizers.
+Each is bounded by ``set_max_delay`` of one period of its clock, and its hold
+check is removed. Paths between the two clocks are bounded by one core period
+in ``func`` and one shift period in ``shift``, without hold checks. Every
+input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. Cells
+and nets carry 5% on-chip variation and the SRAM 10%.
+
+Scan
+====
+
+Every flop with a scan twin is swapped for it after the power grid. The
+twins of ``DFFHQNx1`` to ``x3`` and ``DFFLQNx1`` to ``x3`` are ``SDFHx1`` to
+``x3`` and ``SDFLx1`` to ``x3``, whose only output is inverted, so the chains
+invert at every flop. Synthesis never uses ``DFFHQx4`` or ``DFFLQx4``, which
+have no twin. The reset synchronizers' flops have an asynchronous reset and
+no twin, and stay out of the chains.
+
+The 16 chains are stitched by location after global placement. Chain 15
+holds every ``ahb_hclk`` flop. Chains 0 to 14 hold the ``core_clk`` flops in
+bands of equal count from south to north, and each runs east along the lower
+half of its band and back along the upper half, so both ends are near the
+west pins. A chain has at most 1,400 flops. The flops of one synchronizer
+stay together in stage order, so that a first stage always feeds its second
+stage and never ends a chain. ``scan_in[i]`` drives the first flop of chain
+i and the last flop drives ``scan_out[i]``. The chain list is written to
+``scan_chains.txt`` beside the checkpoint.
+
+Placement
+=========
+
+Global placement is timing driven and routability driven at a target density
+of 0.62. Synthesis buffers are removed before it, and tie cells are given one
+for each load. The placement stage buffers the ports, repairs slew,
+capacitance and fanout, legalizes and reports setup at SS with the
+functional constraints and ideal clocks, the density of each region and the
+global-route congestion. Signal routing uses M2 to M7 with a 0.25 capacity
+adjustment, and clock routing M4 to M7.
