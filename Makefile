@@ -5,6 +5,10 @@
 # each stage depends on a stamp that holds its inputs' hashes.
 
 include flow/settings.mk
+include tb/bench.mk
+include model/model.mk
+include formal/formal.mk
+include ci.mk
 BUILD := $(FLOW_BUILD)
 LOGS  := $(FLOW_LOGS)
 export VARIANT DESIGN_JSON PLACE_EFFORT FLOW_BUILD

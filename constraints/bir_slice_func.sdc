@@ -44,12 +44,16 @@ set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # ----------------------------------------------------------------------------
-# Host links (core_clk)
+# Port budgets
 # ----------------------------------------------------------------------------
+# Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ahb_outside  [at_mean_arrival ahb_hclk]
 
+# ----------------------------------------------------------------------------
+# Host links (core_clk)
+# ----------------------------------------------------------------------------
 set host_inputs  [get_ports {host_in_valid[*] host_in_vc[*] host_in_hdr[*] host_out_credit[*]}]
 set host_outputs [get_ports {host_in_credit[*] host_out_valid[*] host_out_vc[*] host_out_hdr[*] host_link_up[*]}]
 set_input_delay  {*}$core_outside -max 450 $host_inputs

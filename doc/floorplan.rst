@@ -153,10 +153,9 @@ order valid, class, header bits, credits in, then the output direction and
 ``link_up``. On the north edge an eighth is 28.1 um for 169 pins, a pitch of
 0.17 um. On the south edge it is 31.1 um for 167 pins, a pitch of 0.19 um.
 The west pins are 0.88 um apart. The west pins run from
-north to south as AHB-Lite inputs, AHB-Lite outputs, ``ahb_hclk``,
-``ahb_hresetn``, ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
-``scan_in`` and ``scan_out``, so the clocks enter near the middle of the
-edge.
+north to south as AHB-Lite inputs, ``ahb_hclk``, ``ahb_hresetn``,
+``core_clk``, ``core_rst_n``, AHB-Lite outputs, ``test_mode``, ``scan_en``,
+``scan_in`` and ``scan_out``, so the clocks enter at the middle of the edge.
 
 Power grid
 ==========

@@ -171,8 +171,8 @@ set host_order {host_in_valid host_in_vc host_in_hdr host_in_credit \
 set dev_order {dev_in_valid dev_in_vc dev_in_hdr dev_in_credit \
     dev_out_valid dev_out_hdr dev_out_credit dev_link_up}
 set west_order {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot \
-    ahb_hmastlock ahb_hready ahb_hwdata ahb_hrdata ahb_hreadyout ahb_hresp \
-    ahb_hclk ahb_hresetn core_clk core_rst_n test_mode scan_en scan_in scan_out}
+    ahb_hmastlock ahb_hready ahb_hwdata ahb_hclk ahb_hresetn core_clk core_rst_n \
+    ahb_hrdata ahb_hreadyout ahb_hresp test_mode scan_en scan_in scan_out}
 
 # Every port must belong to one side
 set placed [concat $host_order $dev_order $west_order]

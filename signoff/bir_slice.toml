@@ -40,3 +40,22 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ahb_hresetn"]
+modes  = ["func"]
+reason = "each reset asserts asynchronously and is released by its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.reg_request", "u_regs.reg_acknowledge", "u_core_reset.stage_2"]
+reason = "four-phase request and acknowledge of the register handshake, and the core reset seen by the fabric side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.reg_address", "u_ahb_slave.reg_write", "u_ahb_slave.reg_write_data", "u_regs.reg_read_data"]
+reason = "held stable while the request or acknowledge that qualifies them is up"
