@@ -483,15 +483,16 @@ module bir_bank
   logic [RESULT_DEPTH-1:0]  result_head;
   logic [RESULT_DEPTH-1:0]  result_tail;
   logic [RESULT_DEPTH-1:0]  result_used;
+  logic [RESULT_DEPTH-1:0]  result_following;
   logic                     head_used;
+  logic                     following_used;
   logic [COUNT_WIDTH-1:0]   result_count;
-  logic                     host_done;
-  logic                     device_done;
   logic                     result_push;
   logic                     result_pop;
   result_t                  result_in;
   result_t                  result_slot [RESULT_DEPTH];
   result_t                  head;
+  result_t                  following;
 
   assign result_push = applied && verdict_message;
 
@@ -523,27 +524,50 @@ module bir_bank
     assign result_slot[r] = stored;
   end
 
-  // The pointers are one-hot, so the head is an AND-OR of the slots and
-  // the answer crossbar sees the destinations after one gate.
+  // Head and following slot
+  assign result_following = {result_head[RESULT_DEPTH-2:0], result_head[RESULT_DEPTH-1]};
+  assign head_used        = |(result_used & result_head);
+  assign following_used   = |(result_used & result_following);
+
   always_comb begin
-    head = '0;
-    for (int r = 0; r < RESULT_DEPTH; r++)
+    head      = '0;
+    following = '0;
+    for (int r = 0; r < RESULT_DEPTH; r++) begin
       if (result_head[r])
         head = head | result_slot[r];
+      if (result_following[r])
+        following = following | result_slot[r];
+    end
   end
+
+  // The destinations of the head that have not moved yet are kept in
+  // registers, so the answer crossbar sees flops and one gate. A result that
+  // becomes the head as it is pushed is named by the fresh copy, which loads
+  // the verdict straight, so the waiting registers stay off the compare path.
+  logic       fresh;
+  logic [7:0] fresh_host;
+  logic       fresh_snoop;
+  logic [7:0] fresh_device;
+  logic [7:0] waiting_host;
+  logic       waiting_snoop;
+  logic [7:0] waiting_device;
+  logic [7:0] head_host;
+  logic [7:0] head_device;
+  logic       host_waits;
+  logic       device_waits;
+
+  assign head_host   = waiting_host | (fresh ? fresh_host : 8'd0);
+  assign head_device = waiting_device | (fresh ? fresh_device : 8'd0);
 
   always_comb begin
     result_addr         = head.addr;
     result_len          = head.len;
     result_host         = head.host;
     result_device       = head.device;
-    result_host.links   = (head_used && !host_done) ? head.host.links : '0;
-    result_device.links = (head_used && !device_done) ? head.device.links : '0;
+    result_host.links   = head_host;
+    result_host.snoop   = waiting_snoop | (fresh && fresh_snoop);
+    result_device.links = head_device;
   end
-
-  // One flag for each slot, so that the late push and pop only set and
-  // clear bits. The count for the arbiter is taken from the flags.
-  assign head_used = |(result_used & result_head);
 
   always_comb begin
     result_count = '0;
@@ -551,25 +575,75 @@ module bir_bank
       result_count = result_count + COUNT_WIDTH'(result_used[r]);
   end
 
-  assign result_pop = head_used &&
-                      (head.host.links == '0 || host_done || host_taken) &&
-                      (head.device.links == '0 || device_done || device_taken);
+  // A stored result always has a message, so a result whose parts have all
+  // been taken is popped in that cycle.
+  assign host_waits   = |head_host;
+  assign device_waits = |head_device;
+  assign result_pop   = (host_taken || device_taken) &&
+                        (!host_waits || host_taken) && (!device_waits || device_taken);
+
+  // Next head destinations
+  logic       fresh_next;
+  logic [7:0] waiting_host_next;
+  logic       waiting_snoop_next;
+  logic [7:0] waiting_device_next;
+
+  always_comb begin
+    fresh_next          = 1'b0;
+    waiting_host_next   = '0;
+    waiting_snoop_next  = 1'b0;
+    waiting_device_next = '0;
+    if (result_pop) begin
+      if (following_used) begin
+        waiting_host_next   = following.host.links;
+        waiting_snoop_next  = following.host.snoop;
+        waiting_device_next = following.device.links;
+      end else begin
+        fresh_next = result_push;
+      end
+    end else if (head_used) begin
+      waiting_host_next   = host_taken ? 8'd0 : head_host;
+      waiting_snoop_next  = result_host.snoop;
+      waiting_device_next = device_taken ? 8'd0 : head_device;
+    end else begin
+      fresh_next = result_push;
+    end
+  end
+
+  logic fresh_clock;
+
+  bir_clock_gate u_fresh_gate (
+    .clk         (clk),
+    .enable      (lookup_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (fresh_clock)
+  );
+
+  always_ff @(posedge fresh_clock) begin
+    fresh_host   <= verdict_host.links;
+    fresh_snoop  <= verdict_host.snoop;
+    fresh_device <= verdict_device.links;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_head  <= RESULT_DEPTH'(1);
-      result_tail  <= RESULT_DEPTH'(1);
-      result_used  <= '0;
-      host_done    <= 1'b0;
-      device_done  <= 1'b0;
+      result_head    <= RESULT_DEPTH'(1);
+      result_tail    <= RESULT_DEPTH'(1);
+      result_used    <= '0;
+      fresh          <= 1'b0;
+      waiting_host   <= '0;
+      waiting_snoop  <= 1'b0;
+      waiting_device <= '0;
     end else begin
       if (result_push)
         result_tail <= {result_tail[RESULT_DEPTH-2:0], result_tail[RESULT_DEPTH-1]};
       if (result_pop)
-        result_head <= {result_head[RESULT_DEPTH-2:0], result_head[RESULT_DEPTH-1]};
-      result_used  <= (result_used & ~(result_pop ? result_head : '0)) | (result_push ? result_tail : '0);
-      host_done    <= !result_pop && (host_done || host_taken);
-      device_done  <= !result_pop && (device_done || device_taken);
+        result_head <= result_following;
+      result_used    <= (result_used & ~(result_pop ? result_head : '0)) | (result_push ? result_tail : '0);
+      fresh          <= fresh_next;
+      waiting_host   <= waiting_host_next;
+      waiting_snoop  <= waiting_snoop_next;
+      waiting_device <= waiting_device_next;
     end
   end
 

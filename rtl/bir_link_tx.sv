@@ -11,7 +11,8 @@ module bir_link_tx
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clock_gate_test,
-  input  logic        link_up,
+  input  logic        walk_done,
+  output logic        link_up,
 
   input  logic        push,
   input  logic        push_snoop,
@@ -36,6 +37,18 @@ module bir_link_tx
   localparam int CLASSES       = IS_HOST ? 2 : 1;
   localparam int POINTER_WIDTH = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
   localparam int COUNT_WIDTH   = $clog2(QUEUE_DEPTH + 1);
+
+  // --------------------------------------------------------------------------
+  // Link ready
+  // --------------------------------------------------------------------------
+  // Registered here, so that each port has its own copy beside its pins.
+  // The copies are identical and must not be merged.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      link_up <= 1'b0;
+    else
+      link_up <= walk_done;
+  end
 
   // --------------------------------------------------------------------------
   // Class queues
@@ -112,10 +125,6 @@ module bir_link_tx
     end
   end
 
-  // A queue that sends this cycle has room, so one slot keeps the rate
-  assign answer_room = queue_count[0] != COUNT_WIDTH'(QUEUE_DEPTH) || queue_pop[0];
-  assign snoop_room  = IS_HOST && (queue_count[1] != COUNT_WIDTH'(QUEUE_DEPTH) || queue_pop[1]);
-
   // --------------------------------------------------------------------------
   // Class choice
   // --------------------------------------------------------------------------
@@ -155,6 +164,39 @@ module bir_link_tx
   end
 
   assign out_vc = IS_HOST && out_class;
+
+  // --------------------------------------------------------------------------
+  // Room
+  // --------------------------------------------------------------------------
+  // A queue that sends in a cycle has room in it, so one slot keeps the rate.
+  // The room flags are registered from the next state of the queues, credits
+  // and class choice, so the answer crossbar sees flops across the die.
+  logic [COUNT_WIDTH-1:0] count_next [2];
+  logic [1:0]             ready_next;
+  logic                   last_snoop_next;
+  logic                   send_snoop_next;
+  logic [1:0]             pop_next;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      count_next[c] = queue_count[c] + COUNT_WIDTH'(queue_push[c]) - COUNT_WIDTH'(queue_pop[c]);
+      ready_next[c] = c < CLASSES && count_next[c] != '0 && credit_next[c] != 4'd0;
+    end
+    last_snoop_next = (|queue_pop) ? send_snoop : last_snoop;
+    send_snoop_next = ready_next[1] && (!ready_next[0] || !last_snoop_next);
+    pop_next[0]     = ready_next[0] && !send_snoop_next;
+    pop_next[1]     = send_snoop_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_room <= 1'b1;
+      snoop_room  <= IS_HOST;
+    end else begin
+      answer_room <= count_next[0] != COUNT_WIDTH'(QUEUE_DEPTH) || pop_next[0];
+      snoop_room  <= IS_HOST && (count_next[1] != COUNT_WIDTH'(QUEUE_DEPTH) || pop_next[1]);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Credits and BISnp reservation

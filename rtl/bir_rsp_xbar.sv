@@ -36,8 +36,25 @@ module bir_rsp_xbar
     return seen;
   endfunction
 
-  function automatic logic [NUM_BANKS-1:0] first_bank(input logic [NUM_BANKS-1:0] bits);
-    return bits & ~banks_after(bits);
+  // Round robin over the banks after the last pick, then from bank 0. Bank
+  // b loses to every wanting bank ahead of it. Which banks are ahead depends
+  // only on the registered pointer, so each pick is one AND-OR term over the
+  // requests instead of a priority chain.
+  function automatic logic [NUM_BANKS-1:0] round_robin(input logic [NUM_BANKS-1:0] wanting,
+                                                       input logic [NUM_BANKS-1:0] after_last);
+    logic [NUM_BANKS-1:0] pick;
+    logic                 blocked;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      blocked = 1'b0;
+      for (int j = 0; j < NUM_BANKS; j++) begin
+        if (j < b)
+          blocked = blocked | (wanting[j] && (after_last[j] || !after_last[b]));
+        else if (j > b)
+          blocked = blocked | (wanting[j] && after_last[j] && !after_last[b]);
+      end
+      pick[b] = wanting[b] && !blocked;
+    end
+    return pick;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -48,13 +65,11 @@ module bir_rsp_xbar
 
   always_comb begin
     logic [NUM_BANKS-1:0] wanting;
-    logic [NUM_BANKS-1:0] masked;
     host_taken = '0;
     for (int h = 0; h < 8; h++) begin
       for (int b = 0; b < NUM_BANKS; b++)
         wanting[b] = result_host[b].links[h] && (result_host[b].snoop ? snoop_room[h] : answer_room[h]);
-      masked       = wanting & host_after_last[h];
-      host_pick[h] = (|masked) ? first_bank(masked) : first_bank(wanting);
+      host_pick[h] = round_robin(wanting, host_after_last[h]);
       host_taken   = host_taken | host_pick[h];
 
       host_push[h]       = |wanting;
@@ -79,13 +94,11 @@ module bir_rsp_xbar
 
   always_comb begin
     logic [NUM_BANKS-1:0] wanting;
-    logic [NUM_BANKS-1:0] masked;
     device_taken = '0;
     for (int d = 0; d < 8; d++) begin
       for (int b = 0; b < NUM_BANKS; b++)
         wanting[b] = result_device[b].links[d] && device_room[d];
-      masked         = wanting & device_after_last[d];
-      device_pick[d] = (|masked) ? first_bank(masked) : first_bank(wanting);
+      device_pick[d] = round_robin(wanting, device_after_last[d]);
       device_taken   = device_taken | device_pick[d];
 
       device_push[d]    = |wanting;

@@ -174,21 +174,15 @@ module bir_slice
   // --------------------------------------------------------------------------
   // The outputs are gated by the synchronized reset, which asserts
   // asynchronously, so link ready, valid and credit pins fall with
-  // core_rst_n instead of at the next clock edge.
+  // core_rst_n instead of at the next clock edge. Every egress link keeps
+  // its own copy of link_up, so that no single flop drives all 16 ports.
   logic [NUM_BANKS-1:0] bank_walk_done;
-  logic                 link_up;
+  logic [15:0]          link_up;
 
   assign walk_done = &bank_walk_done;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n)
-      link_up <= 1'b0;
-    else
-      link_up <= walk_done;
-  end
-
-  assign host_link_up = {8{link_up & core_reset_n}};
-  assign dev_link_up  = {8{link_up & core_reset_n}};
+  assign host_link_up = link_up[7:0] & {8{core_reset_n}};
+  assign dev_link_up  = link_up[15:8] & {8{core_reset_n}};
 
   // --------------------------------------------------------------------------
   // Bank cadence seen by the links
@@ -250,7 +244,7 @@ module bir_slice
       .in_vc           (IS_HOST ? host_in_vc[PORT] : dev_in_vc[PORT]),
       .in_hdr          (IS_HOST ? host_in_hdr[80*PORT +: 80] : dev_in_hdr[80*PORT +: 80]),
       .in_credit       (link_credit[l]),
-      .link_up         (link_up),
+      .link_up         (link_up[l]),
       .walk_done       (walk_done),
       .enable          (link_enable[l]),
       .slice_id        (slice_id),
@@ -465,7 +459,8 @@ module bir_slice
       .clk             (core_clk),
       .rst_n           (core_reset_n),
       .clock_gate_test (clock_gate_test),
-      .link_up         (link_up),
+      .walk_done       (walk_done),
+      .link_up         (link_up[l]),
       .push            (IS_HOST ? host_push[PORT] : device_push[PORT]),
       .push_snoop      (IS_HOST ? host_push_snoop[PORT] : 1'b0),
       .push_message    (IS_HOST ? host_message[PORT] : device_message[PORT]),
