@@ -133,8 +133,15 @@ Sizing
 throughput goal is half of it. The count moves from 8 only if the first base
 synthesis misses 48,000 cells by more than 12.5% (the share of the macros
 that one bank adds or removes) and the move brings the size nearer. The RTL
-supports 7 to 10 banks. The decision and the measured cells are recorded in
-the Microarchitecture document.
+supports 7 to 10 banks.
+
+The first base synthesis at 8 banks gave 94,248 cells (flow synthesis for
+speed, buffers and inverters of the mapper included), 96% over the plan. A
+count of 7 removes about 4,000 cells, which brings the cells 8 points nearer
+the plan, and takes 2 of the 16 macros away, which moves the macros 12.5
+points further. The size is therefore not nearer at 7, and 7 banks would also
+sustain only about 3.7 lookups per cycle against the specification's 4.0. The
+count stays at 8. The cells by unit are in the Microarchitecture document.
 
 The outline follows from the base netlist at RTL freeze. The core area is the
 standard-cell area over the utilization, plus the macros and the keep-out,

@@ -1,0 +1,27 @@
+==============================================================
+Runs of bir_slice
+==============================================================
+
+Each row is one run of the flow. Timing is setup at SS with the functional
+constraints, 5% OCV and ideal clocks unless a clock tree is built. Hold,
+DRC and overflow are given where the run reached a stage that measures them.
+
+====== ============ ========= =========== ========= ========= ====== ========== ===== ============ ==========================
+Run    Commit       Revision  Stage       WNS (ps)  TNS (ps)  Hold   Overflow   DRC   Cells (um2)  Record
+====== ============ ========= =========== ========= ========= ====== ========== ===== ============ ==========================
+P01    working      base      placement   -375.7    -134,099  --     --         --    12,202       ``p01_first_placement.rst``
+P02    working      base      placement   -84.0     -635      --     0 (est.)   --    12,726       ``p02_placement.rst``
+P03    eea30be      base      placement   -61.4     -2,444    --     0 (est.)   --    12,912       ``p03_placement.rst``
+====== ============ ========= =========== ========= ========= ====== ========== ===== ============ ==========================
+
+"working" marks a run on an uncommitted working copy of the RTL, which cannot
+be repeated from the repository.
+
+The testbench figures of the RTL are listed below.
+
+============ ========= ================= ================ =======================
+Commit       Revision  Lookups per cycle Answer latency   Runs passing
+============ ========= ================= ================ =======================
+866767b      base      4.224             8                12 of 12
+eea30be      base      4.22              8                12 of 12 (sign-off bench)
+============ ========= ================= ================ =======================
