@@ -30,7 +30,7 @@ Unit                  Copies    Content
                                 walk, result buffer of 4 results
 ``bir_rsp_xbar``      1         per-destination round robin over the result buffers
 ``bir_link_tx``       16        one-slot class queues that drive the pins, credit counters, BISnp
-                                credit counter and reservation (host copies)
+                                credit counter and reservation (host copies), ``link_up`` copy
 ``bir_sram_256x64``   16        wrapper of the ``fakeram_256x64`` macro
 ===================== ========= =================================================================
 
@@ -288,9 +288,11 @@ Egress
 Each egress link has one queue slot for each class (ANS and SNP on a host
 link, BIRsp on a device link) and a 4-bit credit counter for each class. A
 queue slot has room when it is empty or sends in that cycle, so one slot keeps
-the rate of one header per cycle. When both classes of a host link can send,
-they alternate. The slots drive the header pins through the class mux, and
-the valid pin comes from the slot flags, the credit counters and two gates.
+the rate of one header per cycle. The room flag of each class is registered
+from the next state of the queue, its credit counter and the class choice, so
+the answer crossbar reads it from a flop. When both classes of a host link can
+send, they alternate. The slots drive the header pins through the class mux,
+and the valid pin comes from the slot flags, the credit counters and two gates.
 The reserved bits are tied to 0.
 
 Result buffers and back-pressure
@@ -305,12 +307,24 @@ reaches the compare stage has a free slot. At most two lookups are in flight
 at a grant, so four results leave one for a result that the answer crossbar
 could not move in its first cycle.
 
+The destinations of the head result that have not moved yet are kept in
+registers beside the buffer, as one-hot host and device links and the BISnp
+flag. They are cleared for each message that moves and reloaded from the
+following slot when the head leaves. A result that becomes the head in the
+cycle in which it is pushed is named instead by a fresh copy of the
+destinations, which loads the verdict without any logic. The compare path
+therefore only gains a fresh flag, which the push sets in the same way as the
+slot flags. Each bank presents its requests from flops and one gate.
+
 The answer crossbar moves, for each destination link, one message per cycle
 from the banks whose result heads address it, in round robin over the banks,
-when the destination's queue of that class has room. A result leaves the
-buffer when both of its messages have moved. An egress queue that its partner
-does not drain therefore stops the banks that hold messages for it, and no
-message is lost.
+when the destination's queue of that class has room. The pointer of each
+round robin is registered, so the grant of every bank is a single AND-OR term
+of the requests. A result leaves the buffer in the cycle in which its last
+message is granted. The pop of a bank is formed from its own grant bits and
+its destination registers, and sees the heads of other banks only through
+the arbiter. An egress queue that its partner does not drain stops the banks
+that hold messages for it, and no message is lost.
 
 BISnp credit reservation
 ========================
@@ -347,11 +361,12 @@ Link ready and the reset walk
 
 The core reset is released by ``bir_reset_sync`` two edges after
 ``core_rst_n`` rises. The walk then takes 256 edges, and ``link_up`` is
-registered from the AND of every bank's ``walk_done`` one edge later. The
-link-ready outputs therefore rise 259 core cycles after ``core_rst_n`` rises,
-within the 262 of the Interface document (section 6.1). The initial credit
-pulses are registered from the same AND, so they start in the cycle in which
-``*_link_up`` is first 1.
+registered from the AND of every bank's ``walk_done`` one edge later. Every
+egress link registers its own copy of ``link_up``, so no single flop drives
+the 16 ports. The link-ready outputs therefore rise 259 core cycles after
+``core_rst_n`` rises, within the 262 of the Interface document (section 6.1).
+The initial credit pulses are registered from the same AND, so they start in
+the cycle in which ``*_link_up`` is first 1.
 
 The link-ready outputs, the header valid outputs and the credit pulses are
 ANDed with the synchronized reset. That reset asserts asynchronously, so these
@@ -412,8 +427,9 @@ E3: arbiter grant to link accept                       14      554 ps    +373 ps
 E4: issued slot through the crossbar to SRAM address   10      471 ps    +479 ps
 E4: issued slot through the crossbar to A's way choice 14      584 ps    +400 ps
 E5: SRAM read data to SRAM write data                  11      893 ps    +57 ps
-E6: egress room, answer crossbar, result buffer pop    20      966 ps    +2 ps
-E6: result head through the crossbar to the egress     16      832 ps    +135 ps
+E6: egress room, answer crossbar, result buffer pop    15      769 ps    +198 ps
+E6: result head, answer crossbar, head registers       14      846 ps    +139 ps
+E6: result head through the crossbar to egress room    17      694 ps    +141 ps
 egress queue to ``host_out_hdr``                       5       404 ps    +146 ps
 ====================================================== ======= ========= =========
 
@@ -422,20 +438,26 @@ against the 643 ps of the specification's derivation, so it needs the
 resizer's cloning of the hit compare, whose result selects 64 bits of write
 data in each way.
 
+The E6 rows are from the RTL with registered head destinations, room flags
+and round-robin pointers (section 5). These replaced a path of 19 to 20 levels
+(about 970 ps) from the egress room to the pop, which failed by 84 ps after
+placement.
+
 E2, E3 and E4 each cross once between a link band and the macro band. E6
 crosses twice, from the egress room to the answer crossbar and from the
 crossbar back to the result buffer, so the arbitration of the answer crossbar
-must be placed beside the banks. The room then comes from the egress
-registers over one wire, the pop stays local, and only the message data
-crosses to the egress queue, which is a short path.
+must be placed beside the banks. Both crossings now start at flops. The pop
+stays local, and the message data and the push cross to the egress link,
+where the push only selects one of three room values worked out in advance.
 
 Cells by unit
 =============
 
 The cells below are from a Yosys synthesis of each unit alone (``read_slang``,
 ``synth``, flops mapped to the ASAP7 LVT SS Liberty, logic by ABC with the
-platform's don't-use cells excluded), before buffering. The plan's figures are
-given for comparison.
+platform's don't-use cells excluded), before buffering. The last column gives
+the planned budget of each group. With 3,000 cells for the register block, the
+budgets add up to the 48,000 cells of the Specification document.
 
 =========================== ======= ============ =========== ===========
 Unit                        Copies  Cells, each  Cells       Planned
@@ -443,28 +465,30 @@ Unit                        Copies  Cells, each  Cells       Planned
 ``bir_link_rx`` host        8       1,971        15,768
 ``bir_link_rx`` device      8       2,160        17,280
 ingress links, total                             33,048      18,000
-``bir_link_tx`` host        8       459          3,672
-``bir_link_tx`` device      8       99           792
-egress links, total                              4,464       8,000
+``bir_link_tx`` host        8       493          3,944
+``bir_link_tx`` device      8       106          848
+egress links, total                              4,792       8,000
 ``bir_bank_arb``            8       267          2,136
 ``bir_req_xbar``            1       4,236        4,236
-``bir_rsp_xbar``            1       4,926        4,926
-``bir_bank``                8       2,764        22,112
-banks, crossbars, arbiters                       33,410      19,000
+``bir_rsp_xbar``            1       5,454        5,454
+``bir_bank``                8       2,768        22,144
+banks, crossbars, arbiters                       33,970      19,000
 =========================== ======= ============ =========== ===========
 
 A flat synthesis of ``bir_slice`` with the same settings, the register block
-included, gives 73,404 cells, of which 16,589 are flops and 200 clock gates,
-and the 16 SRAM macros. This is 53% above the planned 48,000 cells.
+included, gives 74,239 cells, of which 16,893 are flops and 208 clock gates,
+and the 16 SRAM macros. This is 55% above the planned 48,000 cells. At
+10 banks the same synthesis gives 91,855 cells: two more banks, and in every
+link a division of the line by the bank count.
 
-The result buffers are part of ``bir_bank`` (348 flops and the head mux in
+The result buffers are part of ``bir_bank`` (381 flops and the head mux in
 each). The flops are about a fifth of the cells. An ingress link holds 558
 flops (host) or 571 (device): pin register, 8 slots, state, request and issue
-registers. A bank holds 579: compare stage, held write, 4 results, report.
-The links and banks exceed the plan because their storage alone is about the
-planned size, and the slot payload mux, verdict reports, same-set
-comparators, the per-bank candidates and the two-way verdict data path come on
-top. The egress links are smaller than planned because their queues hold one
+registers. A bank holds 612: compare stage, held write, 4 results, head
+registers, report. The links and banks exceed their planned size because their
+storage alone is about that size, and the slot payload mux, verdict reports,
+same-set comparators, the per-bank candidates and the two-way verdict data path
+come on top. The egress links are smaller than planned because their queues hold one
 message per class and drive the pins directly.
 
 Sizing

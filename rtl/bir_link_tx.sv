@@ -170,22 +170,39 @@ module bir_link_tx
   // --------------------------------------------------------------------------
   // A queue that sends in a cycle has room in it, so one slot keeps the rate.
   // The room flags are registered from the next state of the queues, credits
-  // and class choice, so the answer crossbar sees flops across the die.
-  logic [COUNT_WIDTH-1:0] count_next [2];
-  logic [1:0]             ready_next;
-  logic                   last_snoop_next;
-  logic                   send_snoop_next;
-  logic [1:0]             pop_next;
+  // and class choice, so the answer crossbar reads flops. The next room is
+  // worked out for each push case ahead of the push (none, answer, BISnp),
+  // which leaves only a mux after the late push from the crossbar.
+  logic [1:0] room_case [3];
+  logic [1:0] credit_left;
+
+  // A credit that arrives keeps the counter above zero, and a counter that
+  // sends needs two credits to stay there. This keeps the credit pins off the
+  // counter adder.
+  always_comb begin
+    for (int c = 0; c < 2; c++)
+      credit_left[c] = (link_up && credit_in[c]) || (queue_pop[c] ? credit[c] > 4'd1 : credit_ok[c]);
+  end
 
   always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      count_next[c] = queue_count[c] + COUNT_WIDTH'(queue_push[c]) - COUNT_WIDTH'(queue_pop[c]);
-      ready_next[c] = c < CLASSES && count_next[c] != '0 && credit_next[c] != 4'd0;
+    logic [COUNT_WIDTH-1:0] count_next [2];
+    logic [1:0]             ready_next;
+    logic                   last_snoop_next;
+    logic                   send_snoop_next;
+    logic [1:0]             pop_next;
+
+    for (int k = 0; k < 3; k++) begin
+      for (int c = 0; c < 2; c++) begin
+        count_next[c] = queue_count[c] + COUNT_WIDTH'(k == c + 1) - COUNT_WIDTH'(queue_pop[c]);
+        ready_next[c] = c < CLASSES && count_next[c] != '0 && credit_left[c];
+      end
+      last_snoop_next = (|queue_pop) ? send_snoop : last_snoop;
+      send_snoop_next = ready_next[1] && (!ready_next[0] || !last_snoop_next);
+      pop_next[0]     = ready_next[0] && !send_snoop_next;
+      pop_next[1]     = send_snoop_next;
+      room_case[k][0] = count_next[0] != COUNT_WIDTH'(QUEUE_DEPTH) || pop_next[0];
+      room_case[k][1] = IS_HOST && (count_next[1] != COUNT_WIDTH'(QUEUE_DEPTH) || pop_next[1]);
     end
-    last_snoop_next = (|queue_pop) ? send_snoop : last_snoop;
-    send_snoop_next = ready_next[1] && (!ready_next[0] || !last_snoop_next);
-    pop_next[0]     = ready_next[0] && !send_snoop_next;
-    pop_next[1]     = send_snoop_next;
   end
 
   always_ff @(posedge clk) begin
@@ -193,8 +210,8 @@ module bir_link_tx
       answer_room <= 1'b1;
       snoop_room  <= IS_HOST;
     end else begin
-      answer_room <= count_next[0] != COUNT_WIDTH'(QUEUE_DEPTH) || pop_next[0];
-      snoop_room  <= IS_HOST && (count_next[1] != COUNT_WIDTH'(QUEUE_DEPTH) || pop_next[1]);
+      {snoop_room, answer_room} <= queue_push[1] ? room_case[2] :
+                                   queue_push[0] ? room_case[1] : room_case[0];
     end
   end
 
