@@ -363,36 +363,37 @@ Testbench cases
 ===============
 
 Every counterexample above is a directed testbench case for the RTL, which
-must show the outcome in the last column. The cases are listed below.
+must show the outcome in the fourth column. The cases are listed below with
+the testbench run that contains each of them.
 
-===== ===================== ====================================================== =============================================
-Case  From                  Scenario                                               Expected outcome
-===== ===================== ====================================================== =============================================
-1     ``msg_device_waits``  host 0 REQ X (GO) and a second REQ X (HOLD). Device    CMP for the first REQ gives RELEASE, CMP for
+===== ===================== ====================================================== ============================================= ==================
+Case  From                  Scenario                                               Expected outcome                              Run
+===== ===================== ====================================================== ============================================= ==================
+1     ``msg_device_waits``  host 0 REQ X (GO) and a second REQ X (HOLD). Device    CMP for the first REQ gives RELEASE, CMP for  ``ordering``
                             0 BISnp X, retried while the waiter is taken           the second frees the entry, then BISnp X is
                                                                                    forwarded to host 0
-2     ``msg_order_across``  as case 1, with the CMP for the first REQ sent on      the CMP passes the retried BISnp X
+2     ``msg_order_across``  as case 1, with the CMP for the first REQ sent on      the CMP passes the retried BISnp X            ``ordering``
                             device 0's link behind the retried BISnp X
-3     ``msg_no_reserve``    host 0 with one BISnp credit and one RSP slot.         every BISnp forwarded and answered, the
+3     ``msg_no_reserve``    host 0 with one BISnp credit and one RSP slot.         every BISnp forwarded and answered, the       ``backpressure``
                             BISnp X from device 0, answered. Second BISnp X from   second BISnp X issues only with the credit
                             device 0, BISnp Y from device 1                        reserved
-4     ``msg_reserve_any``   host 0 with one free BISnp credit. Device 0 BISnp      the credit goes to X0, X0 forwarded before
+4     ``msg_reserve_any``   host 0 with one free BISnp credit. Device 0 BISnp      the credit goes to X0, X0 forwarded before    ``backpressure``
                             to another set fills slot 0, then BISnp X0 (slot 1),   X1
                             slot 0 frees, then BISnp X1 to X0's set (slot 0)
-5     ``msg_share_lines``   host 1 REQ X for a line of host 0's LD, GO. Device 0   BISnp X dropped and counted as
+5     ``msg_share_lines``   host 1 REQ X for a line of host 0's LD, GO. Device 0   BISnp X dropped and counted as                ``errors``
                             BISnp X                                                ``ROUTE_MISMATCH``, its credit returned
-6     ``msg_starve``        three lines of one set. Hosts 0 and 1 keep sending     BISnp Z retried while traffic refills the
+6     ``msg_starve``        three lines of one set. Hosts 0 and 1 keep sending     BISnp Z retried while traffic refills the     ``stress``
                             REQs for X and Y. Device 1 BISnp Z                     set, forwarded once it stops, no timeout
-7     ``bank_no_bypass``    REQ X and BISnp X granted back to back as A and B      BISnp X waits, no second entry for X
+7     ``bank_no_bypass``    REQ X and BISnp X granted back to back as A and B      BISnp X waits, no second entry for X          ``ordering``
                             of one bank cadence
-8     ``bank_no_reserve``   host returns no ANS credit. BISnp X, REQ X, BIRsp X,   the bank stops granting, every answer
+8     ``bank_no_reserve``   host returns no ANS credit. BISnp X, REQ X, BIRsp X,   the bank stops granting, every answer         ``backpressure``
                             REQ X to one bank                                      arrives once credits return
-9     ``bank_issue_past``   host REQ X1 (GO), REQ X2, REQ X3. BISnp Y to the       X2 replayed, X2 gets HOLD before X3 is
+9     ``bank_issue_past``   host REQ X1 (GO), REQ X2, REQ X3. BISnp Y to the       X2 replayed, X2 gets HOLD before X3 is        ``ordering``
                             other set allocating the way of X1, granted as A with  compared
                             X2 as B
-10    ``bank_short_walk``   core reset with occupied entries in set 255 of every   lookups to set 255 allocate after the walk
+10    ``bank_short_walk``   core reset with occupied entries in set 255 of every   lookups to set 255 allocate after the walk    ``core_reset``
                             bank, then REQ and BISnp to set 255
-===== ===================== ====================================================== =============================================
+===== ===================== ====================================================== ============================================= ==================
 
 Decisions
 =========

@@ -52,6 +52,11 @@ so every host owns two LDs of every device. A host requests only lines that
 it owns, and a device snoops only its own lines, so legal traffic never
 makes a route mismatch.
 
+A test can make a partner withhold the egress credits of one class, let a
+given number of them through, or act as a blocking host. A blocking host
+returns a BISnp credit only when the RSP credit of one of its BIRsps comes
+back, which is the most that partner rule 2 allows it to withhold.
+
 Input headers carry random reserved bits, and the header buses carry random
 data in every cycle without a valid bit.
 
@@ -81,6 +86,14 @@ verdict (a BIRsp with the RELEASE it causes, for example) are owed and must
 leave later. An allocation is allowed in a set that the model holds full
 when an open CMP or RSP of another line of that set would free a way, since
 the slice may already have applied it.
+
+The model commits the first explanation that it finds and does not go back
+on it. Where two explanations exist and the later headers fit only the
+second, it stops with an unexpected header although the slice was right. This
+happens when a BIRsp leaves the slice ahead of the HOLD of a REQ that was
+compared before it, which needs a host without ANS credits and a device with
+BIRsp credits. Case 8 of section 5 therefore holds the device's BIRsp credits
+until the HOLD has left.
 
 Verdicts that show at no port are a CMP that retires an entry without a
 waiter, a BISnp that becomes a waiter, and the protocol errors found in a
@@ -149,21 +162,28 @@ Run              What it does and checks                                        
 ``workload``     every link saturated for 7,000 cycles with uniform random lines of     R4, S6
                  slice 0; closed-loop partners; throughput between two snapshots over
                  6,000 cycles; every verdict against the model; no protocol error
-``latency``      one REQ at a time on every host to every bank, and a HOLD per host;    R7
-                 largest distance from the header edge to the answer edge; no retry and
-                 no replay
+``latency``      one REQ at a time on every host to every bank, and a HOLD per host,    R7
+                 with no retry and no replay; then, in every bank, a BISnp from every
+                 device followed by REQs at six phases of the bank cadence; the answer
+                 at edge 8 or earlier (Interface, section 7.2) in every sample
 ``verdicts``     every cell of the verdict table on one set: GO, HOLD, waiter-taken     R1
                  retry, set-full retry and its replay into a freed way, BISnp forwarded
                  and held, RSP and CMP retire with and without a waiter, UNEXPECTED_RSP
                  and UNEXPECTED_CMP with a free way and a full set, mismatched tag,
                  device and kind leaving the entry unchanged, REQ held on an SNP entry
-                 and BISnp held on a REQ entry
+                 and BISnp held on a REQ entry; both ways of a set and the set-full
+                 retry in every bank
 ``errors``       all nine error kinds with ERROR_STATUS, ERROR_INFO and ERROR_COUNT:
                  bad opcodes on every class, reserved and Blk lengths, misrouted lines
                  with SLICE_ID 0 and 2, an invalid route, a route mismatch whose BISnp
                  credit comes back, overflow of all three egress counters, overrun of a
                  REQ queue held by retries and of an SNP queue waiting for BISnp
-                 credits; W1C bit by bit
+                 credits; W1C bit by bit. Then, each kind alone from a clear
+                 ERROR_STATUS: BAD_OPCODE, BAD_LENGTH and MISROUTED on both classes of
+                 all 16 links, ROUTE_MISS on every device link, CREDIT_OVERFLOW on all
+                 24 egress counters, UNEXPECTED_RSP and UNEXPECTED_CMP in every bank,
+                 four route mismatches at once on every device link followed by the
+                 whole BISnp budget of the routed host; case 5
 ``credits``      egress counters at 0 and at 15 on host ANS, host SNP and device BIRsp; R2, R5
                  four headers back to back on every ingress class; LINK_ENABLE
                  withholding ingress credits while lookups finish and egress goes on,
@@ -171,7 +191,8 @@ Run              What it does and checks                                        
 ``backpressure`` a host without ANS credits while releases target it; every RELEASE and R2, R5
                  GO arrives once it returns credits slowly. A host that withholds BISnp
                  credits while its BIRsps flow; CMP and RSP keep moving, and a BISnp of
-                 the same device to another host passes
+                 the same device to another host passes; cases 3 and 4, and case 8 in
+                 every bank
 ``routing``      a BISnp through each of the 128 route entries; a host owning LDs 2 and R6
                  10 of one device with BISnps of the other LD held on its requests and
                  on an SNP entry; a rewritten route entry
@@ -181,28 +202,81 @@ Run              What it does and checks                                        
                  and above; writes answered ERROR never land; unselected, IDLE and BUSY
                  transfers and a transfer offered while ``hready`` is low are ignored;
                  pipelined NONSEQ and SEQ transfers
-``core_reset``   core reset in mid-traffic with eight sets full of live entries; junk   R1, R3, S3
+``core_reset``   core reset in mid-traffic with twelve sets full of live entries; junk  R1, R3, S3
                  headers and credits while the links are down; link_up falls at once;
                  headers in the first allowed cycle to lines and sets that were live
-                 before the reset; then eight more resets with an AHB transfer at edges
-                 1 to 6 after the fall and after the rise of ``core_rst_n``
+                 before the reset; case 10; then eight more resets with an AHB transfer
+                 at edges 1 to 6 after the fall and after the rise of ``core_rst_n``
 ``fabric_reset`` six fabric resets in mid-traffic, each cutting a register transfer in  R3
                  its handshake; the cut write lands whole or not at all; a read or a
                  write at exactly the third edge after ``ahb_hresetn`` rises; core
                  registers, counters and traffic undisturbed
-``ordering``     same-line order on one link for REQ and SNP; a CMP passing a retried   S2, S4
-                 BISnp of its line on the same device link; a BIRsp passing a retried
-                 REQ on the same host link; one line from two links and REQ against SNP
-                 in one cycle; Blk forms as BAD_LENGTH in ``base`` and unaligned forms
-                 in both revisions
-``stress``       four hot sets and shared lines under random partner stalls, with many  R5
-                 set-full and waiter-taken retries
+``ordering``     same-line order on one link for REQ and SNP; cases 1 and 2; a BIRsp    S2, S4
+                 passing a retried REQ on the same host link; one line from two links
+                 and REQ against SNP in one cycle; cases 7 and 9; in every bank, a CMP
+                 that frees a set while six hosts keep the bank busy with retried REQs;
+                 Blk forms as BAD_LENGTH in ``base`` and unaligned forms in both
+                 revisions
+``stress``       case 6; four hot sets and shared lines under random partner stalls,    R5
+                 with many set-full and waiter-taken retries
 ================ ====================================================================== ==========
 
 Gate-level runs repeat every run on netlists from random and all-ones starts.
 The bench judges no output before the reset has acted, sets every partner
 variable at time 0, and sends no lookup before the walk has ended, so the
 SRAM contents from before the reset are never seen.
+
+Counterexamples of the models
+=============================
+
+Every counterexample of the Murphi models (Back-Invalidate Routing and Hazard
+Slice: Model, section 7) is a directed case inside one of the runs above. The
+cases, their stimulus and the checks that the bench adds to the scoreboard
+are listed below. All ten pass on the current RTL in both revisions.
+
+==== ===================== ================ ==================================================================
+Case Model run             Run              Stimulus and check
+==== ===================== ================ ==================================================================
+1    ``msg_device_waits``  ``ordering``     REQ X with GO, REQ X with HOLD, BISnp X retried; the device sends
+                                            each CMP without waiting for a BIRsp. RELEASE after the first CMP,
+                                            no BISnp until the second, then the BISnp, its BIRsp at the device
+2    ``msg_order_across``  ``ordering``     as case 1 with four BISnps of X filling the device's SNP queue; the
+                                            CMP passes them within 100 cycles and the BISnps leave in order
+3    ``msg_no_reserve``    ``backpressure`` blocking host 0 with one BISnp credit; BISnp X forwarded, then a
+                                            second BISnp X and BISnp Y in both arrival orders; each BISnp
+                                            leaves on the credit of the one answered before it, all answered
+4    ``msg_reserve_any``   ``backpressure`` hosts 0 and 1 at zero BISnp credits; W for host 1 in slot 0, X0 in
+                                            slot 1, W leaves on one credit, X1 of X0's line enters slot 0;
+                                            one credit for host 0 must forward X0 within 100 cycles
+5    ``msg_share_lines``   ``errors``       REQ entry of host 2, BISnp of the line routed to host 3:
+                                            ROUTE_MISMATCH, and host 3 keeps its whole BISnp budget
+6    ``msg_starve``        ``stress``       X, Y and Z in one set; hosts 0 and 1 request X and Y for 1,500
+                                            cycles while BISnp Z waits; Z forwarded within 1,000 cycles
+                                            after the requests stop
+7    ``bank_no_bypass``    ``ordering``     REQ X and BISnp X from two links, 1 cycle apart either way or
+                                            together, at each bank phase; exactly one allocates (GO and no
+                                            BISnp, or the BISnp and HOLD)
+8    ``bank_no_reserve``   ``backpressure`` in every bank: a host at zero ANS credits and its device at zero
+                                            BIRsp credits; BISnp X, REQ X, BIRsp X, REQ X, four more REQs of
+                                            the host and four of another host; no answer for 150 cycles, then
+                                            HOLD, BIRsp, RELEASE, HOLD and every GO once credits return
+9    ``bank_issue_past``   ``ordering``     REQ X1 with GO; BISnp Y to another set of the bank with the same
+                                            stored tag bit 0, and REQ X2 and X3 one cycle apart, over three
+                                            phases, two distances and both tag bits; X2 gets HOLD, X3 no
+                                            answer until X2 is released
+10   ``bank_short_walk``   ``core_reset``   both ways of set 255 live in every bank before the reset; after
+                                            the walk a REQ of the first line gets GO and a BISnp of the second
+                                            is forwarded, in every bank
+==== ===================== ================ ==================================================================
+
+The stimulus of cases 7 and 9 uses the bank cadence and the way choice of
+the Microarchitecture document (sections 3.1 and 3.3) to reach the model's
+situation, and sends at every phase because the ports do not show which
+lookups pair in one cadence. Their checks come from the Interface alone.
+Case 9 prints the write-slot replays that it caused (10 in 12 rounds on the
+current RTL). It does not require them, because the way choice is not
+specified. Case 6 prints whether Z was forwarded while the set was refilled.
+On the current RTL it was retried throughout, as in the model.
 
 Figures
 =======
@@ -215,7 +289,7 @@ Figure                 Measured  Goal   Run and definition
 ====================== ========= ====== ==========================================
 ``lookups_per_cycle``  4.22      4.0    ``workload``: LOOKUP_COUNT over CYCLE_COUNT
                                         between two snapshots 6,000 cycles apart
-``retry_share``        0.005            ``workload``: RETRY_COUNT over LOOKUP_COUNT
+``retry_share``        0.002            ``workload``: RETRY_COUNT over LOOKUP_COUNT
 ``answer_latency``     8         8      ``latency``: edges from the REQ header to
                                         its GO or HOLD (Interface, section 7.2)
 ====================== ========= ====== ==========================================
@@ -223,35 +297,111 @@ Figure                 Measured  Goal   Run and definition
 Results
 =======
 
-The runs were made with ``make bench``, which builds each revision with
-Verilator from its design description and runs every run with
-``+period_ns=1.0``. Each run takes under 2.7 s of wall time, and the twelve
-runs of one revision take about 11 s. Both revisions give the results below.
-On the base revision every passing run also passed with six further seeds
-and with random and all-ones initial values (``+verilator+rand+reset+2`` and
-``+1``), and each of 16 single operator changes drawn at random in the RTL
-made some run fail.
+Bench runs
+----------
 
-================ ======= ===============================================================
-Run              Result  Note
-================ ======= ===============================================================
-``workload``     pass
-``latency``      pass
-``verdicts``     pass
-``errors``       pass
-``credits``      pass
-``backpressure`` fail    a BISnp from device 0 to host 1 waits more than 300 cycles
-                         behind BISnps of the same device that wait for the BISnp
-                         credits of host 6 (Interface, section 4.5: a host that
-                         withholds BISnp credits stops only the SNP lookups routed
-                         to it)
-``routing``      pass
-``registers``    pass
-``core_reset``   pass
-``fabric_reset`` pass
-``ordering``     pass
-``stress``       pass
-================ ======= ===============================================================
+The runs were built with Verilator from the design description of each
+revision and run with ``+period_ns=1.0``. Every run passes in both
+revisions. The base runs also passed with ``+verilator+seed+1`` and all-ones
+initial values, which is how the mutant check runs them, and with seeds 2
+and 3 and random initial values. The wall time of each base run, one after
+the other on a loaded machine, is listed below.
+
+================ ======= ======== ===========================================================
+Run              Result  Time     Note
+================ ======= ======== ===========================================================
+``workload``     pass    2.0 s
+``latency``      pass    2.3 s
+``verdicts``     pass    0.7 s
+``errors``       pass    2.5 s
+``credits``      pass    0.6 s
+``backpressure`` pass    0.8 s    the wait of a BISnp of device 0 behind BISnps for a host
+                                  without BISnp credits, which failed on earlier RTL, is
+                                  gone
+``routing``      pass    0.6 s
+``registers``    pass    2.6 s
+``core_reset``   pass    1.0 s
+``fabric_reset`` pass    0.7 s
+``ordering``     pass    1.1 s
+``stress``       pass    3.2 s
+================ ======= ======== ===========================================================
+
+The twelve runs take 18 s together, against 11.5 s before the cases of
+section 5 and the checks below were added.
+
+Mutants
+-------
+
+The sign-off mutant check (``signoff run signoff/bir_slice.toml --only
+mutants``, default seed) was run on the bench as it was before this work and
+again after it. The RTL changed between the two runs, which moved a few
+mutants of the draw. The result of each run is listed below.
+
+=============================== =============== =============== =======
+Draw                            Before          After           Bar
+=============================== =============== =============== =======
+all modules                     19 of 30        25 of 30        26
+control logic                   18 of 20        18 of 20        14
+=============================== =============== =============== =======
+
+The survivors of the first run were answered with the checks below, each
+from the Interface.
+
+* Both ways of a set in every bank (``verdicts``), for an SRAM enable that
+  loses every write of one way.
+* Every link error on both classes of all 16 links, each kind from a clear
+  ``ERROR_STATUS``, ``CREDIT_OVERFLOW`` on all 24 counters and the bank errors
+  in every bank (``errors``), for a missing error on one link and for a
+  source that set every kind bit.
+* Four route mismatches at once on every device link, followed by the whole
+  BISnp budget of the routed host (``errors``), for a host that lost the
+  credit given back after a mismatch.
+* Case 8 in every bank (``backpressure``), for a bank whose result-buffer
+  room ignored the lookups in flight.
+* The answer limit of 8 edges as a check (``latency``), which the run only
+  printed before.
+
+The survivors of the second run and the reasons are listed below.
+
+=========================================== ================================================================
+Survivor                                    Reason
+=========================================== ================================================================
+request of a slot that is not pending       the bank grants a read slot that the link then leaves empty,
+(device link 1)                             which costs throughput only; the uncontended latency stays 8
+fabric reset synchronizer bypassed          the slave leaves reset at once instead of at the second edge;
+                                            no transfer may start before the third edge
+device round-robin pointer of the answer    fairness between banks towards one device; the Interface
+crossbar written to the neighbour device    gives no fairness or delivery bound
+reset value of one reservation flag         the flag is cleared when a slot is filled, so the value is never
+(device link 1)                             read
+preference of bank 6 (device link 4)        the link still prefers bank 6 in cycles in which its target does
+                                            not grant, so only the rotation order changes
+SRAM enable held on in bank 6, way 1        extra reads in idle cycles, which no compare uses
+BISnp of bank 3 checked against the         a BISnp is lost only when it meets a full BISnp queue whose host
+answer-queue room                           takes an answer in that cycle; no test has reached that cycle,
+                                            including 32 BISnps and 24 answers for each host at once
+=========================================== ================================================================
+
+The second run misses the bar over all modules by one mutant. The last
+survivor is the only one that changes a result at the ports.
+
+Coverage
+--------
+
+The sign-off coverage check (``--only coverage``) gives 99.9% of lines (888
+of 889) and 98.6% of branches (354 of 359). The points not reached are listed
+below.
+
+=================================================== ===============================================================
+Point                                               Why it is not reached
+=================================================== ===============================================================
+return of a device slot that is not picked          a device link issues one lookup per cycle and a verdict comes
+                                                    back a fixed time later, so two slots are never returning at
+                                                    once
+wrap of the egress queue pointers (two branches)    fixed by the queue depth
+default of the register read mux                    unmapped addresses are answered ERROR before the read
+reset synchronizer bypass in test mode              ``test_mode`` is 0 in functional operation
+=================================================== ===============================================================
 
 Readings of the specification
 =============================
@@ -281,11 +431,19 @@ free.
 * The slice need not replay a retried lookup continuously, because it may
   wait for a lookup of its set to retire. RETRY_COUNT is only required to
   count at least one retry for each lookup forced to retry.
+* Partner rule 2 lets a host withhold BISnp credits until the slice accepts
+  its BIRsp. The blocking host of the bench takes acceptance as the return of
+  the BIRsp's RSP credit, which is the latest point.
+* The Interface gives no fairness between links or banks and no bound on the
+  latency of a lookup that is not retried. A CMP that never reaches a set
+  kept busy by retried REQs would stop every lookup of that set, so the bench
+  allows it 400 cycles and counts a longer wait as a deadlock.
+* Which way an allocation takes is not specified, so no test requires a
+  write-slot replay outside the workload.
 
 Not covered
 ===========
 
 The Blk forms of the ``blk`` revision are not modelled. In ``blk`` the
 bench sends only lengths that are BAD_LENGTH in both revisions (length 3 and
-unaligned forms). Counterexamples of the model checker are not yet among the
-directed cases.
+unaligned forms).

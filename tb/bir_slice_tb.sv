@@ -185,6 +185,8 @@ module bir_slice_tb;
   int        egress [16][2];
   int        initial_credits [16][2];
   bit        withhold [16][2];
+  int        allow [16][2];
+  bit        blocking [8];
   longint    credit_due [16][2][$];
   int        return_min = 1;
   int        return_max = 3;
@@ -300,6 +302,14 @@ module bir_slice_tb;
     return make_line(2'd0, 3'(bank_select), 8'(set), owned_upper(serial, dev, ldid));
   endfunction
 
+  // As set_line, with bit 0 of the stored tag given
+  function automatic bit [33:0] tag_line(int bank_select, int set, int serial, int dev, int ldid, bit tag_bit);
+    bit [20:0] upper;
+    upper = owned_upper(serial, dev, ldid);
+    upper[0] = tag_bit;
+    return make_line(2'd0, 3'(bank_select), 8'(set), upper);
+  endfunction
+
   // Default routing: device d, LD l belongs to host (d + l) mod 8
   function automatic int route_host(int dev, int ldid);
     return (dev + ldid) % 8;
@@ -352,6 +362,25 @@ module bir_slice_tb;
     t.cls = cls;
     t.hdr = h;
     scheduled.push_back(t);
+  endfunction
+
+  // Headers that leave a given number of cycles from now, so that their distance is exact
+  function automatic bit [11:0] schedule_req(int host, bit [33:0] line, int dev, int delay);
+    bit [11:0] tag;
+    tag = next_tag[host];
+    next_tag[host] = next_tag[host] + 1;
+    req_line[host][tag] = line;
+    req_dev[host][tag] = dev;
+    schedule(host, 0, make_hdr(OP_REQ, line, tag, 4'd0, dev), delay);
+    return tag;
+  endfunction
+
+  function automatic bit [11:0] schedule_snp(int dev, bit [33:0] line, int ldid, int delay);
+    bit [11:0] bitag;
+    bitag = next_bitag[dev];
+    next_bitag[dev] = next_bitag[dev] + 1;
+    schedule(8 + dev, 1, make_hdr(4'(8 + $urandom_range(0, 2)), line, bitag, 4'(ldid), dev), delay);
+    return bitag;
   endfunction
 
   function automatic void give_credits(int link, int cls, int count);
@@ -553,8 +582,10 @@ module bir_slice_tb;
         bit pulse;
         pulse = 0;
         if (up[link]) begin
-          if (!withhold[link][c] && credit_due[link][c].size() > 0 && credit_due[link][c][0] <= cycle) begin
+          if ((!withhold[link][c] || allow[link][c] > 0) && credit_due[link][c].size() > 0 &&
+              credit_due[link][c][0] <= cycle) begin
             void'(credit_due[link][c].pop_front());
+            if (withhold[link][c]) allow[link][c]--;
             pulse = 1;
           end
         end else if (junk_allowed()) begin
@@ -583,6 +614,7 @@ module bir_slice_tb;
       credit_due[link][c].delete();
       send_blind[link][c] = 0;
       full_since[link][c] = -1;
+      allow[link][c] = 0;
     end
   endfunction
 
@@ -640,6 +672,8 @@ module bir_slice_tb;
           if (credits[link][c] > 4)
             fail_now($sformatf("credit pulse on link %0d class %0d with no entry in use", link, c));
           if (credits[link][c] == 4) full_since[link][c] = cycle;
+          // A blocking host frees a BISnp buffer entry only once the slice has taken its BIRsp
+          if (link < 8 && c == 1 && blocking[link]) allow[link][1]++;
         end
         if (auto_settle && credits[link][c] == 4 && full_since[link][c] >= 0 &&
             cycle - full_since[link][c] >= settle_delay && model.open_on(link, c) > 0)
@@ -917,6 +951,7 @@ module bir_slice_tb;
     for (int i = 0; i < 8; i++) begin
       gen_req[i] = 0;
       gen_snp[i] = 0;
+      blocking[i] = 0;
     end
   endtask
 
@@ -1345,6 +1380,632 @@ module bir_slice_tb;
   endtask
 
   // ==========================================================================
+  // Counterexamples of the protocol models
+  // ==========================================================================
+  // Leaves the slice's BISnp counter of a host at 0, with the host withholding
+  task automatic hold_snp_credits(int host);
+    int count;
+    int earlier;
+    withhold[host][1] = 1;
+    allow[host][1] = 0;
+    wait_cycles(2);
+    count = egress[host][1];
+    earlier = received[host][1];
+    auto_respond = 1;
+    for (int i = 0; i < count; i++) begin
+      int ldid;
+      ldid = ldid_for(host, i % 8);
+      void'(send_snp(i % 8, random_line(i % 8, ldid), ldid));
+    end
+    wait_received(host, 1, earlier + count, "BISnp credits used up");
+    wait_quiet("BISnp credits used up");
+    auto_respond = 0;
+  endtask
+
+  // Leaves the slice's ANS counter of a host at 0, with the host withholding
+  task automatic hold_ans_credits(int host);
+    int count;
+    int earlier;
+    withhold[host][0] = 1;
+    allow[host][0] = 0;
+    wait_cycles(2);
+    count = egress[host][0];
+    earlier = received[host][0];
+    auto_complete = 1;
+    for (int i = 0; i < count; i++) void'(send_req(host, random_line(i % 8, ldid_for(host, i % 8)), i % 8));
+    wait_received(host, 0, earlier + count, "ANS credits used up");
+    wait_quiet("ANS credits used up");
+    auto_complete = 0;
+  endtask
+
+  // Leaves the slice's BIRsp counter of a device at 0, with the device withholding
+  task automatic hold_birsp_credits(int dev);
+    int count;
+    int earlier;
+    withhold[8 + dev][0] = 1;
+    allow[8 + dev][0] = 0;
+    wait_cycles(2);
+    count = egress[8 + dev][0];
+    earlier = received[8 + dev][0];
+    auto_respond = 1;
+    for (int i = 0; i < count; i++) void'(send_snp(dev, random_line(dev, i), i));
+    wait_received(8 + dev, 0, earlier + count, "BIRsp credits used up");
+    wait_quiet("BIRsp credits used up");
+    auto_respond = 0;
+  endtask
+
+  function automatic void answer_latest(int host);
+    for (int i = seen.size() - 1; i >= 0; i--) begin
+      if (seen[i].link == host && seen[i].cls == 1) begin
+        answer_snoop(host, seen[i].hdr.addr, seen[i].hdr.tag);
+        return;
+      end
+    end
+    fail_now($sformatf("no BISnp at host %0d to answer", host));
+  endfunction
+
+  task automatic wait_phase();
+    while (cycle % 6 != 0) wait_cycles(1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 1, msg_device_waits: the device completes without waiting for BIRsp
+  // --------------------------------------------------------------------------
+  task automatic case_device_waits(int host, int dev, int ldid);
+    bit [33:0] line;
+    bit [11:0] tag [2];
+    bit [11:0] bitag;
+    line = random_line(dev, ldid);
+    tag[0] = send_req(host, line, dev);
+    expect_seen(host, 0, OP_GO, line, tag[0], "case 1: REQ entry");
+    tag[1] = send_req(host, line, dev);
+    expect_seen(host, 0, OP_HOLD, line, tag[1], "case 1: REQ waiter");
+    bitag = send_snp(dev, line, ldid);
+    expect_silence(60, "case 1: BISnp retried behind a taken waiter");
+    send_cmp(dev, line, tag[0]);
+    expect_seen(host, 0, OP_RELEASE, line, tag[1], "case 1: CMP of the first REQ releases the waiter");
+    expect_silence(40, "case 1: BISnp waits for the second CMP");
+    send_cmp(dev, line, tag[1]);
+    expect_seen(host, 1, 4'h0, line, bitag, "case 1: BISnp forwarded once both requests completed");
+    answer_snoop(host, line, bitag);
+    expect_seen(8 + dev, 0, 4'h0, line, bitag, "case 1: BIRsp at the device");
+    wait_quiet("case 1");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 2, msg_order_across: a CMP passes a full SNP queue of retried BISnps
+  // --------------------------------------------------------------------------
+  task automatic case_order_across(int host, int dev, int ldid);
+    bit [33:0] line;
+    bit [11:0] tag [2];
+    bit [11:0] bitag [4];
+    line = random_line(dev, ldid);
+    tag[0] = send_req(host, line, dev);
+    expect_seen(host, 0, OP_GO, line, tag[0], "case 2: REQ entry");
+    tag[1] = send_req(host, line, dev);
+    expect_seen(host, 0, OP_HOLD, line, tag[1], "case 2: REQ waiter");
+    for (int i = 0; i < 4; i++) bitag[i] = send_snp(dev, line, ldid);
+    wait_credits(8 + dev, 1, 0, "case 2: SNP queue full of BISnps of the line");
+    wait_cycles(30);
+    send_cmp(dev, line, tag[0]);
+    expect_seen(host, 0, OP_RELEASE, line, tag[1], "case 2: CMP passed the retried BISnps", 100);
+    send_cmp(dev, line, tag[1]);
+    auto_respond = 1;
+    for (int i = 0; i < 4; i++) begin
+      expect_seen(host, 1, 4'h0, line, bitag[i], "case 2: BISnps in arrival order", 300);
+      expect_seen(8 + dev, 0, 4'h0, line, bitag[i], "case 2: BIRsp at the device", 300);
+    end
+    wait_quiet("case 2");
+    auto_respond = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 3, msg_no_reserve: a blocking host with a single BISnp credit
+  // --------------------------------------------------------------------------
+  task automatic case_no_reserve();
+    bit [33:0] x;
+    bit [33:0] y;
+    int        ldid_x;
+    int        ldid_y;
+    bit [11:0] bitag [3];
+    int        earlier;
+    ldid_x = ldid_for(0, 0);
+    ldid_y = ldid_for(0, 1);
+    for (int round = 0; round < 2; round++) begin
+      x = random_line(0, ldid_x);
+      y = random_line(1, ldid_y);
+      hold_snp_credits(0);
+      seen.delete();
+      blocking[0] = 1;
+      allow[0][1] = 1;
+      earlier = received[0][1];
+      bitag[0] = send_snp(0, x, ldid_x);
+      expect_seen(0, 1, 4'h0, x, bitag[0], "case 3: BISnp X on the only credit");
+      if (round == 0) begin
+        bitag[1] = send_snp(0, x, ldid_x);
+        bitag[2] = send_snp(1, y, ldid_y);
+      end else begin
+        bitag[2] = send_snp(1, y, ldid_y);
+        wait_cycles(3);
+        bitag[1] = send_snp(0, x, ldid_x);
+      end
+      wait_cycles(40);
+      answer_snoop(0, x, bitag[0]);
+      expect_seen(8, 0, 4'h0, x, bitag[0], "case 3: BIRsp X");
+      for (int k = 1; k <= 2; k++) begin
+        wait_received(0, 1, earlier + 1 + k, "case 3: next BISnp on the credit of the answered one");
+        answer_latest(0);
+      end
+      expect_seen(8, 0, 4'h0, x, bitag[1], "case 3: BIRsp of the second BISnp X", 300);
+      expect_seen(9, 0, 4'h0, y, bitag[2], "case 3: BIRsp Y", 300);
+      wait_quiet("case 3");
+      blocking[0] = 0;
+      withhold[0][1] = 0;
+      allow[0][1] = 0;
+      wait_quiet("case 3 credits back");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 4, msg_reserve_any: the free credit goes to the older BISnp of a set
+  // --------------------------------------------------------------------------
+  task automatic case_reserve_any();
+    bit [33:0] x;
+    bit [33:0] w;
+    int        ldid_x;
+    int        ldid_w;
+    bit [11:0] bitag_w;
+    bit [11:0] bitag [2];
+    ldid_x = ldid_for(0, 0);
+    ldid_w = ldid_for(1, 0);
+    x = random_line(0, ldid_x);
+    do w = random_line(0, ldid_w); while (model.set_key(w) == model.set_key(x));
+    hold_snp_credits(0);
+    hold_snp_credits(1);
+    seen.delete();
+    bitag_w = send_snp(0, w, ldid_w);
+    wait_cycles(20);
+    bitag[0] = send_snp(0, x, ldid_x);
+    wait_cycles(20);
+    allow[1][1] = 1;
+    expect_seen(1, 1, 4'h0, w, bitag_w, "case 4: BISnp W on the credit of its host");
+    wait_credits(8, 1, 3, "case 4: slot of W freed");
+    bitag[1] = send_snp(0, x, ldid_x);
+    wait_cycles(20);
+    allow[0][1] = 1;
+    expect_seen(0, 1, 4'h0, x, bitag[0], "case 4: the free credit went to the older BISnp X0", 100);
+    answer_snoop(0, x, bitag[0]);
+    allow[0][1] = 1;
+    expect_seen(0, 1, 4'h0, x, bitag[1], "case 4: BISnp X1 after X0 was answered");
+    answer_snoop(0, x, bitag[1]);
+    answer_snoop(1, w, bitag_w);
+    wait_quiet("case 4");
+    withhold[0][1] = 0;
+    withhold[1][1] = 0;
+    allow[0][1] = 0;
+    allow[1][1] = 0;
+    wait_quiet("case 4 credits back");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 6, msg_starve: a BISnp on a set that two hosts keep refilling
+  // --------------------------------------------------------------------------
+  task automatic case_starve();
+    bit [33:0] x;
+    bit [33:0] y;
+    bit [33:0] z;
+    int        dev_x;
+    int        dev_y;
+    int        ldid_z;
+    int        host_z;
+    bit [11:0] bitag;
+    bit        early;
+    dev_x = 3;
+    dev_y = 6;
+    ldid_z = 4;
+    host_z = route_host(1, ldid_z);
+    x = set_line(2, 33, 700, dev_x, ldid_for(0, dev_x));
+    y = set_line(2, 33, 701, dev_y, ldid_for(1, dev_y));
+    z = set_line(2, 33, 702, 1, ldid_z);
+    seen.delete();
+    closed_loop(1);
+    for (int i = 0; i < 1500; i++) begin
+      if (send_queue[0][0].size() < 2) void'(send_req(0, x, dev_x));
+      if (send_queue[1][0].size() < 2) void'(send_req(1, y, dev_y));
+      if (i == 60) bitag = send_snp(1, z, ldid_z);
+      wait_cycles(1);
+    end
+    early = seen_tag(host_z, 1, 4'h0, z, bitag);
+    $display("case 6: BISnp Z %s while the set was refilled", early ? "was forwarded" : "was retried throughout");
+    expect_seen(host_z, 1, 4'h0, z, bitag, "case 6: BISnp Z once the traffic stops", 1000);
+    wait_quiet("case 6");
+    closed_loop(0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 7, bank_no_bypass: REQ X and BISnp X in every relative bank phase
+  // --------------------------------------------------------------------------
+  task automatic case_bypass(int host, int dev, int ldid);
+    react_min = 40;
+    react_max = 40;
+    closed_loop(1);
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        bit [33:0] line;
+        bit [11:0] tag;
+        bit [11:0] bitag;
+        bit        go;
+        bit        hold;
+        bit        forwarded;
+        line = random_line(dev, ldid);
+        wait_phase();
+        tag = schedule_req(host, line, dev, 1 + phase + ((offset > 0) ? offset : 0));
+        bitag = schedule_snp(dev, line, ldid, 1 + phase + ((offset < 0) ? -offset : 0));
+        wait_cycles(32);
+        go = seen_tag(host, 0, OP_GO, line, tag);
+        hold = seen_tag(host, 0, OP_HOLD, line, tag);
+        forwarded = seen_tag(host, 1, 4'h0, line, bitag);
+        if (!(go && !hold && !forwarded) && !(forwarded && hold && !go))
+          fail($sformatf("case 7: REQ and BISnp of one line gave GO %0d, HOLD %0d, BISnp %0d", go, hold, forwarded));
+        wait_quiet("case 7");
+      end
+    end
+    closed_loop(0);
+    react_min = 1;
+    react_max = 8;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 8, bank_no_reserve: one bank's answers to a host without ANS credits,
+  // repeated for every bank
+  // --------------------------------------------------------------------------
+  task automatic case_result_room(int bank);
+    int        host;
+    int        other;
+    int        dev;
+    int        ldid;
+    int        earlier;
+    bit [33:0] x;
+    bit [33:0] fresh [4];
+    bit [33:0] others [4];
+    bit [11:0] tag [2];
+    bit [11:0] fresh_tag [4];
+    bit [11:0] other_tag [4];
+    bit [11:0] bitag;
+    host = (3 + bank) % 8;
+    other = (4 + bank) % 8;
+    dev = (2 + bank) % 8;
+    ldid = ldid_for(host, dev);
+    hold_ans_credits(host);
+    hold_birsp_credits(dev);
+    seen.delete();
+    earlier = received[host][0];
+    auto_complete = 1;
+    x = set_line(bank, 40, 800 + 20 * bank, dev, ldid);
+    bitag = send_snp(dev, x, ldid);
+    expect_seen(host, 1, 4'h0, x, bitag, "case 8: BISnp X to a host without ANS credits");
+    tag[0] = send_req(host, x, dev);
+    wait_cycles(20);
+    answer_snoop(host, x, bitag);
+    wait_cycles(20);
+    tag[1] = send_req(host, x, dev);
+    for (int i = 0; i < 4; i++) begin
+      fresh[i] = set_line(bank, 41 + i, 801 + 20 * bank + i, dev, ldid);
+      fresh_tag[i] = send_req(host, fresh[i], dev);
+      others[i] = set_line(bank, 50 + i, 810 + 20 * bank + i, i, ldid_for(other, i));
+      other_tag[i] = send_req(other, others[i], i);
+    end
+    wait_cycles(150);
+    if (received[host][0] != earlier) fail("case 8: answers left for a host without ANS credits");
+    return_min = 15;
+    return_max = 25;
+    withhold[host][0] = 0;
+    expect_seen(host, 0, OP_HOLD, x, tag[0], "case 8: HOLD of the REQ on the SNP entry", 1000);
+    withhold[8 + dev][0] = 0;
+    expect_seen(8 + dev, 0, 4'h0, x, bitag, "case 8: BIRsp X", 1000);
+    expect_seen(host, 0, OP_RELEASE, x, tag[0], "case 8: RELEASE after the BIRsp", 1000);
+    expect_seen(host, 0, OP_HOLD, x, tag[1], "case 8: HOLD of the second REQ", 1000);
+    for (int i = 0; i < 4; i++) begin
+      expect_seen(host, 0, OP_GO, fresh[i], fresh_tag[i], "case 8: GO to the slow host", 1000);
+      expect_seen(other, 0, OP_GO, others[i], other_tag[i], "case 8: GO to another host of the bank", 1000);
+    end
+    wait_quiet("case 8");
+    return_min = 1;
+    return_max = 3;
+    auto_complete = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 9, bank_issue_past: a replayed waiter keeps its place ahead of X3
+  // --------------------------------------------------------------------------
+  task automatic case_issue_past(int host, int dev, int ldid);
+    bit [31:0] cycles [2];
+    bit [31:0] lookups [2];
+    bit [31:0] retries [2];
+    bit [31:0] replays [2];
+    longint    at [2];
+    int        round;
+    int        host_y;
+    int        dev_y;
+    int        ldid_y;
+    round = 0;
+    dev_y = (dev + 3) % 8;
+    ldid_y = 5;
+    host_y = route_host(dev_y, ldid_y);
+    snapshot_read(cycles[0], lookups[0], retries[0], replays[0], at[0]);
+    for (int tag_bit = 0; tag_bit < 2; tag_bit++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        for (int offset = 0; offset < 2; offset++) begin
+          bit [33:0] x;
+          bit [33:0] y;
+          bit [11:0] tag [3];
+          bit [11:0] bitag;
+          x = tag_line(6, 100 + round, 900 + 2 * round, dev, ldid, 1'(tag_bit));
+          y = tag_line(6, 150 + round, 901 + 2 * round, dev_y, ldid_y, 1'(tag_bit));
+          round++;
+          tag[0] = send_req(host, x, dev);
+          expect_seen(host, 0, OP_GO, x, tag[0], "case 9: REQ X1");
+          wait_phase();
+          bitag = schedule_snp(dev_y, y, ldid_y, 1 + phase);
+          tag[1] = schedule_req(host, x, dev, 1 + phase + offset);
+          tag[2] = schedule_req(host, x, dev, 2 + phase + offset);
+          expect_seen(host, 0, OP_HOLD, x, tag[1], "case 9: X2 becomes the waiter");
+          expect_seen(host_y, 1, 4'h0, y, bitag, "case 9: BISnp Y");
+          wait_cycles(40);
+          if (seen_tag(host, 0, 4'h0, x, tag[2])) fail("case 9: X3 answered while X2 holds the waiter");
+          answer_snoop(host_y, y, bitag);
+          closed_loop(1);
+          send_cmp(dev, x, tag[0]);
+          expect_seen(host, 0, OP_RELEASE, x, tag[1], "case 9: X2 released");
+          expect_seen(host, 0, 4'h0, x, tag[2], "case 9: X3 answered after X2");
+          wait_quiet("case 9");
+          closed_loop(0);
+        end
+      end
+    end
+    snapshot_read(cycles[1], lookups[1], retries[1], replays[1], at[1]);
+    $display("case 9: %0d write-slot replays in %0d rounds", replays[1] - replays[0], round);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 10, bank_short_walk: set 255 of every bank after a core reset
+  // --------------------------------------------------------------------------
+  bit [33:0] last_set_line [8][2];
+  int        last_set_dev [8][2];
+
+  task automatic fill_last_sets();
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int way = 0; way < 2; way++) begin
+        int host;
+        host = (bank + way) % 8;
+        last_set_dev[bank][way] = (bank + 3 + 2 * way) % 8;
+        last_set_line[bank][way] = set_line(bank, 255, 1100 + 2 * bank + way, last_set_dev[bank][way],
+                                            ldid_for(host, last_set_dev[bank][way]));
+        void'(send_req(host, last_set_line[bank][way], last_set_dev[bank][way]));
+      end
+    end
+  endtask
+
+  task automatic case_short_walk();
+    bit [11:0] tag [8];
+    bit [11:0] bitag [8];
+    program_routes();
+    for (int bank = 0; bank < 8; bank++) begin
+      int dev;
+      dev = last_set_dev[bank][1];
+      tag[bank] = send_req(bank, last_set_line[bank][0], last_set_dev[bank][0]);
+      bitag[bank] = send_snp(dev, last_set_line[bank][1], owner_ldid(last_set_line[bank][1]));
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      expect_seen(bank, 0, OP_GO, last_set_line[bank][0], tag[bank], "case 10: REQ allocates in set 255");
+      expect_seen((bank + 1) % 8, 1, 4'h0, last_set_line[bank][1], bitag[bank], "case 10: BISnp allocates in set 255");
+    end
+    wait_quiet("case 10");
+  endtask
+
+  // ==========================================================================
+  // Every bank, link and counter
+  // ==========================================================================
+  // Both ways of one set in every bank, and the set-full retry that a CMP ends
+  task automatic every_bank_two_ways();
+    for (int bank = 0; bank < 8; bank++) begin
+      bit [33:0] line [3];
+      bit [11:0] tag [3];
+      int        dev [3];
+      for (int k = 0; k < 3; k++) begin
+        dev[k] = (bank + 2 * k + 1) % 8;
+        line[k] = set_line(bank, 200 + bank, 1200 + 3 * bank + k, dev[k], ldid_for((bank + k) % 8, dev[k]));
+      end
+      tag[0] = send_req(bank, line[0], dev[0]);
+      expect_seen(bank, 0, OP_GO, line[0], tag[0], "first way of a set");
+      tag[1] = send_req((bank + 1) % 8, line[1], dev[1]);
+      expect_seen((bank + 1) % 8, 0, OP_GO, line[1], tag[1], "second way of a set");
+      tag[2] = send_req((bank + 2) % 8, line[2], dev[2]);
+      expect_silence(40, "third line of a full set");
+      send_cmp(dev[0], line[0], tag[0]);
+      expect_seen((bank + 2) % 8, 0, OP_GO, line[2], tag[2], "third line after a way was freed");
+      send_cmp(dev[1], line[1], tag[1]);
+      send_cmp(dev[2], line[2], tag[2]);
+      wait_quiet("two ways of every bank");
+    end
+  endtask
+
+  // Link errors on both classes of every link, one kind at a time from a clear ERROR_STATUS
+  task automatic every_link_errors();
+    reg_write(REG_ERROR_STATUS, 32'h1FF);
+    for (int link = 0; link < 16; link++) begin
+      for (int cls = 0; cls < 2; cls++) begin
+        hdr_t h;
+        int   dev;
+        dev = (link < 8) ? (link + 3) % 8 : link - 8;
+        h = make_hdr((link < 8) ? 4'h0 : 4'hF, random_line(dev, 1), 12'h40, 4'd1, dev);
+        send_raw(link, cls, h);
+        expect_error("BAD_OPCODE on every link", BAD_OPCODE, link);
+      end
+    end
+    reg_write(REG_ERROR_STATUS, 32'h1FF);
+    for (int link = 0; link < 16; link++) begin
+      for (int cls = 0; cls < 2; cls++) begin
+        hdr_t h;
+        int   dev;
+        bit [3:0] op;
+        dev = (link < 8) ? (link + 5) % 8 : link - 8;
+        op = (link < 8) ? ((cls == 0) ? OP_REQ : 4'h5) : ((cls == 0) ? OP_CMP : 4'h9);
+        h = make_hdr(op, random_line(dev, 2) & ~34'h3, 12'h41, 4'd2, dev);
+        h.len = 2'd3;
+        send_raw(link, cls, h);
+        expect_error("BAD_LENGTH on every link", BAD_LENGTH, link);
+      end
+    end
+    reg_write(REG_ERROR_STATUS, 32'h1FF);
+    for (int link = 0; link < 16; link++) begin
+      for (int cls = 0; cls < 2; cls++) begin
+        int       dev;
+        bit [3:0] op;
+        dev = (link < 8) ? (link + 6) % 8 : link - 8;
+        op = (link < 8) ? ((cls == 0) ? OP_REQ : 4'h4) : ((cls == 0) ? OP_CMP : 4'hA);
+        send_raw(link, cls, make_hdr(op, force_slice(random_line(dev, 3), 2'(1 + (link + cls) % 3)), 12'h42, 4'd3,
+                                     dev));
+        expect_error("MISROUTED on every link", MISROUTED, link);
+      end
+    end
+    reg_write(REG_ERROR_STATUS, 32'h1FF);
+    for (int dev = 0; dev < 8; dev++) begin
+      int ldid;
+      ldid = (3 * dev + 1) % 16;
+      reg_write(REG_ROUTE + 16'(4 * (16 * dev + ldid)), 32'h0000_0000 | route_host(dev, ldid));
+      void'(send_snp(dev, random_line(dev, ldid), ldid));
+      expect_error("ROUTE_MISS on every device link", ROUTE_MISS, 8 + dev);
+      reg_write(REG_ROUTE + 16'(4 * (16 * dev + ldid)), 32'h8000_0000 | route_host(dev, ldid));
+    end
+    reg_write(REG_ERROR_STATUS, 32'h1FF);
+  endtask
+
+  // A CMP frees a set while six other hosts keep its bank busy with retried REQs to
+  // this set and another full one, in every bank. Nothing else can free the set, so
+  // a CMP that never reaches the bank is a deadlock.
+  task automatic cmp_through_retries();
+    closed_loop(0);
+    for (int bank = 0; bank < 8; bank++) begin
+      begin
+        bit [33:0] entry [4];
+        bit [11:0] entry_tag [4];
+        bit [33:0] waiting [12];
+        bit [11:0] waiting_tag [12];
+        int        dev;
+        int        waited;
+        bit        freed;
+        dev = (bank + 4) % 8;
+        for (int k = 0; k < 4; k++) begin
+          entry[k] = set_line(bank, 120 + 2 * dev + k / 2, 1400 + 16 * k, dev, ldid_for((dev + k) % 8, dev));
+          entry_tag[k] = send_req((dev + k) % 8, entry[k], dev);
+          expect_seen((dev + k) % 8, 0, OP_GO, entry[k], entry_tag[k], "entry of a set that retries keep busy");
+        end
+        for (int k = 0; k < 12; k++) begin
+          int host;
+          int owner;
+          host = (dev + 2 + k % 6) % 8;
+          owner = (dev + 1 + k % 6) % 8;
+          waiting[k] = set_line(bank, 120 + 2 * dev + k / 6, 1401 + 16 * k, owner, ldid_for(host, owner));
+          waiting_tag[k] = send_req(host, waiting[k], owner);
+        end
+        wait_cycles(30);
+        auto_complete = 1;
+        send_cmp(dev, entry[0], entry_tag[0]);
+        waited = 0;
+        freed = 0;
+        while (!freed) begin
+          wait_cycles(1);
+          waited++;
+          for (int k = 0; k < 6; k++) if (seen_tag((dev + 2 + k) % 8, 0, OP_GO, waiting[k], waiting_tag[k])) freed = 1;
+          if (waited > 400) fail($sformatf("CMP from device %0d did not free its set in bank %0d among retries", dev, bank));
+        end
+        for (int k = 1; k < 4; k++) send_cmp(dev, entry[k], entry_tag[k]);
+        wait_quiet("CMP through retries");
+        auto_complete = 0;
+      end
+    end
+  endtask
+
+  // One host takes BISnps from every bank at the rate of its pins while answers for it
+  // leave too, so the classes of its egress alternate
+  task automatic one_host_flood();
+    closed_loop(1);
+    for (int host = 0; host < 8; host++) begin
+      for (int dev = 0; dev < 8; dev++) begin
+        for (int k = 0; k < 4; k++) begin
+          int ldid;
+          ldid = ldid_for(host, dev);
+          void'(send_snp(dev, random_line(dev, ldid), ldid));
+        end
+      end
+      for (int k = 0; k < 24; k++) void'(send_req(host, random_line(k % 8, ldid_for(host, k % 8)), k % 8));
+      wait_quiet("BISnps and answers to one host");
+    end
+    closed_loop(0);
+  endtask
+
+  // CREDIT_OVERFLOW on every egress counter
+  task automatic every_counter_overflow();
+    reg_write(REG_ERROR_STATUS, 32'h1FF);
+    for (int link = 0; link < 16; link++) begin
+      for (int cls = 0; cls < egress_classes(link); cls++) begin
+        give_credits(link, cls, 15 - egress[link][cls]);
+        wait_cycles(20);
+        give_credits(link, cls, 1);
+        expect_error("CREDIT_OVERFLOW on every counter", CREDIT_OVERFLOW, link);
+      end
+    end
+    reg_write(REG_ERROR_STATUS, 32'h1FF);
+  endtask
+
+  // UNEXPECTED_RSP and UNEXPECTED_CMP in every bank
+  task automatic every_bank_errors();
+    reg_write(REG_ERROR_STATUS, 32'h1FF);
+    for (int bank = 0; bank < 8; bank++) begin
+      send_rsp(bank, set_line(bank, 17, 1300 + bank, (bank + 1) % 8, 5), 12'h50 + 12'(bank), 5, (bank + 1) % 8);
+      expect_error("UNEXPECTED_RSP in every bank", UNEXPECTED_RSP, bank);
+    end
+    reg_write(REG_ERROR_STATUS, 32'h1FF);
+    for (int bank = 0; bank < 8; bank++) begin
+      int dev;
+      dev = (bank + 4) % 8;
+      send_cmp(dev, set_line(bank, 19, 1310 + bank, dev, 0), 12'h60 + 12'(bank));
+      expect_error("UNEXPECTED_CMP in every bank", UNEXPECTED_CMP, 8 + dev);
+    end
+    reg_write(REG_ERROR_STATUS, 32'h1FF);
+  endtask
+
+  // Four route mismatches at once on every device link; each routed host keeps its whole
+  // BISnp budget, so every reserved credit came back
+  task automatic every_route_mismatch();
+    for (int dev = 0; dev < 8; dev++) begin
+      int        owner;
+      int        routed;
+      int        ldid;
+      bit [33:0] line [4];
+      bit [11:0] tag [4];
+      owner = (dev + 3) % 8;
+      routed = dev;
+      ldid = ldid_for(routed, dev);
+      reg_write(REG_ERROR_STATUS, 32'h1FF);
+      for (int k = 0; k < 4; k++) begin
+        line[k] = set_line((dev + 2 * k) % 8, 23, 1320 + 4 * dev + k, dev, ldid_for(owner, dev));
+        tag[k] = send_req(owner, line[k], dev);
+        expect_seen(owner, 0, OP_GO, line[k], tag[k], "REQ entry for a route mismatch");
+      end
+      for (int k = 0; k < 4; k++) void'(send_snp(dev, line[k], ldid));
+      expect_error("four route mismatches on one device link", ROUTE_MISMATCH, 8 + dev);
+      for (int k = 0; k < 4; k++) send_cmp(dev, line[k], tag[k]);
+      wait_quiet("entries retired after route mismatches");
+      hold_snp_credits(routed);
+      withhold[routed][1] = 0;
+      wait_quiet("BISnp budget after route mismatches");
+    end
+    reg_write(REG_ERROR_STATUS, 32'h1FF);
+  endtask
+
+  // ==========================================================================
   // workload: every link saturated, closed-loop partners, throughput figure
   // ==========================================================================
   task automatic test_workload();
@@ -1417,8 +2078,42 @@ module bir_slice_tb;
         wait_quiet("latency");
       end
     end
-    $display("FIGURE answer_latency %0d", worst_latency);
     check_counters("latency", 0, 1);
+
+    // every device link has just looked up the bank, which is then measured at each phase
+    program_routes();
+    for (int b = 0; b < 8; b++) begin
+      auto_respond = 1;
+      react_min = 1;
+      react_max = 8;
+      for (int d = 0; d < 8; d++) begin
+        int ldid;
+        ldid = (3 * b + d) % 16;
+        void'(send_snp(d, set_line(b, 30 + d, serial++, d, ldid), ldid));
+      end
+      wait_quiet("BISnps before a latency sample");
+      auto_respond = 0;
+      react_min = 60;
+      react_max = 60;
+      for (int phase = 0; phase < 6; phase++) begin
+        int h;
+        int dev;
+        bit [33:0] line;
+        bit [11:0] tag;
+        h = (b + phase) % 8;
+        dev = (b + 5) % 8;
+        line = set_line(b, 60 + phase, serial++, dev, ldid_for(h, dev));
+        wait_phase();
+        measure_latency = 1;
+        tag = schedule_req(h, line, dev, 1 + phase);
+        expect_seen(h, 0, OP_GO, line, tag, "latency GO after device traffic");
+        measure_latency = 0;
+        wait_quiet("latency after device traffic");
+      end
+    end
+    $display("FIGURE answer_latency %0d", worst_latency);
+    if (worst_latency > 8) fail($sformatf("answer at edge %0d after the REQ header (limit 8)", worst_latency));
+    check_counters("latency after device traffic");
     check_errors("latency", 0);
   endtask
 
@@ -1554,6 +2249,8 @@ module bir_slice_tb;
     check_errors("verdicts", 0);
     reg_read(REG_ERROR_STATUS, value);
     if (value != 32'h3) fail($sformatf("ERROR_STATUS %h after the verdict table", value));
+    every_bank_two_ways();
+    check_counters("two ways of every bank", 3);
   endtask
 
   // ==========================================================================
@@ -1648,7 +2345,8 @@ module bir_slice_tb;
     expect_error("BISnp on an invalid route", ROUTE_MISS, 14);
     reg_write(REG_ROUTE + 16'(4 * (16 * 6 + 5)), 32'h8000_0000 | route_host(6, 5));
 
-    // ROUTE_MISMATCH: host 2 owns the REQ entry, the BISnp routes to host 3
+    // ROUTE_MISMATCH: host 2 owns the REQ entry, the BISnp routes to host 3 (case 5,
+    // msg_share_lines)
     host = 2;
     dev = 4;
     line = random_line(dev, ldid_for(host, dev));
@@ -1741,6 +2439,12 @@ module bir_slice_tb;
     reg_write(REG_ERROR_STATUS, 32'hFFFF_FFFF);
     reg_expect(REG_ERROR_STATUS, 32'h0, "W1C of a clear register");
     check_counters("errors after W1C", 1);
+    every_link_errors();
+    every_counter_overflow();
+    every_bank_errors();
+    every_route_mismatch();
+    check_counters("errors on every link and bank", 1);
+    check_errors("errors on every link and bank");
   endtask
 
   // ==========================================================================
@@ -1843,6 +2547,7 @@ module bir_slice_tb;
       for (int i = 0; i < 4; i++) void'(send_snp(d, random_line(d, i), i));
     wait_quiet("ingress queues full");
     closed_loop(0);
+    one_host_flood();
     seen.delete();
     earlier = received[0][0];
     count = received[0][1];
@@ -1982,6 +2687,10 @@ module bir_slice_tb;
     withhold[slow][1] = 0;
     closed_loop(1);
     wait_quiet("BISnp credits returned");
+    closed_loop(0);
+    case_no_reserve();
+    case_reserve_any();
+    for (int bank = 0; bank < 8; bank++) case_result_room(bank);
     check_counters("backpressure");
     check_errors("backpressure", 0);
     if (model.error_status != 0) fail("errors under back-pressure");
@@ -2352,6 +3061,7 @@ module bir_slice_tb;
         held_tag[2 * s + w] = send_req(s, held[2 * s + w], held_dev[2 * s + w]);
       end
     end
+    fill_last_sets();
     ldid = ldid_for(5, 6);
     bitag = send_snp(6, random_line(6, ldid), ldid);
     wait_quiet("entries before the reset");
@@ -2375,7 +3085,11 @@ module bir_slice_tb;
       fresh[s] = set_line(s, 10 + 20 * s, 9, held_dev[2 * s + 1], ldid_for(s, held_dev[2 * s + 1]));
       second_tag[s] = send_req(s, fresh[s], held_dev[2 * s + 1]);
     end
-    for (int h = 4; h < 8; h++) first_tag[h] = send_req(h, random_line(h, ldid_for(h, h)), h);
+    for (int h = 4; h < 8; h++) begin
+      bit [33:0] line;
+      do line = random_line(h, ldid_for(h, h)); while (line_set(line) == 8'd255);
+      first_tag[h] = send_req(h, line, h);
+    end
     for (int s = 0; s < 4; s++) send_cmp(held_dev[2 * s + 1], held[2 * s + 1], held_tag[2 * s + 1]);
     release_core();
     junk_when_down = 0;
@@ -2393,6 +3107,7 @@ module bir_slice_tb;
     reg_expect(REG_LINK_ENABLE, 32'h0000_FFFF, "LINK_ENABLE after a core reset");
     reg_expect(REG_CONTROL, 32'h0, "CONTROL after a core reset");
     reg_expect(REG_ROUTE + 16'h40, 32'h0, "ROUTE after a core reset");
+    case_short_walk();
 
     // AHB outcome at each edge after core_rst_n falls and rises
     for (int k = 1; k <= 6; k++) reset_window(k, 0);
@@ -2513,19 +3228,8 @@ module bir_slice_tb;
     wait_quiet("same-line order");
 
     // a CMP passes a retried BISnp of its line on the same device link
-    line = random_line(dev, ldid);
-    tag[0] = send_req(host, line, dev);
-    expect_seen(host, 0, OP_GO, line, tag[0], "REQ entry");
-    tag[1] = send_req(host, line, dev);
-    expect_seen(host, 0, OP_HOLD, line, tag[1], "REQ waiter");
-    bitag[0] = send_snp(dev, line, ldid);
-    expect_silence(60, "BISnp retried behind a taken waiter");
-    send_cmp(dev, line, tag[0]);
-    expect_seen(host, 0, OP_RELEASE, line, tag[1], "CMP passed the retried BISnp");
-    send_cmp(dev, line, tag[1]);
-    expect_seen(host, 1, 4'h0, line, bitag[0], "BISnp after both requests");
-    answer_snoop(host, line, bitag[0]);
-    wait_quiet("CMP passing a retried BISnp");
+    case_device_waits(host, dev, ldid);
+    case_order_across(host, dev, ldid);
 
     // a BIRsp passes a retried REQ of its line on the same host link
     line = random_line(dev, ldid);
@@ -2557,6 +3261,9 @@ module bir_slice_tb;
       wait_quiet("REQ and SNP on one line");
     end
     closed_loop(0);
+    case_bypass(host, dev, ldid);
+    case_issue_past(host, dev, ldid);
+    cmp_through_retries();
 
     // Blk forms: aligned ones are BAD_LENGTH in base, unaligned ones in both revisions
     for (int len = 1; len <= 2; len++) begin
@@ -2596,6 +3303,7 @@ module bir_slice_tb;
     longint    at [2];
     bring_up();
     program_routes();
+    case_starve();
     build_hot_pool(4, 2);
     hot_percent = 60;
     keep_log = 0;
@@ -2665,6 +3373,7 @@ module bir_slice_tb;
       next_bitag[i] = 0;
       gen_req[i] = 0;
       gen_snp[i] = 0;
+      blocking[i] = 0;
     end
     started = 1;
   end
