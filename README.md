@@ -33,7 +33,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Static IR drop | <= 3% per rail | | | not run |
 | Clock tree, routing, GDS, hold | | | | not run |
 | `blk` revision | block back-invalidates, about 48% utilization | RTL not built: the define changes no logic yet | | missed |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 20 of 30 over all modules | CI run of eea30be | missed |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30, and 18 of 20 | `signoff --only mutants`, e3f3180 working tree | missed by one (all modules) |
 | Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | design and bench pass; full run not done | CI run of eea30be | not signed off |
 
 The design is **not signed off**. `signoff/pending` lists every open item
@@ -64,7 +64,7 @@ Open, in the order they will be worked:
    cells by unit).
 3. The `blk` revision: split and merge of Blk forms are specified
    (Interface section 4.7) but not built.
-4. Mutant survivors (20 of 30 caught), coverage from RTL freeze on, the scan shift simulation, the four-state
+4. Mutant survivors (25 of 30 caught over all modules), coverage in CI from RTL freeze on (99.9% of lines, 98.6% of branches on a mid-session bench), the scan shift simulation, the four-state
    reset simulation (Icarus 13 cannot read the RTL's arrays of structures,
    so it will run on the netlist), skew and insertion-delay reports.
 
