@@ -84,6 +84,11 @@ the models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make model` | the Murphi models (outside CI) |
 | `signoff run signoff/bir_slice.toml -D variant=base` | the full sign-off of one revision |
 
+A clean run of `make ci` took about 30 minutes on this machine: the
+function groups of sign-off with mutants 8 minutes, the flow through global
+placement 15, the early sign-off 5, and the rest 2. Mutants stand open in
+`signoff/pending`, so sign-off reports them and CI passes.
+
 `build/` is a link to a folder under `/var/cache` on the development
 machine. A stage reruns when the content of its inputs changes.
 
