@@ -12,6 +12,7 @@ Run    Commit       Revision  Stage       WNS (ps)  TNS (ps)  Hold   Overflow   
 P01    working      base      placement   -375.7    -134,099  --     --         --    12,202       ``p01_first_placement.rst``
 P02    working      base      placement   -84.0     -635      --     0 (est.)   --    12,726       ``p02_placement.rst``
 P03    eea30be      base      placement   -61.4     -2,444    --     0 (est.)   --    12,912       ``p03_placement.rst``
+P04    58a35ea      base      placement   -92.5     -3,889    --     0 (est.)   --    12,931       ``p04_placement.rst``
 ====== ============ ========= =========== ========= ========= ====== ========== ===== ============ ==========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot

@@ -19,7 +19,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | WNS -61.4 ps, TNS -2,444 ps | P03, eea30be | missed (paths between banks, see `runs/p03_placement.rst`) |
+| Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | best WNS -61.4 ps, TNS -2,444 ps; current RTL WNS -92.5 ps | P03, eea30be; P04, 58a35ea | missed (paths between banks through the answer crossbar, see `runs/p04_placement.rst`) |
 | Lookups per cycle, workload | >= 4.0 | 4.224 | bench `workload`, eea30be | met (RTL) |
 | Go or hold answer latency | <= 8 cycles | 8 | bench `latency`, eea30be | met (RTL) |
 | Testbench runs on RTL | all pass | 12 of 12 (base) | bench, eea30be | met |
@@ -57,7 +57,7 @@ Closed:
 
 Open, in the order they will be worked:
 
-1. Placed timing at SS (P03 figures above), then clock tree, routing, ECO,
+1. Placed timing at SS (P03 and P04 figures above): the answer crossbar's arbitration across the eight banks, then clock tree, routing, ECO,
    GDS and the full sign-off run in both modes at SS, TT and FF.
 2. Size: 94,431 synthesized cells against the plan's 48,000. The receive
    links and banks are about twice their plan (Microarchitecture document,
