@@ -20,9 +20,9 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | best WNS -61.4 ps, TNS -2,444 ps; current RTL WNS -92.5 ps | P03, eea30be; P04, 58a35ea | missed (paths between banks through the answer crossbar, see `runs/p04_placement.rst`) |
-| Lookups per cycle, workload | >= 4.0 | 4.224 | bench `workload`, eea30be | met (RTL) |
-| Go or hold answer latency | <= 8 cycles | 8 | bench `latency`, eea30be | met (RTL) |
-| Testbench runs on RTL | all pass | 12 of 12 (base) | bench, eea30be | met |
+| Lookups per cycle, workload | >= 4.0 | 4.22 | sign-off bench `workload`, e3f3180 | met (RTL) |
+| Go or hold answer latency | <= 8 cycles | 8 | sign-off bench `latency`, e3f3180 | met (RTL) |
+| Testbench runs on RTL | all pass | 12 of 12 (base) | sign-off bench, e3f3180 | met |
 | Cells, base | about 48,000 | 94,431 synthesized | P03, eea30be | missed (sizing kept at 8 banks, see specification section 4) |
 | SRAM macros | 16 | 16 | P03 | met |
 | Utilization, base | 44% | 44.3% at the floorplan, 48.8% placed | P03 | met |
@@ -33,8 +33,8 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Static IR drop | <= 3% per rail | | | not run |
 | Clock tree, routing, GDS, hold | | | | not run |
 | `blk` revision | block back-invalidates, about 48% utilization | RTL not built: the define changes no logic yet | | missed |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30, and 18 of 20 | `signoff --only mutants`, e3f3180 working tree | missed by one (all modules) |
-| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | design and bench pass; full run not done | CI run of eea30be | not signed off |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30, and 18 of 20 | `make ci-function`, e3f3180 | missed by one (all modules) |
+| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | lock, design and bench pass, mutants open; full run not done | `make ci-function`, e3f3180 | not signed off |
 
 The design is **not signed off**. `signoff/pending` lists every open item
 with its reason.
