@@ -32,6 +32,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 detailed_placement
+
+# Setup repair on placed wires. The answer crossbar's loop between banks
+# crosses the macro band and needs sizing and buffering at this stage.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
