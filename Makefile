@@ -9,6 +9,7 @@ include tb/bench.mk
 include model/model.mk
 include formal/formal.mk
 include ci.mk
+include checks.mk
 BUILD := $(FLOW_BUILD)
 LOGS  := $(FLOW_LOGS)
 export VARIANT DESIGN_JSON PLACE_EFFORT FLOW_BUILD

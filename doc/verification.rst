@@ -45,7 +45,7 @@ test breaks one on purpose. A host answers every BISnp that it receives with
 a BIRsp that echoes line, BITag and LD-ID. A device sends the CMP of a
 request when the host receives its GO or RELEASE. Both do so after a random
 delay of 1 to 8 cycles, and return egress credits 1 to 3 cycles after each
-header. Lines carry their owner in address bits that the slice hash leaves
+header. A host answers a Blk BISnp with one Blk BIRsp of the same length. Lines carry their owner in address bits that the slice hash leaves
 free: the device in bits 18 to 16 and the LD-ID in bits 22 to 19. The
 default route table maps device ``d`` and LD ``l`` to host ``(d + l) mod 8``,
 so every host owns two LDs of every device. A host requests only lines that
@@ -95,9 +95,16 @@ compared before it, which needs a host without ANS credits and a device with
 BIRsp credits. Case 8 of section 5 therefore holds the device's BIRsp credits
 until the HOLD has left.
 
+In ``blk`` the model splits a Blk form into one lookup for each line, as
+the link does. A line that allocates, or whose waiter is promoted, holds its
+SNP entry with a mark of its form. The Blk BISnp is owed by the verdict that
+leaves every line of the form holding its entry, and the Blk BIRsp by the
+verdict that retires the last line. A Blk header that leaves is explained by
+the lookups of all its lines, in any order.
+
 Verdicts that show at no port are a CMP that retires an entry without a
-waiter, a BISnp that becomes a waiter, and the protocol errors found in a
-bank. The model applies them when a later header needs them, when every
+waiter, a BISnp that becomes a waiter, a line of a Blk form that is not the
+last, and the protocol errors found in a bank. The model applies them when a later header needs them, when every
 credit of their link and class has been back for 200 cycles, or at the next
 quiet point.
 
@@ -161,7 +168,8 @@ Run              What it does and checks                                        
 ================ ====================================================================== ==========
 ``workload``     every link saturated for 7,000 cycles with uniform random lines of     R4, S6
                  slice 0; closed-loop partners; throughput between two snapshots over
-                 6,000 cycles; every verdict against the model; no protocol error
+                 6,000 cycles; every verdict against the model; no protocol error; in
+                 ``blk``, one BISnp in ten is a Blk form
 ``latency``      one REQ at a time on every host to every bank, and a HOLD per host,    R7
                  with no retry and no replay; then, in every bank, a BISnp from every
                  device followed by REQs at six phases of the bank cadence; the answer
@@ -172,7 +180,7 @@ Run              What it does and checks                                        
                  and UNEXPECTED_CMP with a free way and a full set, mismatched tag,
                  device and kind leaving the entry unchanged, REQ held on an SNP entry
                  and BISnp held on a REQ entry; both ways of a set and the set-full
-                 retry in every bank
+                 retry in every bank; in ``blk``, the Blk cases of section 6
 ``errors``       all nine error kinds with ERROR_STATUS, ERROR_INFO and ERROR_COUNT:
                  bad opcodes on every class, reserved and Blk lengths, misrouted lines
                  with SLICE_ID 0 and 2, an invalid route, a route mismatch whose BISnp
@@ -192,7 +200,9 @@ Run              What it does and checks                                        
                  GO arrives once it returns credits slowly. A host that withholds BISnp
                  credits while its BIRsps flow; CMP and RSP keep moving, and a BISnp of
                  the same device to another host passes; cases 3 and 4, and case 8 in
-                 every bank
+                 every bank. In every bank, BISnps of that bank and the one before it
+                 stream to a host whose ANS credits come back one at a time, while
+                 answers wait in the other banks; every BISnp arrives exactly once
 ``routing``      a BISnp through each of the 128 route entries; a host owning LDs 2 and R6
                  10 of one device with BISnps of the other LD held on its requests and
                  on an SNP entry; a rewritten route entry
@@ -278,6 +288,32 @@ current RTL). It does not require them, because the way choice is not
 specified. Case 6 prints whether Z was forwarded while the set was refilled.
 On the current RTL it was retried throughout, as in the model.
 
+Blk forms
+=========
+
+The Blk cases are built only with ``BIR_BLOCK_BI`` and run in ``verdicts``,
+besides the share of Blk forms in ``workload``. They are listed below with
+their checks, all from the Interface, section 4.7.
+
+===================== ==========================================================================
+Case                  Stimulus and check
+===================== ==========================================================================
+aligned forms         a 2-line and a 4-line BISnp Blk to a host that lets one BISnp credit
+                      through; one BISnp with the form's line address and ``len``, then one
+                      BIRsp Blk at the device
+held and retried      line 2 of a 4-line form on a REQ entry and line 1 in a full set; nothing
+lines                 is forwarded until a CMP frees a way and a second CMP promotes line 2,
+                      then one BISnp Blk
+waiters at the BIRsp  REQs held on lines 0 to 2 of the form and a BISnp held on line 3; the
+                      BIRsp Blk releases each REQ and forwards the BISnp, and one BIRsp Blk
+                      reaches the device
+unaligned forms       BAD_LENGTH for both lengths on BISnp and BIRsp, in both revisions
+                      (``errors`` and ``ordering``)
+===================== ==========================================================================
+
+The bench does not check that a Blk header leaves in the cycle range of the
+last line's verdict, because the ports do not show that verdict.
+
 Figures
 =======
 
@@ -301,48 +337,53 @@ Bench runs
 ----------
 
 The runs were built with Verilator from the design description of each
-revision and run with ``+period_ns=1.0``. Every run passes in both
-revisions. The base runs also passed with ``+verilator+seed+1`` and all-ones
-initial values, which is how the mutant check runs them, and with seeds 2
-and 3 and random initial values. The wall time of each base run, one after
-the other on a loaded machine, is listed below.
+revision (``make bench-base`` and ``make bench-blk``) and run with
+``+period_ns=1.0``. Every ``base`` run passes. The ``base`` runs also passed
+with ``+verilator+seed+1`` and all-ones initial values, which is how the
+mutant check runs them, and ``backpressure`` passed with seeds 1 to 6 and
+all-ones initial values. The wall time of each run, one after the other on a
+loaded machine, is listed below.
 
-================ ======= ======== ===========================================================
-Run              Result  Time     Note
-================ ======= ======== ===========================================================
-``workload``     pass    2.0 s
-``latency``      pass    2.3 s
-``verdicts``     pass    0.7 s
-``errors``       pass    2.5 s
-``credits``      pass    0.6 s
-``backpressure`` pass    0.8 s    the wait of a BISnp of device 0 behind BISnps for a host
-                                  without BISnp credits, which failed on earlier RTL, is
-                                  gone
-``routing``      pass    0.6 s
-``registers``    pass    2.6 s
-``core_reset``   pass    1.0 s
-``fabric_reset`` pass    0.7 s
-``ordering``     pass    1.1 s
-``stress``       pass    3.2 s
-================ ======= ======== ===========================================================
+================ ============= ============= =========================================
+Run              ``base``      ``blk``       Note
+================ ============= ============= =========================================
+``workload``     pass, 1.9 s   pass, 2.9 s   448 Blk BISnps in ``blk``
+``latency``      pass, 2.4 s   pass, 2.1 s
+``verdicts``     pass, 0.5 s   pass, 0.9 s
+``errors``       pass, 1.8 s   pass, 2.8 s
+``credits``      pass, 0.7 s   pass, 0.8 s
+``backpressure`` pass, 1.2 s   pass, 1.7 s   the race case adds about 0.3 s
+``routing``      pass, 0.6 s   pass, 0.7 s
+``registers``    pass, 2.6 s   pass, 3.1 s
+``core_reset``   pass, 0.9 s   pass, 1.2 s
+``fabric_reset`` pass, 0.7 s   pass, 0.8 s
+``ordering``     pass, 1.0 s   pass, 1.1 s
+``stress``       pass, 2.4 s   pass, 3.2 s
+================ ============= ============= =========================================
 
-The twelve runs take 18 s together, against 11.5 s before the cases of
-section 5 and the checks below were added.
+The twelve ``base`` runs take 17 s together. The ``blk`` column was measured
+on a development version of the Blk RTL, which splits and merges the forms,
+built with the file list of its own design description. On the RTL as it
+stands in the repository, which has no Blk forms yet, ``make bench-blk``
+passes ten runs. ``verdicts`` fails at its first Blk case (no Blk BISnp is
+forwarded) and ``workload`` fails at its drain with 648 headers owed.
 
 Mutants
 -------
 
 The sign-off mutant check (``signoff run signoff/bir_slice.toml --only
-mutants``, default seed) was run on the bench as it was before this work and
-again after it. The RTL changed between the two runs, which moved a few
-mutants of the draw. The result of each run is listed below.
+mutants``, default seed) was run three times: on the bench before the cases
+of section 5, after them, and after the BISnp race of ``backpressure`` and
+the Blk cases were added. The RTL changed between the first two runs, which
+moved a few mutants of the draw. The third run drew the same mutants as the
+second. The results are listed below.
 
-=============================== =============== =============== =======
-Draw                            Before          After           Bar
-=============================== =============== =============== =======
-all modules                     19 of 30        25 of 30        26
-control logic                   18 of 20        18 of 20        14
-=============================== =============== =============== =======
+=============== ========== ========== ========== =====
+Draw            First      Second     Third      Bar
+=============== ========== ========== ========== =====
+all modules     19 of 30   25 of 30   25 of 30   26
+control logic   18 of 20   18 of 20   19 of 20   14
+=============== ========== ========== ========== =====
 
 The survivors of the first run were answered with the checks below, each
 from the Interface.
@@ -361,13 +402,29 @@ from the Interface.
 * The answer limit of 8 edges as a check (``latency``), which the run only
   printed before.
 
-The survivors of the second run and the reasons are listed below.
+The one survivor of the second run that changed a result at the ports made
+bank 3 offer its BISnps to a host's egress when the answer queue had room,
+instead of the BISnp queue. A BISnp is then lost when the BISnp queue is full
+and an answer leaves in that cycle. A BISnp waits in that queue only while
+the egress alternates between the classes, so the race case of
+``backpressure`` lets a host's ANS credits through one at a time while BISnps
+of two neighbouring banks stream to it. In the cycle after each credit an
+answer leaves, the last BISnp waits and the bank offers its next one. The
+case runs for every bank and checks that every BISnp reaches the host exactly
+once. It caught the mutant in the third run. The same change, made by hand
+in a copy of the RTL, also failed the run with seeds 1 to 8 and all-ones
+initial values. The mutant was drawn for control logic, so the figure over
+all modules did not move.
+
+The survivors of the third run and the reasons are listed below.
 
 =========================================== ================================================================
 Survivor                                    Reason
 =========================================== ================================================================
 request of a slot that is not pending       the bank grants a read slot that the link then leaves empty,
-(device link 1)                             which costs throughput only; the uncontended latency stays 8
+(device link 1)                             which costs throughput only; with the change made by hand the
+                                            workload measured 4.24 lookups per cycle and the uncontended
+                                            latency stayed 8
 fabric reset synchronizer bypassed          the slave leaves reset at once instead of at the second edge;
                                             no transfer may start before the third edge
 device round-robin pointer of the answer    fairness between banks towards one device; the Interface
@@ -377,20 +434,19 @@ reset value of one reservation flag         the flag is cleared when a slot is f
 preference of bank 6 (device link 4)        the link still prefers bank 6 in cycles in which its target does
                                             not grant, so only the rotation order changes
 SRAM enable held on in bank 6, way 1        extra reads in idle cycles, which no compare uses
-BISnp of bank 3 checked against the         a BISnp is lost only when it meets a full BISnp queue whose host
-answer-queue room                           takes an answer in that cycle; no test has reached that cycle,
-                                            including 32 BISnps and 24 answers for each host at once
 =========================================== ================================================================
 
-The second run misses the bar over all modules by one mutant. The last
-survivor is the only one that changes a result at the ports.
+The third run misses the bar over all modules by one mutant. No survivor
+changes a result that the Interface specifies at the ports.
 
 Coverage
 --------
 
-The sign-off coverage check (``--only coverage``) gives 99.9% of lines (888
-of 889) and 98.6% of branches (354 of 359). The points not reached are listed
-below.
+The sign-off coverage check (``signoff run signoff/bir_slice.toml --only
+coverage``) on ``base``, with the bench of the third mutant run, gives 99.9%
+of lines (950 of 951) and 98.7% of branches (368 of 373). Five points in
+code that constants switch off are not counted. The points not reached are
+listed below, and they are the five that the run lists.
 
 =================================================== ===============================================================
 Point                                               Why it is not reached
@@ -431,6 +487,11 @@ free.
 * The slice need not replay a retried lookup continuously, because it may
   wait for a lookup of its set to retire. RETRY_COUNT is only required to
   count at least one retry for each lookup forced to retry.
+* Partner rule 1 requires ANS credits to come back without waiting for other
+  traffic, not at once. Case 8 and the race case of ``backpressure`` return
+  them late.
+* A host answers a Blk BISnp with one Blk BIRsp that echoes the form's line
+  address, BITag, LD-ID and ``len`` (partner rule 6).
 * Partner rule 2 lets a host withhold BISnp credits until the slice accepts
   its BIRsp. The blocking host of the bench takes acceptance as the return of
   the BIRsp's RSP credit, which is the latest point.
@@ -444,6 +505,7 @@ free.
 Not covered
 ===========
 
-The Blk forms of the ``blk`` revision are not modelled. In ``blk`` the
-bench sends only lengths that are BAD_LENGTH in both revisions (length 3 and
-unaligned forms).
+The cycle in which a Blk header leaves is not checked (section 6). No test
+sends a Blk form whose lines meet a route mismatch or an unexpected BIRsp,
+because the Interface does not give the outcome of such a form beyond the
+error of each line.

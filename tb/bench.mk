@@ -30,6 +30,9 @@ bench:
 	done; \
 	exit $$status
 
+# Kept after a run, so that the next run does not build again
+.PRECIOUS: build/tb/%/obj/bir_slice_tb
+
 build/tb/%/obj/bir_slice_tb: designs/bir_slice_%.json tb/bir_slice_tb.sv tb/bir_ref_model.sv $(wildcard rtl/*.sv sim/*.sv)
 	@mkdir -p build/tb/$*
 	@files=$$($(BENCH_FIELD) $< 'd["files"] + d["bench"]["files"]' | tr '\n' ' '); \

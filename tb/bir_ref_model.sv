@@ -142,6 +142,9 @@ package bir_ref_model_pkg;
     bit     done;
     int     verdict;
     int     set_key;
+    int     form;
+    bit [33:0] base;
+    int     lines;
   endclass
 
   // --------------------------------------------------------------------------
@@ -155,6 +158,7 @@ package bir_ref_model_pkg;
     bit [3:0] ldid;
     bit [3:0] opcode;
     bit [1:0] len;
+    int       form;
     int       wkind;
     bit [11:0] wid;
     int       whost;
@@ -162,6 +166,7 @@ package bir_ref_model_pkg;
     bit [3:0] wldid;
     bit [3:0] wopcode;
     bit [1:0] wlen;
+    int       wform;
   } entry_t;
 
   // Undo record for one tentative verdict
@@ -192,6 +197,9 @@ package bir_ref_model_pkg;
     msg_t      owed [$];
     undo_t     undo_stack [$];
     int        serial = 0;
+    int        form_serial = 0;
+    bit [33:0] form_base [int];
+    int        form_lines [int];
     int        max_depth = 4;
     bit [33:0] trace_line = '1;
 
@@ -297,14 +305,74 @@ package bir_ref_model_pkg;
         error(err, link);
         return err;
       end
-      if (look.hdr.len != 2'd0) fail("Blk forms are not modelled");
       if (hdr.addr == trace_line) $display("  trace @%0d arrive link %0d class %0d op %h tag %h", now, link, cls,
                                             hdr.opcode, hdr.tag);
       if (look.kind == K_SNP) look.route_host = int'(route[(link - 8) * 16 + hdr.ldid][2:0]);
-      look.set_key = set_key(hdr.addr);
-      pend[look.set_key].push_back(look);
-      queue_list[link * 2 + cls].push_back(look);
+      look.base = hdr.addr;
+      look.lines = form_size(hdr.len);
+      look.form = 0;
+      if (look.lines > 1) begin
+        form_serial++;
+        look.form = form_serial;
+        form_base[look.form] = hdr.addr;
+        form_lines[look.form] = look.lines;
+      end
+
+      // a Blk form is one lookup for each line, in line order
+      for (int i = 0; i < look.lines; i++) begin
+        bir_lookup part;
+        if (i == 0) begin
+          part = look;
+        end else begin
+          part = new;
+          part.serial = serial++;
+          part.link = link;
+          part.cls = cls;
+          part.kind = look.kind;
+          part.hdr = hdr;
+          part.hdr.addr = look.base + 34'(i);
+          part.arrive = now;
+          part.route_host = look.route_host;
+          part.form = look.form;
+          part.base = look.base;
+          part.lines = look.lines;
+        end
+        part.set_key = set_key(part.hdr.addr);
+        pend[part.set_key].push_back(part);
+        queue_list[link * 2 + cls].push_back(part);
+      end
       return -1;
+    endfunction
+
+    function int form_size(bit [1:0] len);
+      return (len == 2'd0) ? 1 : (len == 2'd1) ? 2 : 4;
+    endfunction
+
+    // Every line of a BISnp form holds its SNP entry, allocated or promoted. The
+    // entry is read through a copy, because a member read of a missing key adds it.
+    function bit snoop_form_complete(int form);
+      for (int i = 0; i < form_lines[form]; i++) begin
+        bit [33:0] line;
+        entry_t    e;
+        line = form_base[form] + 34'(i);
+        if (!entries.exists(line)) return 0;
+        e = entries[line];
+        if (e.kind != E_SNP || e.form != form) return 0;
+      end
+      return 1;
+    endfunction
+
+    // No line of a BIRsp form still holds the SNP entry that it answers
+    function bit answer_form_complete(bir_lookup look, int form, int dev);
+      for (int i = 0; i < look.lines; i++) begin
+        bit [33:0] line;
+        entry_t    e;
+        line = look.base + 34'(i);
+        if (!entries.exists(line)) continue;
+        e = entries[line];
+        if (e.kind == E_SNP && e.form == form && e.id == look.hdr.tag && e.dev == dev) return 0;
+      end
+      return 1;
     endfunction
 
     // A header sent without a credit
@@ -362,17 +430,25 @@ package bir_ref_model_pkg;
         e.ldid = 0;
         e.opcode = 0;
         e.len = 0;
-      end else begin
-        outs.push_back(snoop(e.host, e.wopcode, e.wid, e.wldid, e.wdev, line, e.wlen));
-        e.kind = E_SNP;
-        e.id = e.wid;
-        e.dev = e.wdev;
-        e.ldid = e.wldid;
-        e.opcode = e.wopcode;
-        e.len = e.wlen;
+        e.form = 0;
+        e.wkind = E_NONE;
+        entries[line] = e;
+        return;
       end
+      e.kind = E_SNP;
+      e.id = e.wid;
+      e.dev = e.wdev;
+      e.ldid = e.wldid;
+      e.opcode = e.wopcode;
+      e.len = e.wlen;
+      e.form = e.wform;
       e.wkind = E_NONE;
+      e.wform = 0;
       entries[line] = e;
+      if (e.form == 0)
+        outs.push_back(snoop(e.host, e.opcode, e.id, e.ldid, e.dev, line, e.len));
+      else if (snoop_form_complete(e.form))
+        outs.push_back(snoop(e.host, e.opcode, e.id, e.ldid, e.dev, form_base[e.form], e.len));
     endfunction
 
     // A CMP or RSP of another line of the set that would free its way. The slice
@@ -457,10 +533,12 @@ package bir_ref_model_pkg;
             e.ldid = look.hdr.ldid;
             e.opcode = look.hdr.opcode;
             e.len = look.hdr.len;
+            e.form = look.form;
             entries[line] = e;
             fill[key]++;
-            outs.push_back(snoop(look.route_host, look.hdr.opcode, look.hdr.tag, look.hdr.ldid,
-                                 look.link - 8, line, look.hdr.len));
+            if (look.form == 0 || snoop_form_complete(look.form))
+              outs.push_back(snoop(look.route_host, look.hdr.opcode, look.hdr.tag, look.hdr.ldid,
+                                   look.link - 8, look.base, look.hdr.len));
             return V_ALLOC;
           end
           if (e.host != look.route_host) begin
@@ -474,6 +552,7 @@ package bir_ref_model_pkg;
           e.wldid = look.hdr.ldid;
           e.wopcode = look.hdr.opcode;
           e.wlen = look.hdr.len;
+          e.wform = look.form;
           entries[line] = e;
           return V_WAIT;
         end
@@ -486,14 +565,14 @@ package bir_ref_model_pkg;
           m.cls = 0;
           m.hdr = '0;
           m.hdr.opcode = look.hdr.opcode;
-          m.hdr.addr = line;
+          m.hdr.addr = look.base;
           m.hdr.tag = look.hdr.tag;
           m.hdr.ldid = look.hdr.ldid;
           m.hdr.port = 3'(look.link);
           m.hdr.len = look.hdr.len;
           m.cycle = now;
-          outs.push_back(m);
           retire(line, key, outs);
+          if (look.form == 0 || answer_form_complete(look, e.form, e.dev)) outs.push_back(m);
           return V_RETIRE;
         end
         default: begin
@@ -595,25 +674,27 @@ package bir_ref_model_pkg;
     endfunction
 
     // Only lookups of the observed line change its outcome; a full set is
-    // handled by the freeing lookups above
-    function bit relevant(bir_lookup look, bit [33:0] line);
-      return look.hdr.addr == line;
+    // handled by the freeing lookups above. A Blk header depends on each of its lines.
+    function bit relevant(bir_lookup look, msg_t m);
+      return look.hdr.addr >= m.hdr.addr && look.hdr.addr < m.hdr.addr + 34'(form_size(m.hdr.len));
     endfunction
 
     // Search for up to depth earlier verdicts that let one lookup produce m
     function bit search(msg_t m, int depth);
-      int key;
       bir_lookup cands [$];
-      bir_lookup list [$];
-      key = set_key(m.hdr.addr);
-      if (!pend.exists(key)) return 0;
-      list = pend[key];
-      foreach (list[i]) if (eligible(list[i])) cands.push_back(list[i]);
+      for (int i = 0; i < form_size(m.hdr.len); i++) begin
+        int key;
+        bir_lookup list [$];
+        key = set_key(m.hdr.addr + 34'(i));
+        if (!pend.exists(key)) continue;
+        list = pend[key];
+        foreach (list[j]) if (eligible(list[j])) cands.push_back(list[j]);
+      end
       foreach (cands[i]) begin
         msg_t outs [$];
         int v;
         int hit;
-        if (depth > 0 && !relevant(cands[i], m.hdr.addr)) continue;
+        if (depth > 0 && !relevant(cands[i], m)) continue;
         v = try_apply(cands[i], outs);
         if (v == V_RETRY) continue;
         hit = -1;

@@ -226,6 +226,8 @@ module bir_slice_tb;
   bit        gen_req [8];
   bit        gen_snp [8];
   int        hot_percent = 0;
+  int        blk_share = 0;
+  int        blk_sent = 0;
   bit [33:0] hot_host_lines [8][$];
   bit [33:0] hot_dev_lines [8][$];
   bit [33:0] shared_lines [$];
@@ -346,9 +348,25 @@ module bir_slice_tb;
   endfunction
 
   function automatic void send_rsp(int host, bit [33:0] line, bit [11:0] bitag, int ldid, int dev,
-                                   bit [3:0] op = 4'h0);
+                                   bit [3:0] op = 4'h0, bit [1:0] len = 2'd0);
+    hdr_t h;
     if (op == 4'h0) op = 4'(4 + $urandom_range(0, 2));
-    send_queue[host][1].push_back(make_hdr(op, line, bitag, 4'(ldid), dev));
+    h = make_hdr(op, line, bitag, 4'(ldid), dev);
+    h.len = len;
+    send_queue[host][1].push_back(h);
+  endfunction
+
+  // A Blk BISnp of 2 (len 1) or 4 (len 2) lines from an aligned line address
+  function automatic bit [11:0] send_snp_form(int dev, bit [33:0] base, int ldid, int len);
+    bit [11:0] bitag;
+    hdr_t      h;
+    bitag = next_bitag[dev];
+    next_bitag[dev] = next_bitag[dev] + 1;
+    h = make_hdr(4'(8 + $urandom_range(0, 2)), base, bitag, 4'(ldid), dev);
+    h.len = 2'(len);
+    send_queue[8 + dev][1].push_back(h);
+    blk_sent++;
+    return bitag;
   endfunction
 
   function automatic void send_raw(int link, int cls, hdr_t h);
@@ -407,8 +425,10 @@ module bir_slice_tb;
       schedule(8 + dev, 0, make_hdr(OP_CMP, req_line[m.link][m.hdr.tag], m.hdr.tag, 4'd0, dev), delay);
     end
     if (auto_respond && m.link < 8 && m.cls == 1) begin
-      schedule(m.link, 1, make_hdr(4'(4 + $urandom_range(0, 2)), m.hdr.addr, m.hdr.tag, m.hdr.ldid,
-                                   int'(m.hdr.port)), delay);
+      hdr_t h;
+      h = make_hdr(4'(4 + $urandom_range(0, 2)), m.hdr.addr, m.hdr.tag, m.hdr.ldid, int'(m.hdr.port));
+      h.len = m.hdr.len;
+      schedule(m.link, 1, h, delay);
     end
   endfunction
 
@@ -457,7 +477,13 @@ module bir_slice_tb;
         int ldid;
         bit [33:0] line;
         line = pick_dev_line(d, ldid);
-        void'(send_snp(d, line, ldid));
+        if (blk_share > 0 && $urandom_range(0, 99) < blk_share) begin
+          int len;
+          len = $urandom_range(1, 2);
+          void'(send_snp_form(d, line & ~34'((len == 1) ? 1 : 3), ldid, len));
+        end else begin
+          void'(send_snp(d, line, ldid));
+        end
       end
     end
   endfunction
@@ -1106,6 +1132,14 @@ module bir_slice_tb;
     return n;
   endfunction
 
+  function automatic int seen_times(int link, int cls, bit [33:0] line, bit [11:0] tag);
+    int count;
+    count = 0;
+    foreach (seen[i])
+      if (seen[i].link == link && seen[i].cls == cls && seen[i].hdr.addr == line && seen[i].hdr.tag == tag) count++;
+    return count;
+  endfunction
+
   function automatic bit seen_tag(int link, int cls, bit [3:0] op, bit [33:0] line, bit [11:0] tag);
     foreach (seen[i])
       if (seen[i].link == link && seen[i].cls == cls && (op == 4'h0 || seen[i].hdr.opcode == op) &&
@@ -1137,7 +1171,7 @@ module bir_slice_tb;
   function automatic void answer_snoop(int host, bit [33:0] line, bit [11:0] bitag);
     foreach (seen[i]) begin
       if (seen[i].link == host && seen[i].cls == 1 && seen[i].hdr.addr == line && seen[i].hdr.tag == bitag) begin
-        send_rsp(host, line, bitag, int'(seen[i].hdr.ldid), int'(seen[i].hdr.port));
+        send_rsp(host, line, bitag, int'(seen[i].hdr.ldid), int'(seen[i].hdr.port), 4'h0, seen[i].hdr.len);
         return;
       end
     end
@@ -1945,6 +1979,55 @@ module bir_slice_tb;
     closed_loop(0);
   endtask
 
+  // BISnps of one bank and, twice as many, of the bank before it stream to a host
+  // whose answers wait for ANS credits in the other banks. The host lets its ANS credits through
+  // one at a time, so that in the cycle after each one an answer leaves, the last
+  // BISnp waits in its egress and the bank's next BISnp is offered.
+  task automatic snoop_answer_race(int bank);
+    int        host;
+    int        earlier;
+    bit [33:0] snoop_line [$];
+    bit [11:0] snoop_tag [$];
+    host = (bank + 5) % 8;
+    hold_ans_credits(host);
+    seen.delete();
+    earlier = received[host][0];
+    closed_loop(1);
+
+    for (int k = 0; k < 16; k++) begin
+      int dev;
+      dev = k % 8;
+      void'(send_req(host, set_line((bank + 1 + k % 6) % 8, 100 + k, 1400 + 128 * bank + k, dev,
+                                    ldid_for(host, dev)), dev));
+    end
+    wait_cycles(40);
+    if (received[host][0] != earlier) fail("answers left for a host without ANS credits");
+
+    for (int k = 0; k < 96; k++) begin
+      int        dev;
+      int        ldid;
+      bit [33:0] line;
+      dev = k % 8;
+      ldid = ldid_for(host, dev);
+      line = set_line((bank + 7 * int'(k % 3 != 0)) % 8, 120 + k, 1420 + 128 * bank + k, dev, ldid);
+      snoop_line.push_back(line);
+      snoop_tag.push_back(send_snp(dev, line, ldid));
+    end
+    wait_cycles(15);
+    for (int k = 0; k < 16; k++) begin
+      allow[host][0]++;
+      wait_cycles(4 + k % 3);
+    end
+
+    withhold[host][0] = 0;
+    wait_quiet("BISnps and answers meet at one host's egress");
+    foreach (snoop_line[k])
+      if (seen_times(host, 1, snoop_line[k], snoop_tag[k]) != 1)
+        fail($sformatf("BISnp %h of bank %0d reached host %0d %0d times", snoop_line[k], bank, host,
+                       seen_times(host, 1, snoop_line[k], snoop_tag[k])));
+    closed_loop(0);
+  endtask
+
   // CREDIT_OVERFLOW on every egress counter
   task automatic every_counter_overflow();
     reg_write(REG_ERROR_STATUS, 32'h1FF);
@@ -2005,6 +2088,85 @@ module bir_slice_tb;
     reg_write(REG_ERROR_STATUS, 32'h1FF);
   endtask
 
+`ifdef BIR_BLOCK_BI
+  // --------------------------------------------------------------------------
+  // Blk forms
+  // --------------------------------------------------------------------------
+  task automatic blk_forms();
+    int        host;
+    int        dev;
+    int        ldid;
+    int        other;
+    int        other_dev;
+    bit [33:0] base;
+    bit [33:0] filler [2];
+    bit [11:0] filler_tag [2];
+    bit [11:0] tag [3];
+    bit [11:0] bitag;
+    bit [11:0] single;
+    host = 3;
+    dev = 6;
+    ldid = ldid_for(host, dev);
+    other = 4;
+    other_dev = 1;
+
+    // aligned forms, forwarded on one BISnp credit and answered once
+    for (int len = 1; len <= 2; len++) begin
+      base = random_line(dev, ldid) & ~34'((len == 1) ? 1 : 3);
+      hold_snp_credits(host);
+      seen.delete();
+      allow[host][1] = 1;
+      bitag = send_snp_form(dev, base, ldid, len);
+      expect_seen(host, 1, 4'h0, base, bitag, "Blk BISnp on one credit");
+      withhold[host][1] = 0;
+      allow[host][1] = 0;
+      answer_snoop(host, base, bitag);
+      expect_seen(8 + dev, 0, 4'h0, base, bitag, "Blk BIRsp");
+      wait_quiet("Blk form answered");
+      if (seen_times(host, 1, base, bitag) != 1 || seen_times(8 + dev, 0, base, bitag) != 1)
+        fail($sformatf("Blk form of %0d lines forwarded %0d times and answered %0d times", 2 * len,
+                       seen_times(host, 1, base, bitag), seen_times(8 + dev, 0, base, bitag)));
+    end
+
+    // line 2 held by a REQ entry and line 1 retried in a full set
+    seen.delete();
+    base = random_line(dev, ldid) & ~34'h3;
+    tag[0] = send_req(host, base + 2, dev);
+    expect_seen(host, 0, OP_GO, base + 2, tag[0], "REQ entry on a line of a Blk form");
+    for (int k = 0; k < 2; k++) begin
+      filler[k] = set_line(line_bank(base + 1, 8), int'(line_set(base + 1)), 1900 + k, other_dev,
+                           ldid_for(other, other_dev));
+      filler_tag[k] = send_req(other, filler[k], other_dev);
+      expect_seen(other, 0, OP_GO, filler[k], filler_tag[k], "set of a Blk line filled");
+    end
+    bitag = send_snp_form(dev, base, ldid, 2);
+    expect_silence(80, "Blk BISnp with a held line and a retried line");
+    send_cmp(other_dev, filler[0], filler_tag[0]);
+    expect_silence(60, "Blk BISnp with a held line");
+    send_cmp(dev, base + 2, tag[0]);
+    expect_seen(host, 1, 4'h0, base, bitag, "Blk BISnp after the promotion of its held line", 300);
+
+    // waiters on the form's lines are promoted line by line at the Blk BIRsp
+    for (int i = 0; i < 3; i++) begin
+      tag[i] = send_req(host, base + 34'(i), dev);
+      expect_seen(host, 0, OP_HOLD, base + 34'(i), tag[i], "REQ held on a Blk line");
+    end
+    single = send_snp(dev, base + 3, ldid);
+    expect_silence(60, "BISnp held on a Blk line");
+    answer_snoop(host, base, bitag);
+    for (int i = 0; i < 3; i++)
+      expect_seen(host, 0, OP_RELEASE, base + 34'(i), tag[i], "REQ released at the Blk BIRsp");
+    expect_seen(host, 1, 4'h0, base + 3, single, "BISnp promoted at the Blk BIRsp");
+    expect_seen(8 + dev, 0, 4'h0, base, bitag, "Blk BIRsp after every line retired");
+    answer_snoop(host, base + 3, single);
+    for (int i = 0; i < 3; i++) send_cmp(dev, base + 34'(i), tag[i]);
+    send_cmp(other_dev, filler[1], filler_tag[1]);
+    wait_quiet("Blk form with waiters");
+    if (seen_times(host, 1, base, bitag) != 1 || seen_times(8 + dev, 0, base, bitag) != 1)
+      fail("Blk form with waiters not forwarded and answered exactly once");
+  endtask
+`endif
+
   // ==========================================================================
   // workload: every link saturated, closed-loop partners, throughput figure
   // ==========================================================================
@@ -2025,6 +2187,9 @@ module bir_slice_tb;
     return_max = 3;
     react_min = 1;
     react_max = 8;
+`ifdef BIR_BLOCK_BI
+    blk_share = 10;
+`endif
     all_generators(1);
     wait_cycles(1000);
     snapshot_read(cycles[0], lookups[0], retries[0], replays[0], at[0]);
@@ -2034,6 +2199,9 @@ module bir_slice_tb;
     retry_share = real'(retries[1] - retries[0]) / real'(lookups[1] - lookups[0]);
     $display("workload: %0d lookups, %0d retries, %0d replays in %0d core cycles",
              lookups[1] - lookups[0], retries[1] - retries[0], replays[1] - replays[0], cycles[1] - cycles[0]);
+`ifdef BIR_BLOCK_BI
+    $display("workload: %0d Blk BISnps sent", blk_sent);
+`endif
     $display("FIGURE lookups_per_cycle %0.3f", per_cycle);
     $display("FIGURE retry_share %0.5f", retry_share);
     if (cycles[1] - cycles[0] < 5000) fail("measurement window shorter than 5,000 cycles");
@@ -2251,6 +2419,11 @@ module bir_slice_tb;
     if (value != 32'h3) fail($sformatf("ERROR_STATUS %h after the verdict table", value));
     every_bank_two_ways();
     check_counters("two ways of every bank", 3);
+`ifdef BIR_BLOCK_BI
+    blk_forms();
+    check_counters("Blk forms", 4);
+    check_errors("Blk forms", 0);
+`endif
   endtask
 
   // ==========================================================================
@@ -2691,6 +2864,7 @@ module bir_slice_tb;
     case_no_reserve();
     case_reserve_any();
     for (int bank = 0; bank < 8; bank++) case_result_room(bank);
+    for (int bank = 0; bank < 8; bank++) snoop_answer_race(bank);
     check_counters("backpressure");
     check_errors("backpressure", 0);
     if (model.error_status != 0) fail("errors under back-pressure");
