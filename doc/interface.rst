@@ -326,6 +326,13 @@ counter snapshot during traffic                 counts up to the core cycle of t
 A retried lookup repeats until it takes a final verdict. It waits for other
 lookups of its set to retire, so the slice gives no bound on its latency.
 
+Answers that wait for one output link are served round robin over the banks.
+While an answer waits at the head of its bank's result buffer and its class
+has room at the output, at most ``NUM_BANKS`` - 1 answers from other banks
+leave on that link before it. A partner that keeps returning credits
+therefore sees every waiting answer within a bounded number of answers, and
+no bank can be starved by the others.
+
 Blk forms
 ---------
 
