@@ -202,7 +202,9 @@ Run              What it does and checks                                        
                  the same device to another host passes; cases 3 and 4, and case 8 in
                  every bank. In every bank, BISnps of that bank and the one before it
                  stream to a host whose ANS credits come back one at a time, while
-                 answers wait in the other banks; every BISnp arrives exactly once
+                 answers wait in the other banks; every BISnp arrives exactly once.
+                 Answer fairness over the banks on every host and device link
+                 (section 7)
 ``routing``      a BISnp through each of the 128 route entries; a host owning LDs 2 and R6
                  10 of one device with BISnps of the other LD held on its requests and
                  on an SNP entry; a rewritten route entry
@@ -314,6 +316,47 @@ unaligned forms       BAD_LENGTH for both lengths on BISnp and BIRsp, in both re
 The bench does not check that a Blk header leaves in the cycle range of the
 last line's verdict, because the ports do not show that verdict.
 
+Answer fairness
+===============
+
+The answers that wait for one output link are served round robin over the
+banks (Interface, section 4.6). While an answer waits at the head of its
+bank's result buffer, at most ``NUM_BANKS`` - 1 answers of other banks may
+leave on the link before it. ``backpressure`` checks this on the ANS class of
+every host link and on every device link, one link at a time.
+
+The partner of the watched link withholds its credits until two answers of
+every bank are waiting, and then returns them one at a time, 6 to 14 cycles
+apart. Meanwhile 64 more lookups go to random banks, 80 in all, each line in
+a set of its own so that none is retried. The answers for a host come from
+its own REQs. The BIRsps for device ``d`` come from its BISnps, all routed
+to host ``(d + 5) mod 8``, which sends the BIRsps once every BISnp has
+arrived. No other link receives answers during the case, so every result in
+the banks is for the watched link.
+
+The ports do not show when an answer reaches its result buffer, so the bench
+derives a conservative time. The feeding link sends one lookup at a time, so
+the next credit pulse of its class marks that lookup's final verdict
+(Interface, section 3.2). Its answer is taken as waiting 8 cycles after the
+pulse, which is the uncontended answer latency (Interface, section 7.2) and
+covers the path from verdict to result buffer. A bank has an answer waiting
+when more of its answers have reached that time than have left.
+
+The bank of each answer follows from its line address (Interface, section
+4.1). Between two answers of one bank on the link, the bench counts the
+answers of other banks that leave while that bank had an answer waiting. The
+bank is judged at the departure of the header before the counted one, which
+allows for one answer that the output took before the bank's answer was
+ready. A count above ``NUM_BANKS`` - 1 fails the run. The first answer of
+each bank is not judged, because the ports do not show what the output held
+when the credits started.
+
+The run prints the largest count and the number of answers counted for each
+link. On the current RTL the largest count was 7 on all 16 links with seeds 1
+to 10 and zero, all-ones and random initial values, and 188 to 459 answers
+were counted for each link. Round robin over a backlog in every bank gives
+exactly 7.
+
 Figures
 =======
 
@@ -340,50 +383,53 @@ The runs were built with Verilator from the design description of each
 revision (``make bench-base`` and ``make bench-blk``) and run with
 ``+period_ns=1.0``. Every ``base`` run passes. The ``base`` runs also passed
 with ``+verilator+seed+1`` and all-ones initial values, which is how the
-mutant check runs them, and ``backpressure`` passed with seeds 1 to 6 and
-all-ones initial values. The wall time of each run, one after the other on a
-loaded machine, is listed below.
+mutant check runs them, and ``backpressure`` passed with seeds 1 to 10 and
+zero, all-ones and random initial values. The wall time of each run, one
+after the other on a loaded machine, is listed below.
 
 ================ ============= ============= =========================================
 Run              ``base``      ``blk``       Note
 ================ ============= ============= =========================================
-``workload``     pass, 1.9 s   pass, 2.9 s   448 Blk BISnps in ``blk``
-``latency``      pass, 2.4 s   pass, 2.1 s
-``verdicts``     pass, 0.5 s   pass, 0.9 s
+``workload``     pass, 1.7 s   pass, 2.9 s   448 Blk BISnps in ``blk``
+``latency``      pass, 1.7 s   pass, 2.1 s
+``verdicts``     pass, 0.6 s   pass, 0.9 s
 ``errors``       pass, 1.8 s   pass, 2.8 s
-``credits``      pass, 0.7 s   pass, 0.8 s
-``backpressure`` pass, 1.2 s   pass, 1.7 s   the race case adds about 0.3 s
-``routing``      pass, 0.6 s   pass, 0.7 s
-``registers``    pass, 2.6 s   pass, 3.1 s
-``core_reset``   pass, 0.9 s   pass, 1.2 s
+``credits``      pass, 0.4 s   pass, 0.8 s
+``backpressure`` pass, 4.7 s   pass, 1.7 s   the race case adds about 0.3 s, the
+                                             fairness cases about 3.5 s
+``routing``      pass, 0.8 s   pass, 0.7 s
+``registers``    pass, 2.5 s   pass, 3.1 s
+``core_reset``   pass, 1.0 s   pass, 1.2 s
 ``fabric_reset`` pass, 0.7 s   pass, 0.8 s
-``ordering``     pass, 1.0 s   pass, 1.1 s
-``stress``       pass, 2.4 s   pass, 3.2 s
+``ordering``     pass, 1.1 s   pass, 1.1 s
+``stress``       pass, 2.7 s   pass, 3.2 s
 ================ ============= ============= =========================================
 
-The twelve ``base`` runs take 17 s together. The ``blk`` column was measured
-on a development version of the Blk RTL, which splits and merges the forms,
-built with the file list of its own design description. On the RTL as it
-stands in the repository, which has no Blk forms yet, ``make bench-blk``
-passes ten runs. ``verdicts`` fails at its first Blk case (no Blk BISnp is
-forwarded) and ``workload`` fails at its drain with 648 headers owed.
+The twelve ``base`` runs take 20 s together. The ``blk`` column was measured
+before the fairness cases were added, on a development version of the Blk
+RTL, which splits and merges the forms, built with the file list of its own
+design description. On the RTL as it stands in the repository, which has no
+Blk forms yet, ``make bench-blk`` passes ten runs. ``verdicts`` fails at its
+first Blk case (no Blk BISnp is forwarded) and ``workload`` fails at its
+drain with 648 headers owed.
 
 Mutants
 -------
 
 The sign-off mutant check (``signoff run signoff/bir_slice.toml --only
-mutants``, default seed) was run three times: on the bench before the cases
-of section 5, after them, and after the BISnp race of ``backpressure`` and
-the Blk cases were added. The RTL changed between the first two runs, which
-moved a few mutants of the draw. The third run drew the same mutants as the
-second. The results are listed below.
+mutants``, default seed) was run four times: on the bench before the cases
+of section 5, after them, after the BISnp race of ``backpressure`` and the
+Blk cases were added, and after the fairness cases of section 7 were added.
+The RTL changed between the first two runs, which moved a few mutants of the
+draw. The later runs drew the same mutants as the second. The results are
+listed below.
 
-=============== ========== ========== ========== =====
-Draw            First      Second     Third      Bar
-=============== ========== ========== ========== =====
-all modules     19 of 30   25 of 30   25 of 30   26
-control logic   18 of 20   18 of 20   19 of 20   14
-=============== ========== ========== ========== =====
+=============== ========== ========== ========== ========== =====
+Draw            First      Second     Third      Fourth     Bar
+=============== ========== ========== ========== ========== =====
+all modules     19 of 30   25 of 30   25 of 30   26 of 30   26
+control logic   18 of 20   18 of 20   19 of 20   19 of 20   14
+=============== ========== ========== ========== ========== =====
 
 The survivors of the first run were answered with the checks below, each
 from the Interface.
@@ -416,7 +462,20 @@ in a copy of the RTL, also failed the run with seeds 1 to 8 and all-ones
 initial values. The mutant was drawn for control logic, so the figure over
 all modules did not move.
 
-The survivors of the third run and the reasons are listed below.
+The Interface now bounds the answers of other banks that may pass a waiting
+answer on one link (section 4.6), so the survivor of the third run that wrote
+the device round-robin pointer of the answer crossbar to the neighbour device
+changes a specified result. In the drawn mutant the picks of device link 3
+move the pointer of device link 2, and the pointer of device link 3 stays at
+its reset value, so device link 3 is served in a fixed order over the banks.
+The fairness cases of section 7 run on every device link with the other
+device links idle. The same change, made by hand in a copy of the RTL, failed
+``backpressure`` on device link 3 with a count of 8 for seeds 1 to 3 and
+all-ones initial values. Every host pointer written to the neighbouring host,
+also made by hand, failed it on a host link. The fourth run caught the
+mutant in ``backpressure`` and meets the bar over all modules.
+
+The survivors of the fourth run and the reasons are listed below.
 
 =========================================== ================================================================
 Survivor                                    Reason
@@ -427,8 +486,6 @@ request of a slot that is not pending       the bank grants a read slot that the
                                             latency stayed 8
 fabric reset synchronizer bypassed          the slave leaves reset at once instead of at the second edge;
                                             no transfer may start before the third edge
-device round-robin pointer of the answer    fairness between banks towards one device; the Interface
-crossbar written to the neighbour device    gives no fairness or delivery bound
 reset value of one reservation flag         the flag is cleared when a slot is filled, so the value is never
 (device link 1)                             read
 preference of bank 6 (device link 4)        the link still prefers bank 6 in cycles in which its target does
@@ -436,8 +493,8 @@ preference of bank 6 (device link 4)        the link still prefers bank 6 in cyc
 SRAM enable held on in bank 6, way 1        extra reads in idle cycles, which no compare uses
 =========================================== ================================================================
 
-The third run misses the bar over all modules by one mutant. No survivor
-changes a result that the Interface specifies at the ports.
+No survivor of the fourth run changes a result that the Interface specifies
+at the ports.
 
 Coverage
 --------
@@ -488,24 +545,31 @@ free.
   wait for a lookup of its set to retire. RETRY_COUNT is only required to
   count at least one retry for each lookup forced to retry.
 * Partner rule 1 requires ANS credits to come back without waiting for other
-  traffic, not at once. Case 8 and the race case of ``backpressure`` return
-  them late.
+  traffic, not at once. Case 8, the race case and the fairness cases of
+  ``backpressure`` return them late.
 * A host answers a Blk BISnp with one Blk BIRsp that echoes the form's line
   address, BITag, LD-ID and ``len`` (partner rule 6).
 * Partner rule 2 lets a host withhold BISnp credits until the slice accepts
   its BIRsp. The blocking host of the bench takes acceptance as the return of
   the BIRsp's RSP credit, which is the latest point.
-* The Interface gives no fairness between links or banks and no bound on the
-  latency of a lookup that is not retried. A CMP that never reaches a set
-  kept busy by retried REQs would stop every lookup of that set, so the bench
-  allows it 400 cycles and counts a longer wait as a deadlock.
+* The Interface gives no fairness between links and no bound on the latency
+  of a lookup that is not retried. A CMP that never reaches a set kept busy
+  by retried REQs would stop every lookup of that set, so the bench allows it
+  400 cycles and counts a longer wait as a deadlock.
 * Which way an allocation takes is not specified, so no test requires a
   write-slot replay outside the workload.
+* An answer that leaves on a link is judged at the port. Every answer that
+  leaves had room at the output, so the room of the class is not judged on
+  its own. The output may hold one answer taken before the waiting answer was
+  ready, and the fairness check allows for it (section 7). The Interface does
+  not give the depth of the output, so an output that held more answers would
+  need a larger allowance.
 
 Not covered
 ===========
 
-The cycle in which a Blk header leaves is not checked (section 6). No test
+The cycle in which a Blk header leaves is not checked (section 6), nor is
+the first answer of each bank in the fairness cases (section 7). No test
 sends a Blk form whose lines meet a route mismatch or an unexpected BIRsp,
 because the Interface does not give the outcome of such a form beyond the
 error of each line.

@@ -223,6 +223,23 @@ module bir_slice_tb;
   bit        measure_latency = 0;
   int        worst_latency = 0;
 
+  // Answer fairness over the banks
+  localparam int FAIR_SETTLE = 8;
+
+  int        fair_link = -1;
+  int        fair_feed_link;
+  int        fair_feed_class;
+  hdr_t      fair_feed [$];
+  int        fair_feed_bank [$];
+  int        fair_in_flight = -1;
+  longint    fair_known [16][$];
+  int        fair_left [16];
+  int        fair_passed [16];
+  bit        fair_seen [16];
+  longint    fair_previous = -1;
+  int        fair_worst = 0;
+  int        fair_counted = 0;
+
   bit        gen_req [8];
   bit        gen_snp [8];
   int        hot_percent = 0;
@@ -324,14 +341,20 @@ module bir_slice_tb;
   // --------------------------------------------------------------------------
   // Sending
   // --------------------------------------------------------------------------
-  function automatic bit [11:0] send_req(int host, bit [33:0] line, int dev);
+  function automatic hdr_t request_hdr(int host, bit [33:0] line, int dev);
     bit [11:0] tag;
     tag = next_tag[host];
     next_tag[host] = next_tag[host] + 1;
     req_line[host][tag] = line;
     req_dev[host][tag] = dev;
-    send_queue[host][0].push_back(make_hdr(OP_REQ, line, tag, 4'd0, dev));
-    return tag;
+    return make_hdr(OP_REQ, line, tag, 4'd0, dev);
+  endfunction
+
+  function automatic bit [11:0] send_req(int host, bit [33:0] line, int dev);
+    hdr_t h;
+    h = request_hdr(host, line, dev);
+    send_queue[host][0].push_back(h);
+    return h.tag;
   endfunction
 
   function automatic bit [11:0] send_snp(int dev, bit [33:0] line, int ldid, bit [3:0] op = 4'h0);
@@ -430,6 +453,55 @@ module bir_slice_tb;
       h.len = m.hdr.len;
       schedule(m.link, 1, h, delay);
     end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Answer fairness
+  // --------------------------------------------------------------------------
+  // The feed sends one lookup at a time, so that the next credit pulse of its
+  // link and class marks that lookup's final verdict. Its answer is then taken
+  // as waiting in its bank FAIR_SETTLE cycles later, the uncontended answer
+  // latency, which covers the path from verdict to result buffer.
+  function automatic void feed_fairness();
+    if (fair_link < 0) return;
+    if (fair_in_flight >= 0 && credits[fair_feed_link][fair_feed_class] == 4) begin
+      fair_known[fair_in_flight].push_back(cycle + FAIR_SETTLE);
+      fair_in_flight = -1;
+    end
+    if (fair_in_flight < 0 && fair_feed.size() > 0 && credits[fair_feed_link][fair_feed_class] == 4) begin
+      send_queue[fair_feed_link][fair_feed_class].push_back(fair_feed.pop_front());
+      fair_in_flight = fair_feed_bank.pop_front();
+    end
+  endfunction
+
+  function automatic int known_by(int bank, longint at);
+    int count;
+    count = 0;
+    foreach (fair_known[bank][i]) if (fair_known[bank][i] <= at) count++;
+    return count;
+  endfunction
+
+  // Between two answers of one bank on the watched link, an answer of another bank
+  // counts against it only if the bank held a waiting answer when the previous
+  // header left. This allows for one header that the output took before the
+  // bank's answer was ready.
+  function automatic void judge_fairness(msg_t m);
+    int bank;
+    bank = line_bank(m.hdr.addr, model.num_banks);
+    for (int b = 0; b < model.num_banks; b++) begin
+      if (b == bank || !fair_seen[b] || fair_previous < 0) continue;
+      if (known_by(b, fair_previous) <= fair_left[b]) continue;
+      fair_passed[b]++;
+      fair_counted++;
+      if (fair_passed[b] > fair_worst) fair_worst = fair_passed[b];
+      if (fair_passed[b] > model.num_banks - 1)
+        fail_now($sformatf("%0d answers of other banks passed a waiting answer of bank %0d on link %0d",
+                           fair_passed[b], b, fair_link));
+    end
+    fair_passed[bank] = 0;
+    fair_seen[bank] = 1;
+    fair_left[bank]++;
+    fair_previous = cycle;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -543,6 +615,7 @@ module bir_slice_tb;
         scheduled.delete(i);
       end
     end
+    feed_fairness();
     generate_traffic();
 
     hv = '0;
@@ -721,6 +794,7 @@ module bir_slice_tb;
         last_activity = cycle;
         model.observe(m);
         if (keep_log) seen.push_back(m);
+        if (link == fair_link && c == 0) judge_fairness(m);
         credit_due[link][c].push_back(cycle + $urandom_range(return_min, return_max));
         react(m);
       end
@@ -2028,6 +2102,112 @@ module bir_slice_tb;
     closed_loop(0);
   endtask
 
+  // A line of slice 0 owned by the given device and LD, in the given bank and in a
+  // set of its own. A third BISnp in one set would be retried until the host answers,
+  // and the host answers only once every BISnp has arrived.
+  bit fair_set_used [int];
+
+  function automatic bit [33:0] bank_line(int bank, int dev, int ldid);
+    bit [33:0] line;
+    do line = random_line(dev, ldid);
+    while (line_bank(line, model.num_banks) != bank || fair_set_used.exists(model.set_key(line)));
+    fair_set_used[model.set_key(line)] = 1;
+    return line;
+  endfunction
+
+  // Banks of the fed lookups: two rounds over every bank, then random banks
+  function automatic int fair_bank(int k);
+    return (k < 2 * model.num_banks) ? k % model.num_banks : int'($urandom_range(0, model.num_banks - 1));
+  endfunction
+
+  // Runs the feed prepared in fair_feed while the partner of the watched link
+  // returns its credits one at a time. Its slice counter must be at 0 and withheld.
+  task automatic fairness_drain(int link, int feed_link, int feed_class, string what);
+    int total;
+    int earlier;
+    int waited;
+    total = fair_feed.size();
+    earlier = received[link][0];
+    fair_feed_link = feed_link;
+    fair_feed_class = feed_class;
+    for (int b = 0; b < 16; b++) begin
+      fair_known[b].delete();
+      fair_left[b] = 0;
+      fair_passed[b] = 0;
+      fair_seen[b] = 0;
+    end
+    fair_in_flight = -1;
+    fair_previous = -1;
+    fair_worst = 0;
+    fair_counted = 0;
+    fair_link = link;
+
+    // the first two rounds over the banks wait for credits
+    waited = 0;
+    while ((fair_feed.size() > total - 2 * model.num_banks || fair_in_flight >= 0) && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(FAIR_SETTLE);
+    if (received[link][0] != earlier) fail({what, ": answers left without egress credits"});
+
+    // one credit at a time while the feed goes on
+    waited = 0;
+    while (received[link][0] < earlier + total) begin
+      allow[link][0]++;
+      wait_cycles($urandom_range(6, 14));
+      waited++;
+      if (waited > 4 * total) fail($sformatf("%s: %0d of %0d answers arrived", what,
+                                             received[link][0] - earlier, total));
+    end
+    fair_link = -1;
+    withhold[link][0] = 0;
+    allow[link][0] = 0;
+    wait_quiet(what);
+    $display("%s: %0d answers, at most %0d of other banks passed a waiting answer (%0d counted)", what, total,
+             fair_worst, fair_counted);
+  endtask
+
+  // Answers of every bank for one host, which sends its REQs one at a time
+  task automatic fairness_host(int host, int count);
+    hold_ans_credits(host);
+    auto_complete = 1;
+    fair_set_used.delete();
+    for (int k = 0; k < count; k++) begin
+      int dev;
+      int bank;
+      dev = k % 8;
+      bank = fair_bank(k);
+      fair_feed.push_back(request_hdr(host, bank_line(bank, dev, ldid_for(host, dev)), dev));
+      fair_feed_bank.push_back(bank);
+    end
+    fairness_drain(host, host, 0, $sformatf("answer fairness on host %0d", host));
+    auto_complete = 0;
+  endtask
+
+  // BIRsps of every bank for one device. Its BISnps go to one host, which answers
+  // them one at a time once all have arrived.
+  task automatic fairness_device(int dev, int host, int count);
+    int earlier;
+    hold_birsp_credits(dev);
+    earlier = received[host][1];
+    fair_set_used.delete();
+    for (int k = 0; k < count; k++) begin
+      int        bank;
+      int        ldid;
+      bit [33:0] line;
+      bit [11:0] bitag;
+      bank = fair_bank(k);
+      ldid = ((host - dev) & 7) + 8 * (k % 2);
+      line = bank_line(bank, dev, ldid);
+      bitag = send_snp(dev, line, ldid);
+      fair_feed.push_back(make_hdr(4'(4 + $urandom_range(0, 2)), line, bitag, 4'(ldid), dev));
+      fair_feed_bank.push_back(bank);
+    end
+    wait_received(host, 1, earlier + count, "BISnps before the BIRsp fairness case", 3000);
+    fairness_drain(8 + dev, host, 1, $sformatf("answer fairness on device %0d", dev));
+  endtask
+
   // CREDIT_OVERFLOW on every egress counter
   task automatic every_counter_overflow();
     reg_write(REG_ERROR_STATUS, 32'h1FF);
@@ -2865,6 +3045,10 @@ module bir_slice_tb;
     case_reserve_any();
     for (int bank = 0; bank < 8; bank++) case_result_room(bank);
     for (int bank = 0; bank < 8; bank++) snoop_answer_race(bank);
+    for (int link = 0; link < 8; link++) begin
+      fairness_host(link, 80);
+      fairness_device(link, (link + 5) % 8, 80);
+    end
     check_counters("backpressure");
     check_errors("backpressure", 0);
     if (model.error_status != 0) fail("errors under back-pressure");
