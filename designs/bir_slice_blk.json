@@ -9,6 +9,8 @@
     "rtl/bir_route_table.sv",
     "rtl/bir_regs.sv",
     "rtl/bir_ahb_slave.sv",
+    "rtl/bir_blk_split.sv",
+    "rtl/bir_blk_merge.sv",
     "rtl/bir_link_rx.sv",
     "rtl/bir_bank_arb.sv",
     "rtl/bir_req_xbar.sv",

@@ -32,6 +32,8 @@ Unit                  Copies    Content
 ``bir_link_tx``       16        one-slot class queues that drive the pins, credit counters, BISnp
                                 credit counter and reservation (host copies), ``link_up`` copy
 ``bir_sram_256x64``   16        wrapper of the ``fakeram_256x64`` macro
+``bir_blk_split``     16        ``blk`` only: line lookups of a Blk form at its link (section 13)
+``bir_blk_merge``     8         ``blk`` only: merged message of a Blk form at its bank (section 13)
 ===================== ========= =================================================================
 
 Host links are links 0 to 7 and device links 8 to 15 wherever a unit counts
@@ -174,8 +176,9 @@ Bits     Field          Content
 63       spare          tag bit 21 at a bank count other than 8, else 0
 ======== ============== ==================================================================
 
-In ``blk`` at 8 banks the spare bit marks a line of a Blk form. At another
-bank count the spare bit holds the tag, so ``blk`` needs 8 banks.
+In ``blk`` at 8 banks the spare bit marks a line of a Blk form (section 13.3).
+At another bank count the spare bit holds the tag, so ``blk`` needs 8 banks,
+and its elaboration stops at any other count.
 
 Reset walk
 ----------
@@ -201,7 +204,7 @@ Order Error                  Condition at E1
 ===== ====================== ==============================================================
 1     ``HEADER_OVERRUN``     no free slot in the class queue
 2     ``BAD_OPCODE``         opcode not of the class
-3     ``BAD_LENGTH``         ``len`` not 0 (``base``)
+3     ``BAD_LENGTH``         ``len`` not 0 (``base``), section 13.1 (``blk``)
 4     ``MISROUTED``          slice hash differs from ``CONTROL.SLICE_ID``
 5     ``ROUTE_MISS``         BISnp whose route-table entry is not valid
 ===== ====================== ==============================================================
@@ -521,3 +524,218 @@ Each source has at most one event per cycle. An egress link that finds both
 of its class counters at 15 in one cycle therefore counts one error. Each bank
 applies at most one verdict per cycle, so ``lookup_event``, ``retry_event``
 and ``replay_event`` keep one bit per bank.
+
+Blk forms
+=========
+
+In ``blk`` (define ``BIR_BLOCK_BI``) a BISnp or BIRsp with ``len`` 1 or 2
+takes one slot of its class queue and one ingress credit, and the slot works
+the form as one lookup for each line. Every line lookup carries the form's
+opcode, BITag and LD-ID, and for a BISnp its routed host. The lines of an
+aligned form share slice, set and stored tag and differ only in bank bits 1
+and 0 (Interface document, section 4.1), so the slot keeps the bank of the
+arriving line and a two-bit line counter that replaces those bits. Every
+change is under the define, and the ``base`` logic is unchanged.
+
+The form logic is held in the two units listed below, which are instantiated
+only under the define. Each is placed in ``bir_slice`` beside the unit that it
+serves, in the way that ``bir_bank_arb`` is placed beside its bank.
+
+=================== ======= ================= ==================================================
+Unit                Copies  Serves            Content
+=================== ======= ================= ==================================================
+``bir_blk_split``   16      ``bir_link_rx``   length check of a form, line counter, role code,
+                                              form state and owner of each class 1 slot,
+                                              effective bank and request of a form slot,
+                                              waiter reports and promotion notice of its link
+``bir_blk_merge``   8       ``bir_bank``      forward-pass decode, message of a form line,
+                                              result lengths, waiter report, promotion notice
+=================== ======= ================= ==================================================
+
+The plan gives one copy of each unit. The split state belongs to the class 1
+slots of one link, and the merge works on the verdict of one bank in its
+compare cycle, so one copy is placed for each link and for each bank. One
+shared copy would have to collect the slot state of 16 links or the verdicts of
+8 banks. Three parts of the form logic stay in the units that hold the data.
+The bank writes the spare bit of the entry (section 13.3), because that bit
+is on the one-cycle loop from SRAM read data to write data. The result buffer
+keeps ``device_len`` and the answer crossbar carries it. The egress link clears
+the low address bits, because a result holds one address for its host and its
+device message and only the egress link knows the length of the message that
+it sends.
+
+Split at the link
+-----------------
+
+The length check of ``blk``, made in ``bir_blk_split``, drops a header as
+``BAD_LENGTH`` when ``len`` is 3, when ``len`` is not 0 on a REQ or CMP, or
+when the form is not aligned (address bit 0 set at 2 lines, bits 1 or 0 set
+at 4 lines).
+
+A form slot issues one line at a time, in ascending bank order. The next line
+is issued only when the current one is settled, which means that it holds its
+entry (allocated, or promoted from waiter) or was dropped as a protocol error.
+A form therefore waits only for a way in a bank above those that it holds,
+and two forms that meet on one set cannot wait on each other. If the lines
+were issued together, a form could allocate one line while its other line
+waits behind a second form that holds the first form's line, and both forms
+would then wait for ever.
+
+The lookup carries its role in the form as a two-bit code, listed below.
+
+======= ============= ==================================================================
+Code    Name          Use
+======= ============= ==================================================================
+0       none          a single-line lookup
+1       line          a line with more to follow, which sends no BISnp or BIRsp
+2       last          the last line, which forwards the form with its own message
+3       forward       BISnp: the forward pass. BIRsp: the last line after an error,
+                      which forwards nothing
+======= ============= ==================================================================
+
+The slot goes on after each line report as follows.
+
+===================== ================================== ==================================
+Line outcome          BISnp form                         BIRsp form
+===================== ================================== ==================================
+retry or replay       same line again                    same line again
+allocated or retired  next line. Last: slot ends         next line. Last: slot ends
+became waiter         waits for the promotion notice,    (not possible)
+                      then next line. Last: forward pass
+protocol error        next line. Last: forward pass if   next line. Last: slot ends
+                      a line was settled, else the
+                      credit is given back
+forward pass          slot ends                          (not used)
+===================== ================================== ==================================
+
+The slot returns its ingress credit when it ends. A form is ordered against
+the other lookups of its class by set alone (section 4.2), so a form and any
+lookup of its class to the same set take their verdicts in arrival order.
+
+Merge
+-----
+
+``bir_blk_merge`` takes the verdict of its bank in the compare cycle and
+returns the message that the result buffer stores. The forwarded header is
+carried by the last line, so no count across banks is needed.
+
+* A BISnp line sends nothing when it allocates. The last line that allocates
+  pushes one BISnp with the form's ``len`` in place of its own. When the last
+  line became a waiter, or ended in a protocol error after a settled line,
+  the slot issues once more as a forward pass. The forward pass goes through
+  the issue path to the bank of the last line, takes no compare and no write,
+  and pushes the same BISnp into the result buffer. It is reported final and
+  is not counted in ``LOOKUP_COUNT``. The form's reserved host credit is spent
+  by this one header, and given back only when every line ended in an error.
+* A BIRsp line that retires sends no BIRsp, and promotes its waiter in the
+  usual way (RELEASE, or a single-line BISnp). The last line pushes one BIRsp
+  with the form's ``len`` when no earlier line ended in ``UNEXPECTED_RSP``.
+
+A result keeps the address of the line that pushed it. In ``blk`` it holds a
+second length, so that ``len`` belongs to its host message and ``device_len``
+to its device message, because a BIRsp form line can promote a single-line
+BISnp in the same result. The egress link clears address bits 1 and 0 as
+``len`` requires, which gives the form's first line on the pins.
+
+A form header that the last line pushes leaves in the cycle range of a
+single-line message. A forward pass after a promotion adds the issue path. In
+the directed simulation of section 13.6 the header of a two-line BISnp whose
+last line waited on a REQ left 13 cycles after the CMP that retired the REQ,
+against 7 for a single-line BISnp held in the same way.
+
+Spare bit and promotion notice
+------------------------------
+
+The spare bit of the entry is written by the SNP lookup that allocates the
+entry or becomes its waiter: 1 for a form line, else 0. A REQ that allocates
+writes 0, and every other write keeps the bit. For an entry with an SNP waiter
+the bit therefore marks the waiter.
+
+When a CMP or BIRsp retires an entry whose SNP waiter has the spare bit set,
+the waiter takes the entry as usual, but the bank sends no BISnp. Its
+``bir_blk_merge`` raises ``promote_valid`` with the waiter's device port
+instead, registered after the compare. The ``bir_blk_split`` of that device
+link moves the slot that waits on it to its next line or to the forward pass.
+The merge unit also reports whether a BISnp line became a waiter
+(``report_waiter``, beside the bank's ``report_final``).
+
+Limits and stalls
+-----------------
+
+A device link works on one BISnp form at a time, because the promotion notice
+names the device link and nothing more. The form in work is the owner of the
+link. Ownership passes to a pending form slot that waits for no older lookup
+of its class, so the owner never waits on another slot, and it is kept until
+the slot ends. A form slot that is not the owner requests no host credit and
+no bank. It stalls in its slot, and single-line BISnps, CMPs and every other
+link go on. A BIRsp form needs no notice, so the four RSP slots of a host link
+can each work a form.
+
+Each line takes the issue path after the report of the line before. In the
+directed simulation a four-line BISnp with free lines reached the host pins
+26 cycles after its header arrived, against 10 for a single-line BISnp, and a
+four-line BIRsp reached the device pins after 22 cycles, against 8.
+
+The Interface document forwards a BISnp form when every line has allocated or
+been promoted, and does not say what happens when a line ends in
+``ROUTE_MISMATCH``. The slice forwards the form, with its whole ``len``, when
+at least one line holds an entry, so that these entries can be retired by the
+host's BIRsp. The BIRsp of the failed line then ends in ``UNEXPECTED_RSP``, and
+the BIRsp form is not forwarded to the device.
+
+Timing and size
+---------------
+
+Nothing is added to the one-cycle loop of the bank. The spare bit of the write
+data comes from the registered lookup. The forward pass does not enter the
+compare stage, because it clears the compare valid at the read and sets a
+valid of its own. The message, notice and waiter flags from the compare are
+on the result and report paths, which end in registers. The line counter
+and the form state of a link are registers, and the effective bank of a slot
+is a two-bit mux before the request and issue logic.
+
+A timing check of both flow netlists at SS, unplaced and without buffering,
+gave 610 ps (``base``) and 606 ps (``blk``) from SRAM read data to the SRAM
+inputs, and 811 ps and 813 ps to the owed credits of E1. The worst path of
+``blk`` ran from the cadence register to a link's preferred bank in 867 ps,
+against 732 ps in ``base``. That logic is the same in both revisions, so the
+difference comes from ABC's mapping of the larger module and from the
+unbuffered fanout of the cadence, which the resizer repairs. These timing
+figures were taken before the form logic was moved into its two units, and
+the check was not repeated after the move.
+
+The flow synthesis (``flow/synth.tcl``, Yosys and ABC at the SS corner, before
+placement) gives 101,759 cells and 13,754 um2 for ``blk`` against 94,567 cells
+and 12,931 um2 for ``base``, which is 7.6% more cells and 6.4% more area. The
+flops grow from 17,044 to 17,588. With the form logic still inside
+``bir_link_rx`` and ``bir_bank`` the same synthesis gave 100,414 cells and the
+same flops. The 1,345 cells of the move come from the unit boundaries, because
+ABC maps each unit on its own before the netlist is flattened. The units that
+differ from ``base`` are listed below, and the others move by 1 cell or less.
+
+=================== ======= ============ ============ ===========
+Unit                Copies  ``base``     ``blk``      Added
+=================== ======= ============ ============ ===========
+``bir_blk_split``   16      0            4,218        4,218
+``bir_link_rx``     16      39,690       41,058       1,368
+``bir_blk_merge``   8       0            1,112        1,112
+``bir_rsp_xbar``    1       6,785        7,065        280
+``bir_req_xbar``    1       5,332        5,489        157
+``bir_bank``        8       26,600       26,656       56
+=================== ======= ============ ============ ===========
+
+Verification
+------------
+
+The ID register reads bit 8 as 1 in ``blk``. The twelve testbench runs of
+each revision pass on this RTL. Apart from the ``BAD_LENGTH`` cases, the Blk
+forms were tried only in a directed simulation outside the testbench, which
+sent forms with free lines, lines
+held by REQs on either the first or the last line in bank order, a form behind
+a single-line BISnp on one of its lines, a line in a full set, a line in
+``ROUTE_MISMATCH``, two forms and a single-line BISnp back to back from one
+device, and every length error, and checked the forwarded headers, the error
+count and the ingress credits. The directed simulation printed the same pin
+trace, cycle for cycle, before and after the form logic was moved into
+``bir_blk_split`` and ``bir_blk_merge``. A ``base`` synthesis (Yosys,
+``synth -flatten``) gave the same netlist with and without these changes.

@@ -27,6 +27,27 @@ module bir_bank
   output logic [7:0]   report_slot,
   output logic         report_final,
   output logic         report_error,
+`ifdef BIR_BLOCK_BI
+  output lookup_t      merge_lookup,
+  output logic [3:0]   merge_link,
+  output logic         merge_forward,
+  output logic         merge_applied,
+  output logic         merge_hit,
+  output logic         merge_applies,
+  output logic [1:0]   merge_occupancy,
+  output logic         merge_spare,
+  output logic [2:0]   merge_waiter_port,
+  output logic         merge_message,
+  output host_part_t   merge_host,
+  output device_part_t merge_device,
+  input  logic         merge_read_forward,
+  input  logic         merge_push,
+  input  logic [1:0]   merge_push_len,
+  input  logic [1:0]   merge_push_device_len,
+  input  host_part_t   merge_push_host,
+  input  device_part_t merge_push_device,
+  output logic [1:0]   result_device_len,
+`endif
 
   output logic         lookup_event,
   output logic         retry_event,
@@ -97,6 +118,22 @@ module bir_bank
 
   // B compares against the held write of A when both use one set. The flag
   // is taken from registers here, so the compare cycle only sees a mux.
+`ifdef BIR_BLOCK_BI
+  // A forward pass takes no compare
+  logic forward_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid  <= 1'b0;
+      forward_valid <= 1'b0;
+      same_set      <= 1'b0;
+    end else begin
+      lookup_valid  <= read_valid && phase != PHASE_WRITE && !merge_read_forward;
+      forward_valid <= read_valid && phase != PHASE_WRITE && merge_read_forward;
+      same_set      <= lookup.set == read_lookup.set;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
@@ -106,6 +143,7 @@ module bir_bank
       same_set     <= lookup.set == read_lookup.set;
     end
   end
+`endif
 
   // --------------------------------------------------------------------------
   // Ways
@@ -200,6 +238,7 @@ module bir_bank
   assign entry_host      = hit[0] ? way_host[0] : way_host[1];
   assign match_applies   = |(hit & applies);
 
+
   // Entries are placed by tag bit 0, so a retiring lookup mostly finds its
   // entry in the way that its tag predicts. A avoids the way that a retiring
   // B in another set is predicted to write, and B avoids the held way. A's
@@ -222,7 +261,11 @@ module bir_bank
     allocated.occupancy   = ENTRY_ALONE;
     allocated.kind        = is_snp ? KIND_SNP : KIND_REQ;
     allocated.tag         = lookup.tag[20:0];
+`ifdef BIR_BLOCK_BI
+    allocated.spare       = lookup.form != FORM_NONE;
+`else
     allocated.spare       = (NUM_BANKS == 8) ? 1'b0 : lookup.tag[21];
+`endif
     allocated.id          = lookup.id;
     allocated.source      = self_port;
     allocated.destination = lookup.port;
@@ -272,6 +315,12 @@ module bir_bank
       if (is_req || is_snp) begin
         changed[w].occupancy = is_snp ? ENTRY_SNP_WAITER : ENTRY_REQ_WAITER;
         changed[w].waiter    = new_waiter;
+`ifdef BIR_BLOCK_BI
+        // The spare bit follows the SNP waiter, whose promotion must know
+        // whether it belongs to a form
+        if (is_snp)
+          changed[w].spare = lookup.form != FORM_NONE;
+`endif
       end else begin
         changed[w].occupancy = ENTRY_ALONE;
         changed[w].waiter    = '0;
@@ -448,6 +497,44 @@ module bir_bank
   // --------------------------------------------------------------------------
   // Report and events
   // --------------------------------------------------------------------------
+`ifdef BIR_BLOCK_BI
+  // A forward pass is reported final and counts as no lookup
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_valid <= 1'b0;
+      lookup_event <= 1'b0;
+      retry_event  <= 1'b0;
+      replay_event <= 1'b0;
+      error_event  <= 1'b0;
+    end else begin
+      report_valid <= lookup_valid || forward_valid;
+      lookup_event <= applied;
+      retry_event  <= applied && verdict_retry;
+      replay_event <= lookup_valid && replay;
+      error_event  <= applied && verdict_error;
+    end
+    report_link  <= 16'(1) << lookup_link;
+    report_slot  <= 8'(1) << lookup.entry;
+    report_final <= forward_valid || (!replay && !verdict_retry);
+    report_error <= !forward_valid && verdict_error;
+    error_kind   <= verdict_error_kind;
+    error_link   <= lookup_link;
+  end
+
+  // Compare results for the form merge
+  assign merge_lookup      = lookup;
+  assign merge_link        = lookup_link;
+  assign merge_forward     = forward_valid;
+  assign merge_applied     = applied;
+  assign merge_hit         = |hit;
+  assign merge_applies     = match_applies;
+  assign merge_occupancy   = match_occupancy;
+  assign merge_spare       = hit[0] ? way[0].spare : way[1].spare;
+  assign merge_waiter_port = match_waiter.port;
+  assign merge_message     = verdict_message;
+  assign merge_host        = verdict_host;
+  assign merge_device      = verdict_device;
+`else
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       report_valid <= 1'b0;
@@ -469,11 +556,17 @@ module bir_bank
     error_kind   <= verdict_error_kind;
     error_link   <= lookup_link;
   end
+`endif
 
   // --------------------------------------------------------------------------
   // Result buffer
   // --------------------------------------------------------------------------
   typedef struct packed {
+`ifdef BIR_BLOCK_BI
+    // len belongs to the host part and device_len to the device part. A form
+    // carries the address of its last line, which the egress link clears.
+    logic [1:0]   device_len;
+`endif
     logic [33:0]  addr;
     logic [1:0]   len;
     host_part_t   host;
@@ -494,6 +587,21 @@ module bir_bank
   result_t                  head;
   result_t                  following;
 
+`ifdef BIR_BLOCK_BI
+  logic result_load;
+
+  assign result_push = merge_push;
+  assign result_load = lookup_valid || forward_valid;
+
+  always_comb begin
+    result_in            = '0;
+    result_in.addr       = hash_line(slice_id, 4'(BANK_INDEX), lookup.set, lookup.tag, NUM_BANKS);
+    result_in.len        = merge_push_len;
+    result_in.device_len = merge_push_device_len;
+    result_in.host       = merge_push_host;
+    result_in.device     = merge_push_device;
+  end
+`else
   assign result_push = applied && verdict_message;
 
   always_comb begin
@@ -503,6 +611,7 @@ module bir_bank
     result_in.host   = verdict_host;
     result_in.device = verdict_device;
   end
+`endif
 
   // The tail slot loads on every compare, because it is free whenever a
   // lookup is in flight. That keeps the verdict off the clock gate enable.
@@ -511,7 +620,11 @@ module bir_bank
 
     bir_clock_gate u_gate (
       .clk         (clk),
+`ifdef BIR_BLOCK_BI
+      .enable      (result_load && result_tail[r]),
+`else
       .enable      (lookup_valid && result_tail[r]),
+`endif
       .test_enable (clock_gate_test),
       .gated_clk   (result_clock)
     );
@@ -569,6 +682,10 @@ module bir_bank
     result_device.links = head_device;
   end
 
+`ifdef BIR_BLOCK_BI
+  assign result_device_len = head.device_len;
+`endif
+
   always_comb begin
     result_count = '0;
     for (int r = 0; r < RESULT_DEPTH; r++)
@@ -612,6 +729,20 @@ module bir_bank
 
   logic fresh_clock;
 
+`ifdef BIR_BLOCK_BI
+  bir_clock_gate u_fresh_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (clock_gate_test),
+    .gated_clk   (fresh_clock)
+  );
+
+  always_ff @(posedge fresh_clock) begin
+    fresh_host   <= result_in.host.links;
+    fresh_snoop  <= result_in.host.snoop;
+    fresh_device <= result_in.device.links;
+  end
+`else
   bir_clock_gate u_fresh_gate (
     .clk         (clk),
     .enable      (lookup_valid),
@@ -624,6 +755,7 @@ module bir_bank
     fresh_snoop  <= verdict_host.snoop;
     fresh_device <= verdict_device.links;
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -659,8 +791,14 @@ module bir_bank
       grant_accepting <= grant_valid;
   end
 
+`ifdef BIR_BLOCK_BI
+  assign grant_enable = walk_done && (phase == PHASE_READ_B || phase == PHASE_WRITE) &&
+                        (32'(result_count) + 32'(grant_valid) + 32'(grant_accepting) +
+                         32'(result_load) < RESULT_DEPTH);
+`else
   assign grant_enable = walk_done && (phase == PHASE_READ_B || phase == PHASE_WRITE) &&
                         (32'(result_count) + 32'(grant_valid) + 32'(grant_accepting) +
                          32'(lookup_valid) < RESULT_DEPTH);
+`endif
 
 endmodule

@@ -37,6 +37,31 @@ module bir_link_rx
   input  logic [NUM_BANKS*8-1:0] report_slot,
   input  logic [NUM_BANKS-1:0]   report_final,
   input  logic [NUM_BANKS-1:0]   report_error,
+`ifdef BIR_BLOCK_BI
+  output logic                   form_pin_class,
+  output logic [1:0]             form_pin_len,
+  output logic [1:0]             form_pin_addr,
+  output logic [3:0]             form_pin_bank,
+  input  logic                   form_length_bad,
+  input  logic                   form_arriving,
+  output logic [3:0]             form_load,
+  output logic                   form_enqueue,
+  output logic [3:0]             form_pending,
+  output logic [3:0]             form_ordered,
+  output logic [3:0][1:0]        form_len,
+  output logic [3:0][3:0]        form_base,
+  input  logic [3:0]             form_active,
+  input  logic [3:0][3:0]        form_bank,
+  input  logic [3:0][1:0]        form_code,
+  input  logic [3:0][3:0]        form_request_bank,
+  input  logic [3:0]             form_request_gate,
+  input  logic [3:0]             form_stalled,
+  output logic [3:0]             form_final,
+  output logic [3:0]             form_failed,
+  input  logic [3:0]             form_hold,
+  input  logic [3:0]             form_reissue,
+  input  logic [3:0]             form_park,
+`endif
 
   output logic                   reserve_valid,
   output logic [2:0]             reserve_host,
@@ -99,6 +124,15 @@ module bir_link_rx
     return index;
   endfunction
 
+`ifdef BIR_BLOCK_BI
+  function automatic lookup_t with_form(input lookup_t fields, input logic [1:0] form);
+    lookup_t marked;
+    marked      = fields;
+    marked.form = form;
+    return marked;
+  endfunction
+
+`endif
   function automatic logic [1:0] encode_four(input logic [3:0] one_hot);
     logic [1:0] index;
     index = '0;
@@ -152,7 +186,15 @@ module bir_link_rx
                               : (pin_header.opcode == OP_CMP);
   end
 
+`ifdef BIR_BLOCK_BI
+  assign form_pin_class = pin_class;
+  assign form_pin_len   = pin_header.len;
+  assign form_pin_addr  = pin_header.addr[1:0];
+  assign form_pin_bank  = line_bank;
+  assign length_bad     = form_length_bad;
+`else
   assign length_bad = pin_header.len != LEN_ONE;
+`endif
   assign misrouted  = hash_slice(pin_header.addr) != slice_id;
   assign route_miss = !IS_HOST && pin_class && !route_valid;
 
@@ -209,6 +251,19 @@ module bir_link_rx
 
   assign enqueue = pin_valid & ~header_error;
 
+`ifdef BIR_BLOCK_BI
+  // Class 1 slots as the form split sees them
+  assign form_load    = load[7:4];
+  assign form_enqueue = enqueue;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      form_pending[s] = pending[4 + s];
+      form_ordered[s] = slot_after[4 + s] == 4'd0;
+    end
+  end
+`endif
+
   // --------------------------------------------------------------------------
   // Slot storage
   // --------------------------------------------------------------------------
@@ -253,8 +308,21 @@ module bir_link_rx
       fields <= arriving[e / 4];
     end
 
+`ifdef BIR_BLOCK_BI
+    // A form slot works on one line at a time, so its bank follows the line
+    if (e >= 4) begin : g_form
+      assign form_len[e - 4]  = fields.len;
+      assign form_base[e - 4] = bank;
+      assign slot_bank[e]     = form_bank[e - 4];
+      assign slot_lookup[e]   = with_form(fields, form_code[e - 4]);
+    end else begin : g_single
+      assign slot_bank[e]   = bank;
+      assign slot_lookup[e] = fields;
+    end
+`else
     assign slot_bank[e]   = bank;
     assign slot_lookup[e] = fields;
+`endif
   end
 
   // --------------------------------------------------------------------------
@@ -264,6 +332,29 @@ module bir_link_rx
   logic [SLOTS-1:0] finished;
   logic [SLOTS-1:0] failed;
 
+`ifdef BIR_BLOCK_BI
+  // A form slot is finished only by its last line or forward pass
+  logic [SLOTS-1:0] line_final;
+
+  always_comb begin
+    reported   = '0;
+    line_final = '0;
+    failed     = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (report_valid[b]) begin
+        reported = reported | report_slot[8*b +: 8];
+        if (report_final[b])
+          line_final = line_final | report_slot[8*b +: 8];
+        if (report_error[b])
+          failed = failed | report_slot[8*b +: 8];
+      end
+    end
+  end
+
+  assign finished    = {line_final[7:4] & ~form_hold, line_final[3:0]};
+  assign form_final  = line_final[7:4];
+  assign form_failed = failed[7:4];
+`else
   always_comb begin
     reported = '0;
     finished = '0;
@@ -278,6 +369,7 @@ module bir_link_rx
       end
     end
   end
+`endif
 
   // --------------------------------------------------------------------------
   // Same-line order
@@ -287,6 +379,16 @@ module bir_link_rx
   // small and orders only lookups that would share a set anyway.
   logic [3:0] same_set [2];
 
+`ifdef BIR_BLOCK_BI
+  // A form covers four banks of one set, so the set alone orders it
+  always_comb begin
+    for (int c = 0; c < 2; c++)
+      for (int s = 0; s < 4; s++)
+        same_set[c][s] = active[4*c + s] && !finished[4*c + s] &&
+                         (slot_bank[4*c + s] == line_bank || (c == 1 && (form_active[s] || form_arriving))) &&
+                         slot_lookup[4*c + s].set == line_set;
+  end
+`else
   always_comb begin
     for (int c = 0; c < 2; c++)
       for (int s = 0; s < 4; s++)
@@ -294,6 +396,7 @@ module bir_link_rx
                          slot_bank[4*c + s] == line_bank &&
                          slot_lookup[4*c + s].set == line_set;
   end
+`endif
 
   // --------------------------------------------------------------------------
   // Issue
@@ -312,6 +415,10 @@ module bir_link_rx
         bank_decode[e][b] = slot_bank[e] == 4'(b);
       issuable[e] = pending[e] && slot_after[e] == 4'd0 &&
                     (!NEEDS_RESERVE || e < 4 || reserved[e - 4]);
+`ifdef BIR_BLOCK_BI
+      if (e >= 4 && form_stalled[e % 4])
+        issuable[e] = 1'b0;
+`endif
     end
   end
 
@@ -423,6 +530,12 @@ module bir_link_rx
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       reserve_need[s] = NEEDS_RESERVE && pending[4 + s] && !reserved[s];
+`ifdef BIR_BLOCK_BI
+      // A form waiting for its turn must not hold a credit that the form in
+      // work needs
+      if (form_stalled[s])
+        reserve_need[s] = 1'b0;
+`endif
       returning[s]    = NEEDS_RESERVE && slot_state[4 + s] == SLOT_RETURN;
     end
     if (reserve_grant)
@@ -494,6 +607,14 @@ module bir_link_rx
             state_next[e] = SLOT_FREE;
         end
       endcase
+`ifdef BIR_BLOCK_BI
+      if (e >= 4) begin
+        if (form_reissue[e % 4])
+          state_next[e] = SLOT_PENDING;
+        if (form_park[e % 4])
+          state_next[e] = SLOT_FLIGHT;
+      end
+`endif
     end
 
     reserved_next = reserved;
@@ -508,12 +629,22 @@ module bir_link_rx
     logic [3:0] bank;
     request_next = '0;
     for (int e = 0; e < SLOTS; e++) begin
+`ifdef BIR_BLOCK_BI
+      bank = (e >= 4) ? form_request_bank[e % 4] : (load[e] ? line_bank : slot_bank[e]);
+      if (state_next[e] == SLOT_PENDING && after_next[e] == 4'd0 &&
+          (!NEEDS_RESERVE || e < 4 || reserved_next[e - 4]) &&
+          (e < 4 || form_request_gate[e % 4]))
+        for (int b = 0; b < NUM_BANKS; b++)
+          if (bank == 4'(b))
+            request_next[b] = 1'b1;
+`else
       bank = load[e] ? line_bank : slot_bank[e];
       if (state_next[e] == SLOT_PENDING && after_next[e] == 4'd0 &&
           (!NEEDS_RESERVE || e < 4 || reserved_next[e - 4]))
         for (int b = 0; b < NUM_BANKS; b++)
           if (bank == 4'(b))
             request_next[b] = 1'b1;
+`endif
     end
   end
 

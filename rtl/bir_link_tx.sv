@@ -160,6 +160,12 @@ module bir_link_tx
     header.ldid     = out_message.fields.ldid;
     header.port     = out_message.fields.port;
     header.len      = out_message.len;
+`ifdef BIR_BLOCK_BI
+    // A Blk form carries the address of its last line. The form is aligned,
+    // so clearing the low bits gives its first line.
+    header.addr[0]  = out_message.addr[0] && out_message.len == LEN_ONE;
+    header.addr[1]  = out_message.addr[1] && out_message.len != LEN_FOUR;
+`endif
     out_hdr         = header;
   end
 

@@ -182,6 +182,9 @@ package bir_pkg;
   // entry is {class, slot} in the link queue. port is the target device of a
   // REQ and the routed host of an SNP. opcode keeps the low two bits.
   typedef struct packed {
+`ifdef BIR_BLOCK_BI
+    logic [1:0]  form;
+`endif
     logic [2:0]  entry;
     logic [1:0]  len;
     logic [2:0]  port;
@@ -230,6 +233,16 @@ package bir_pkg;
   localparam bit BLOCK_REVISION = 1'b0;
 `endif
 
+`ifdef BIR_BLOCK_BI
+  // Role of a lookup in a Blk form. The last code is the forward pass of a
+  // BISnp form and the last line of a BIRsp form that had an error.
+  localparam logic [1:0] FORM_NONE    = 2'd0;
+  localparam logic [1:0] FORM_LINE    = 2'd1;
+  localparam logic [1:0] FORM_LAST    = 2'd2;
+  localparam logic [1:0] FORM_FORWARD = 2'd3;
+  localparam logic [1:0] FORM_SILENT  = 2'd3;
+
+`endif
   // First error source of the banks and of the egress links
   localparam int ERR_SOURCE_BANK = 16;
   localparam int ERR_SOURCE_TX   = 26;

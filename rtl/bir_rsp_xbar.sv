@@ -14,6 +14,9 @@ module bir_rsp_xbar
   input  logic [NUM_BANKS-1:0][1:0]     result_len,
   input  host_part_t [NUM_BANKS-1:0]    result_host,
   input  device_part_t [NUM_BANKS-1:0]  result_device,
+`ifdef BIR_BLOCK_BI
+  input  logic [NUM_BANKS-1:0][1:0]     result_device_len,
+`endif
   output logic [NUM_BANKS-1:0]          host_taken,
   output logic [NUM_BANKS-1:0]          device_taken,
 
@@ -106,7 +109,11 @@ module bir_rsp_xbar
       for (int b = 0; b < NUM_BANKS; b++) begin
         if (device_pick[d][b]) begin
           device_message[d].addr   = device_message[d].addr | result_addr[b];
+`ifdef BIR_BLOCK_BI
+          device_message[d].len    = device_message[d].len | result_device_len[b];
+`else
           device_message[d].len    = device_message[d].len | result_len[b];
+`endif
           device_message[d].fields = device_message[d].fields | result_device[b].fields;
         end
       end

@@ -222,6 +222,18 @@ module bir_slice
   logic [NUM_BANKS*8-1:0]       report_slot;
   logic [NUM_BANKS-1:0]         report_final;
   logic [NUM_BANKS-1:0]         report_error;
+`ifdef BIR_BLOCK_BI
+  logic [NUM_BANKS-1:0]         report_waiter;
+  logic [NUM_BANKS-1:0]         promote_valid;
+  logic [NUM_BANKS-1:0][2:0]    promote_device;
+  logic [NUM_BANKS-1:0][1:0]    result_device_len;
+
+  // The spare entry bit marks form lines, and holds a tag bit at any other
+  // bank count
+  if (NUM_BANKS != 8) begin : g_block_banks
+    $error("the blk revision needs 8 banks");
+  end
+`endif
 
   for (genvar l = 0; l < 16; l++) begin : g_rx
     localparam bit IS_HOST = l < 8;
@@ -232,6 +244,31 @@ module bir_slice
     logic [2:0] rx_reserve_host;
     logic       rx_giveback_valid;
     logic [2:0] rx_giveback_host;
+`ifdef BIR_BLOCK_BI
+    logic            pin_class;
+    logic [1:0]      pin_len;
+    logic [1:0]      pin_addr;
+    logic [3:0]      pin_bank;
+    logic            length_bad;
+    logic            arriving_form;
+    logic [3:0]      load;
+    logic            enqueue;
+    logic [3:0]      pending;
+    logic [3:0]      ordered;
+    logic [3:0][1:0] slot_len;
+    logic [3:0][3:0] slot_base;
+    logic [3:0]      slot_form;
+    logic [3:0][3:0] slot_bank;
+    logic [3:0][1:0] slot_code;
+    logic [3:0][3:0] request_bank;
+    logic [3:0]      request_gate;
+    logic [3:0]      stalled;
+    logic [3:0]      line_final;
+    logic [3:0]      line_failed;
+    logic [3:0]      hold;
+    logic [3:0]      reissue;
+    logic [3:0]      park;
+`endif
 
     bir_link_rx #(
       .IS_HOST   (IS_HOST),
@@ -261,6 +298,31 @@ module bir_slice
       .report_slot     (report_slot),
       .report_final    (report_final),
       .report_error    (report_error),
+`ifdef BIR_BLOCK_BI
+      .form_pin_class    (pin_class),
+      .form_pin_len      (pin_len),
+      .form_pin_addr     (pin_addr),
+      .form_pin_bank     (pin_bank),
+      .form_length_bad   (length_bad),
+      .form_arriving     (arriving_form),
+      .form_load         (load),
+      .form_enqueue      (enqueue),
+      .form_pending      (pending),
+      .form_ordered      (ordered),
+      .form_len          (slot_len),
+      .form_base         (slot_base),
+      .form_active       (slot_form),
+      .form_bank         (slot_bank),
+      .form_code         (slot_code),
+      .form_request_bank (request_bank),
+      .form_request_gate (request_gate),
+      .form_stalled      (stalled),
+      .form_final        (line_final),
+      .form_failed       (line_failed),
+      .form_hold         (hold),
+      .form_reissue      (reissue),
+      .form_park         (park),
+`endif
       .reserve_valid   (rx_reserve_valid),
       .reserve_host    (rx_reserve_host),
       .reserve_grant   (IS_HOST ? 1'b0 : reserve_grant[PORT]),
@@ -269,6 +331,45 @@ module bir_slice
       .error_event     (rx_error_event[l]),
       .error_kind      (rx_error_kind[l])
     );
+
+`ifdef BIR_BLOCK_BI
+    bir_blk_split #(
+      .IS_HOST   (IS_HOST),
+      .PORT      (PORT),
+      .NUM_BANKS (NUM_BANKS)
+    ) u_blk_split (
+      .clk            (core_clk),
+      .rst_n          (core_reset_n),
+      .pin_class      (pin_class),
+      .pin_len        (pin_len),
+      .pin_addr       (pin_addr),
+      .line_bank      (pin_bank),
+      .length_bad     (length_bad),
+      .arriving_form  (arriving_form),
+      .load           (load),
+      .enqueue        (enqueue),
+      .pending        (pending),
+      .ordered        (ordered),
+      .slot_len       (slot_len),
+      .slot_base      (slot_base),
+      .slot_form      (slot_form),
+      .slot_bank      (slot_bank),
+      .slot_code      (slot_code),
+      .request_bank   (request_bank),
+      .request_gate   (request_gate),
+      .stalled        (stalled),
+      .line_final     (line_final),
+      .line_failed    (line_failed),
+      .report_valid   (link_report_valid[l]),
+      .report_slot    (report_slot),
+      .report_waiter  (report_waiter),
+      .promote_valid  (promote_valid),
+      .promote_device (promote_device),
+      .hold           (hold),
+      .reissue        (reissue),
+      .park           (park)
+    );
+`endif
 
     // Host links read no route and reserve no credit
     if (IS_HOST) begin : g_host
@@ -344,6 +445,27 @@ module bir_slice
   logic [NUM_BANKS-1:0][3:0]   bank_error_link;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+`ifdef BIR_BLOCK_BI
+    lookup_t      merge_lookup;
+    logic [3:0]   merge_link;
+    logic         merge_forward;
+    logic         merge_applied;
+    logic         merge_hit;
+    logic         merge_applies;
+    logic [1:0]   merge_occupancy;
+    logic         merge_spare;
+    logic [2:0]   merge_waiter_port;
+    logic         merge_message;
+    host_part_t   merge_host;
+    device_part_t merge_device;
+    logic         merge_read_forward;
+    logic         merge_push;
+    logic [1:0]   merge_push_len;
+    logic [1:0]   merge_push_device_len;
+    host_part_t   merge_push_host;
+    device_part_t merge_push_device;
+
+`endif
     bir_bank #(
       .BANK_INDEX (b),
       .NUM_BANKS  (NUM_BANKS)
@@ -363,6 +485,27 @@ module bir_slice
       .report_slot     (report_slot[8*b +: 8]),
       .report_final    (report_final[b]),
       .report_error    (report_error[b]),
+`ifdef BIR_BLOCK_BI
+      .merge_lookup          (merge_lookup),
+      .merge_link            (merge_link),
+      .merge_forward         (merge_forward),
+      .merge_applied         (merge_applied),
+      .merge_hit             (merge_hit),
+      .merge_applies         (merge_applies),
+      .merge_occupancy       (merge_occupancy),
+      .merge_spare           (merge_spare),
+      .merge_waiter_port     (merge_waiter_port),
+      .merge_message         (merge_message),
+      .merge_host            (merge_host),
+      .merge_device          (merge_device),
+      .merge_read_forward    (merge_read_forward),
+      .merge_push            (merge_push),
+      .merge_push_len        (merge_push_len),
+      .merge_push_device_len (merge_push_device_len),
+      .merge_push_host       (merge_push_host),
+      .merge_push_device     (merge_push_device),
+      .result_device_len     (result_device_len[b]),
+`endif
       .lookup_event    (lookup_event[b]),
       .retry_event     (retry_event[b]),
       .replay_event    (replay_event[b]),
@@ -380,6 +523,36 @@ module bir_slice
     for (genvar l = 0; l < 16; l++) begin : g_report
       assign link_report_valid[l][b] = report_valid[b] & report_link[b][l];
     end
+
+`ifdef BIR_BLOCK_BI
+    bir_blk_merge u_blk_merge (
+      .clk             (core_clk),
+      .rst_n           (core_reset_n),
+      .read_lookup     (read_lookup[b]),
+      .read_link       (read_link[b]),
+      .read_forward    (merge_read_forward),
+      .lookup          (merge_lookup),
+      .lookup_link     (merge_link),
+      .forward_valid   (merge_forward),
+      .applied         (merge_applied),
+      .hit             (merge_hit),
+      .match_applies   (merge_applies),
+      .match_occupancy (merge_occupancy),
+      .match_spare     (merge_spare),
+      .waiter_port     (merge_waiter_port),
+      .verdict_message (merge_message),
+      .verdict_host    (merge_host),
+      .verdict_device  (merge_device),
+      .push            (merge_push),
+      .push_len        (merge_push_len),
+      .push_device_len (merge_push_device_len),
+      .push_host       (merge_push_host),
+      .push_device     (merge_push_device),
+      .report_waiter   (report_waiter[b]),
+      .promote_valid   (promote_valid[b]),
+      .promote_device  (promote_device[b])
+    );
+`endif
   end
 
   logic [9:0]      bank_source_event;
@@ -418,6 +591,9 @@ module bir_slice
     .result_len      (result_len),
     .result_host     (result_host),
     .result_device   (result_device),
+`ifdef BIR_BLOCK_BI
+    .result_device_len (result_device_len),
+`endif
     .host_taken      (host_taken),
     .device_taken    (device_taken),
     .answer_room     (answer_room),
