@@ -22,7 +22,8 @@ define sdc_matched
 	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(1)
 endef
 
-.PHONY: all synth floorplan pdn scan place_global place flow_ci check_ci outline \
+.PHONY: all synth floorplan pdn scan place_global place cts route_global route_detail finish gds \
+        check_clocks test_check_clocks views flow_ci check_ci outline \
         check_floorplan test_check_floorplan clean_flow FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -36,6 +37,11 @@ pdn:          $(BUILD)/2_2_pdn.odb
 scan:         $(BUILD)/2_3_scan.odb
 place_global: $(BUILD)/3_1_place_global.odb
 place:        $(BUILD)/3_2_place.odb
+cts:          $(BUILD)/4_cts.odb
+route_global: $(BUILD)/5_1_route_global.odb
+route_detail: $(BUILD)/5_2_route_detail.odb
+finish:       $(BUILD)/6_final.odb
+gds:          $(BUILD)/6_final.gds
 
 $(BUILD)/synth.stamp: FORCE
 	@mkdir -p $(LOGS)
@@ -78,6 +84,56 @@ $(BUILD)/3_2_place.odb: $(BUILD)/place.stamp
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 	$(call sdc_matched,$(LOGS)/place.log)
 
+$(BUILD)/cts.stamp: $(BUILD)/3_2_place.odb FORCE
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl \
+	    scripts/clock_report.tcl constraints/bir_slice_func.sdc $<
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
+	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
+	$(OPENROAD) -log $(LOGS)/cts_repair.log flow/cts_repair.tcl
+	$(call sdc_matched,$(LOGS)/cts_repair.log)
+
+$(BUILD)/route_global.stamp: $(BUILD)/4_cts.odb FORCE
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/route_global.tcl flow/scan_hold.tcl \
+	    constraints/bir_slice_func.sdc constraints/bir_slice_shift.sdc $<
+
+$(BUILD)/5_1_route_global.odb: $(BUILD)/route_global.stamp
+	$(OPENROAD) -log $(LOGS)/route_global.log flow/route_global.tcl
+	$(call sdc_matched,$(LOGS)/route_global.log)
+
+$(BUILD)/route_detail.stamp: $(BUILD)/5_1_route_global.odb FORCE
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/route_detail.tcl $<
+
+$(BUILD)/5_2_route_detail.odb: $(BUILD)/route_detail.stamp
+	$(OPENROAD) -log $(LOGS)/route_detail.log flow/route_detail.tcl
+
+# The final stage takes the detailed route, or the ECO's database once an
+# ECO stage has run (FINISH_INPUT).
+FINISH_INPUT ?= 5_2_route_detail.odb
+export FINISH_INPUT
+
+$(BUILD)/finish.stamp: $(BUILD)/$(FINISH_INPUT) FORCE
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/finish.tcl scripts/clock_report.tcl constraints/bir_slice_func.sdc $<
+
+$(BUILD)/6_final.odb: $(BUILD)/finish.stamp
+	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.sh
+	flow/gds.sh $(BUILD) > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+VIEWS := $(BUILD)/views
+views: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp $(BUILD)/6_final.gds $(VIEWS)/bir_slice.gds
+	cp $(BUILD)/6_final.v $(VIEWS)/bir_slice.v
+	cp $(BUILD)/6_final.spef $(VIEWS)/bir_slice.spef
+	cp constraints/bir_slice_func.sdc constraints/bir_slice_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
+
 # ----------------------------------------------------------------------------
 # CI and checks
 # ----------------------------------------------------------------------------
@@ -106,6 +162,22 @@ test_check_floorplan:
 	else \
 	    grep 'FAIL keep-out' $(FLOW_TESTS)/pin_in_keepout.log | grep -qF 'host_link_up[7]' && \
 	    echo "check_floorplan failed the bad case as it must"; \
+	fi
+
+# Skew and insertion delay of the final trees, SRAMs included
+check_clocks:
+	$(OPENROAD) -log $(LOGS)/check_clocks.log scripts/check_clocks.tcl
+
+# The bad case hangs one SRAM on the clock port's net and must fail
+test_check_clocks:
+	@mkdir -p $(FLOW_TESTS)
+	$(OPENROAD) -log $(FLOW_TESTS)/sram_clock_off_tree_build.log tests/cases/sram_clock_off_tree.tcl
+	@if CHECK_ODB=$(FLOW_TESTS)/sram_clock_off_tree.odb \
+	    $(OPENROAD) -log $(FLOW_TESTS)/sram_clock_off_tree.log scripts/check_clocks.tcl; then \
+	    echo "check_clocks passed an SRAM off its branch"; exit 1; \
+	else \
+	    grep -q 'FAIL SRAM g_bank\[5\].*off its branch' $(FLOW_TESTS)/sram_clock_off_tree.log && \
+	    echo "check_clocks failed the bad case as it must"; \
 	fi
 
 # Outline from the base netlist, for flow/outline.tcl

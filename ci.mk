@@ -21,7 +21,7 @@ ci:
 # Steps
 # ----------------------------------------------------------------------------
 ci-function:
-	$(CI_SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(CI_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 ci-flow:
 	$(MAKE) flow_ci

@@ -187,11 +187,56 @@ It has not been analysed at this stage.
 Clocks and resets
 =================
 
-Both clocks and both resets enter on the west edge near its middle. The
-clock tree is built in a later stage from these pins. The SRAM clock pins are
-to hang on their bank's own branch of the register tree and be clocked
-slightly early, which absorbs the SRAM's 50 ps hold requirement without
-buffer chains.
+Both clocks and both resets enter on the west edge near its middle, and
+both trees start there.
+
+Clock trees
+-----------
+
+The trees are built by ``flow/cts.tcl`` and ``flow/cts_repair.tcl`` after
+detailed placement. Their settings are listed below.
+
+================================ ==============================================
+Item                             Setting
+================================ ==============================================
+buffers                          ``BUFx12_ASAP7_75t_L`` at the root, ``BUFx8``
+                                 and ``BUFx12`` (LVT) below it
+wire estimate                    M5 (19 ohm/um), where the trunks are routed
+routing layers                   M4 to M7
+register clusters                20 sinks within 50 um
+clock-gate clusters              8 gates within 60 um
+branch balancing                 passes at 40, 25 and 20 ps, radius 60 to 100 um
+SRAM lead on its bank            30 ps, one ``BUFx8`` for each bank's two SRAMs
+================================ ==============================================
+
+The core clock reaches 16,959 registers, 11,768 of them behind the 208 clock
+gates, and the 16 SRAMs. The tree builder gives the gates a tree of their own
+and balances it against the register tree by each gate's subtree delay,
+which leaves a few hundred branches 100 to 250 ps off the rest. The flow
+therefore moves each leaf buffer and each clock gate whose registers are off
+the mean arrival by more than the pass's tolerance to a nearby ungated tree
+buffer whose arrival brings them closest to it (``flow/clock_balance.tcl``).
+
+The SRAM clock pins are taken off the tree before it is built, so that the
+tree builder does not give them a separate macro tree. Afterwards the two
+SRAMs of each bank get a ``BUFx8`` between their clock pins, fed from the
+tree buffer whose arrival clocks them 30 ps ahead of their bank's registers.
+The lead covers the SRAM inputs' 50 ps hold with the tree instead of buffer
+chains, and gives the read data 30 ps more. ``make check_clocks`` reports
+insertion delay and skew of each clock, the SRAM leads and the spread of the
+registers on port paths, and fails on an SRAM that is later than its bank or
+more than 80 ps ahead of it. Its failing case moves one SRAM to the clock
+port's net. The figures of the trees are in the run record C01.
+
+Shift paths
+-----------
+
+Scan chains are stitched before the tree, so that neighbours in a chain can
+be clocked up to 100 ps apart, and the path from one flop's ``QN`` to the next
+flop's ``SI`` has no logic. Each ``SI`` pin that misses hold in the shift
+constraints by more than the flow's 15 ps margin gets a chain of
+``HB4xp67_ASAP7_75t_L`` hold buffers of its own (``flow/scan_hold.tcl``),
+which no functional path passes.
 
 The constraints are in ``constraints/bir_slice_func.sdc`` and
 ``constraints/bir_slice_shift.sdc``. Port budgets count from the mean clock
@@ -242,7 +287,7 @@ Placement
 Global placement is timing driven and routability driven at a target density
 of 0.62. Synthesis buffers are removed before it, and tie cells are given one
 for each load. The placement stage buffers the ports, repairs slew,
-capacitance and fanout, legalizes and reports setup at SS with the
-functional constraints and ideal clocks, the density of each region and the
+capacitance and fanout, repairs setup on placed wires, legalizes and reports
+setup at SS with the functional constraints and ideal clocks, the density of each region and the
 global-route congestion. Signal routing uses M2 to M7 with a 0.25 capacity
 adjustment, and clock routing M4 to M7.

@@ -13,10 +13,15 @@ P01    working      base      placement   -375.7    -134,099  --     --         
 P02    working      base      placement   -84.0     -635      --     0 (est.)   --    12,726       ``p02_placement.rst``
 P03    eea30be      base      placement   -61.4     -2,444    --     0 (est.)   --    12,912       ``p03_placement.rst``
 P04    58a35ea      base      placement   -92.5     -3,889    --     0 (est.)   --    12,931       ``p04_placement.rst``
+P05    58a35ea      base      placement   +0.8      0         --     0 (est.)   --    12,931 syn   ``p05_placement.rst``
+P06    5cb9c17      blk       placement   +2.9      0         --     0 (est.)   --    13,754 syn   ``p06_blk_placement.rst``
+C01    58a35ea      base      clock tree  -35.0     -331      -65.1  --         --    12,931 syn   ``c01_clock_tree.rst``
 ====== ============ ========= =========== ========= ========= ====== ========== ===== ============ ==========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
-be repeated from the repository.
+be repeated from the repository. From P05 on, the commit is that of the RTL,
+and the flow scripts are those of the commit that adds the run's record.
+Hold is at FF. "syn" marks the standard-cell area of synthesis.
 
 The testbench figures of the RTL are listed below.
 

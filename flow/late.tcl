@@ -1,0 +1,113 @@
+# ============================================================================
+# late.tcl    settings and procedures from the clock tree on
+# ============================================================================
+source flow/load.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers, BUFx12 at the root. Clusters of 20 sinks within 50 um keep
+# the leaf slew under the 60 ps that sign-off allows at TT.
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size     20
+set clock_cluster_diameter 50
+
+# The tree builder puts the clock gates on a tree of their own, balanced
+# against the register tree by their subtrees' delay. Clusters of 8 gates
+# within 60 um cut that tree's long leaf wires.
+set clock_gate_cluster_size     8
+set clock_gate_cluster_diameter 60
+set port_register_window   30.0
+
+# Branch balancing passes: pass, tolerance (ps), branches a tap may take,
+# search radius (um)
+set balance_passes {1 40 3 60  2 25 3 100  3 20 3 100}
+set sram_lead_max          80.0
+set sram_lead_target       30.0
+set sram_clock_buffer      BUFx8_ASAP7_75t_L
+set sram_buffer_delay      90.0  ;# measured with two SRAM pins in C01
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Sign-off extracts its own parasitics and reads hold a few ps worse than
+# the flow, so the flow repairs with margin.
+set setup_margin 10
+set hold_margin  15
+
+# Setup repair works on the worst tenth of the failing endpoints' slack, so
+# that a stage ends in bounded time.
+set repair_tns_percent 10
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+set route_adjustment 0.25
+set route_end_iter   64
+set filler_cells     {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                      DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# The final stage takes the detailed route, or an ECO of it
+set finish_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_2_route_detail.odb"}]
+
+# ----------------------------------------------------------------------------
+# Libraries of both corners
+# ----------------------------------------------------------------------------
+# Slow and fast corners from the clock tree on, so that repair sees hold at
+# FF as well as setup at SS. The SRAM has one view, read into both. RVT at
+# FF has a second, later SIMPLE file; the first release matches the other
+# corners' timing groups.
+proc read_corner_libraries {} {
+    suppress_message STA 1212
+    define_corners slow fast
+    foreach corner {slow fast} kit_corner {SS FF} {
+        set files {}
+        foreach vt {L SL R} {
+            foreach group {AO INVBUF OA SIMPLE} {
+                lappend files [lindex [lsort [glob $::lib_dir/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_*.lib.gz]] 0]
+            }
+            lappend files {*}[glob $::lib_dir/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_*.lib]
+        }
+        foreach lib [concat $files [list $::macro_lib]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc load_late_stage {odb} {
+    read_corner_libraries
+    read_db $odb
+    source $::platform_dir/setRC.tcl
+
+    # Clock wires are estimated on M5, where the router puts the trunks,
+    # instead of the platform's average of 51 ohm/um.
+    set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# Setup at the slow corner and hold at the fast one, with the worst paths
+proc report_stage_timing {stage} {
+    set file $::reports/${stage}_timing.rpt
+    set handle [open $file w]
+    puts $handle "Timing after $stage, functional constraints, propagated clocks"
+    puts $handle [format "setup WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $handle [format "hold  WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    close $handle
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $file
+    report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_design_area >> $file
+    puts [exec head -3 $file]
+}
+
+# ----------------------------------------------------------------------------
+# Scan hold
+# ----------------------------------------------------------------------------
+# A hold buffer of the platform (barred elsewhere with the other xp cells)
+# adds about 28 ps at FF. The margin is the flow's hold margin.
+set scan_hold_buffer HB4xp67_ASAP7_75t_L
+set scan_hold_step   25.0
+set scan_hold_margin 15.0

@@ -1,0 +1,17 @@
+# ============================================================================
+# route_detail.tcl    detailed route and its DRC report
+# ============================================================================
+source flow/late.tcl
+load_late_stage $build/5_1_route_global.odb
+set ::clock_tree_built 1
+read_sdc constraints/bir_slice_func.sdc
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+
+# ASAP7 has no antenna rules in its technology LEF, so no antenna repair
+# runs. check_antennas below shows that nothing is judged.
+detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
+    -droute_end_iter $route_end_iter -output_drc $reports/route_drc.rpt -drc_report_iter_step 8 \
+    -verbose 1
+
+write_db $build/5_2_route_detail.odb
+check_antennas -report_file $reports/route_antenna.rpt

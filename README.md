@@ -10,7 +10,7 @@ device, over 16 credit-based 80-bit header links, 8 hazard banks of two
 fabric clock. It is built flat in ASAP7 at 1.0 GHz in two revisions, `base`
 and `blk` (block back-invalidates), which share one outline and pin placement.
 
-![Placement of the base revision, run P03](runs/img/p03_placement.jpg)
+![Placement of the base revision, run P05](runs/img/p05_placement.jpg)
 
 ## Targets and results
 
@@ -19,22 +19,29 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | best WNS -61.4 ps, TNS -2,444 ps; current RTL WNS -92.5 ps | P03, eea30be; P04, 58a35ea | missed (paths between banks through the answer crossbar, see `runs/p04_placement.rst`) |
-| Lookups per cycle, workload | >= 4.0 | 4.22 | sign-off bench `workload`, e3f3180 | met (RTL) |
-| Go or hold answer latency | <= 8 cycles | 8 | sign-off bench `latency`, e3f3180 | met (RTL) |
-| Testbench runs on RTL | all pass | 12 of 12 (base) | sign-off bench, e3f3180 | met |
-| Cells, base | about 48,000 | 94,431 synthesized | P03, eea30be | missed (sizing kept at 8 banks, see specification section 4) |
-| SRAM macros | 16 | 16 | P03 | met |
-| Utilization, base | 44% | 44.3% at the floorplan, 48.8% placed | P03 | met |
+| Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | WNS +0.8 ps, TNS 0 | P05, RTL 58a35ea, flow 3392c62 | met |
+| Core clock at SS, after the clock tree | 1.0 ns | setup WNS -35.0 ps (TNS -331 ps), hold at FF -65.1 ps (scan inputs) | C01, RTL 58a35ea | missed (repaired again at global route) |
+| Clock skew, core clock | port registers within sign-off's rule | registers 357 to 466 ps at SS (109 ps), port registers -26 to +43 ps from the mean | C01 | open (`make check_clocks` limit 30 ps) |
+| SRAM clock on its bank's branch, early | lead on the bank's registers | 18.7 to 35.6 ps ahead (target 30) | C01 | met |
+| Lookups per cycle, workload | >= 4.0 | 4.224 | `make bench`, 8886f85 | met (RTL) |
+| Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
+| Testbench runs on RTL | all pass | 12 of 12 on base and on blk | `make bench`, 5cb9c17 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 19 of 20 | sign-off mutants, 8886f85 | met |
+| Coverage | listed misses | 99.9% of lines, 98.7% of branches | sign-off coverage, 0462524 | met (5 points listed in the verification document) |
+| Cells, base | about 48,000 | 94,567 synthesized | P05, 58a35ea | missed (sizing kept at 8 banks, see specification section 4) |
+| Cells, blk | about 52,000 | 101,759 synthesized | P06, 5cb9c17 | missed (as base) |
+| SRAM macros | 16 | 16 | P05 | met |
+| Utilization, base | 44% | 44.4% at the floorplan, 50.0% placed | P05 | met |
+| Utilization, blk | about 48% | 47.2% at the floorplan | P06, 5cb9c17 | met |
 | Outline | about 1.5:1 | die 250.722 x 167.940 um | `flow/outline.tcl` | set, to be derived again at RTL freeze |
-| SLVT share | <= 28% of cells | 16.9% | P03 | met |
-| Keep-out, pin sides, macro orientation, chains, layers | floorplan targets | all pass | `make check_floorplan`, P03 | met |
-| Routing overflow at global route | 0 | 0 (estimate at placement) | P03 | met (estimate) |
+| SLVT share | <= 28% of cells | 16.8% (base), 24.5% (blk) | P05, P06 | met |
+| Keep-out, pin sides, macro orientation, chains, layers | floorplan targets | all pass | `make check_floorplan`, P05 | met |
+| Routing overflow at global route | 0 | 0 after the clock tree, with 20 rip-up iterations (M2 58.9%, M3 56.4%) | probe of the C01 database | met (probe) |
+| Scan shift through every chain | all chains at their length | 16 of 16 (placed netlist) | `make scan_shift`, 0462524 | met on the placed netlist; final netlist not built |
+| No unknown control output after reset | none | none (placed netlist) | `make reset_sim`, 0462524 | met on the placed netlist; final netlist not built |
 | Static IR drop | <= 3% per rail | | | not run |
-| Clock tree, routing, GDS, hold | | | | not run |
-| `blk` revision | block back-invalidates, about 48% utilization | RTL not built: the define changes no logic yet | | missed |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30, and 18 of 20 | `make ci-function`, e3f3180 | missed by one (all modules) |
-| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | lock, design and bench pass, mutants open; full run not done | `make ci-function`, e3f3180 | not signed off |
+| Routing, GDS | | | | not run |
+| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | lock, design, bench, mutants and coverage pass; full run not done | | not signed off |
 
 The design is **not signed off**. `signoff/pending` lists every open item
 with its reason.
@@ -43,51 +50,57 @@ with its reason.
 
 Closed:
 
-- Specification (`doc/`): interface, microarchitecture, registers, floorplan,
-  model, verification, design review of both review rounds.
+- Specification (`doc/`): interface, microarchitecture, registers, floorplan
+  (with the clock trees), model, verification, netlist checks, design review
+  of both review rounds.
 - Murphi models of the message protocol and the bank pipeline (`make model`,
   25 configurations, about 15 minutes, outside CI).
 - SAT proof that the line hash is one to one at 7 to 10 banks
   (`make prove-hash`), with a broken hash kept as a failing case.
-- Full base RTL: 16 links, 8 banks, 16 SRAMs, crossbars, egress, registers.
-- Self-checking testbench and reference model: 12 runs, all passing on base.
-- Flow through detailed placement with scan swap and stitching, a designed
-  floorplan, power grid, and the project's floorplan check with its failing
-  case.
+- RTL of both revisions: 16 links, 8 banks, 16 SRAMs, crossbars, egress,
+  registers, and in `blk` the split and merge of Blk forms.
+- Self-checking testbench and reference model: 12 runs, all passing on both
+  revisions; mutants and coverage at their bars.
+- Flow through detailed placement (placed timing met) and clock trees with
+  the project's branch balancing and SRAM clock buffers.
+- The project's checks, each with a failing case: floorplan
+  (`make check_floorplan`), clock trees (`make check_clocks`), scan shift
+  (`make scan_shift`) and reset (`make reset_sim`).
 
 Open, in the order they will be worked:
 
-1. Placed timing at SS (P03 and P04 figures above): the answer crossbar's arbitration across the eight banks, then clock tree, routing, ECO,
-   GDS and the full sign-off run in both modes at SS, TT and FF.
-2. Size: 94,431 synthesized cells against the plan's 48,000. The receive
-   links and banks are about twice their plan (Microarchitecture document,
-   cells by unit).
-3. The `blk` revision: split and merge of Blk forms are specified
-   (Interface section 4.7) but not built.
-4. Mutant survivors (25 of 30 caught over all modules), coverage in CI from RTL freeze on (99.9% of lines, 98.6% of branches on a mid-session bench), the scan shift simulation, the four-state
-   reset simulation (Icarus 13 cannot read the RTL's arrays of structures,
-   so it will run on the netlist), skew and insertion-delay reports.
+1. Global and detailed routing of base, the ECO stage, fill and GDS
+   (`flow/route_global.tcl`, `flow/route_detail.tcl`, `flow/finish.tcl`,
+   `flow/gds.sh`), then the full sign-off run in both modes at SS, TT and FF.
+2. Clock skew: registers on port paths reach 43 ps above the mean.
+3. The `blk` revision from the clock tree on.
+4. Size: 94,567 synthesized cells against the plan's 48,000 (the receive
+   links and banks are about twice their plan, Microarchitecture document).
+5. RTL freeze, which follows the first full pass.
 
 ## Using the repository
 
 Tools: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
-SymbiYosys or Yosys `sat`, and, outside CI, `rumur` (Debian package) for
+SymbiYosys or Yosys `sat`, Icarus Verilog 13 and KLayout for the netlist checks and the GDS, and, outside CI, `rumur` (Debian package) for
 the models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: `make ci` |
-| `make ci` | sign-off lock, design, bench and mutants; flow through global placement; early sign-off on the placed database; floorplan check and its failing case; hash proofs |
+| `make ci` | sign-off lock, design, bench, mutants and coverage; flow through global placement; early sign-off on the placed database; floorplan check and its failing case; hash proofs |
 | `make bench` | every testbench run on both revisions |
 | `make place VARIANT=base` | synthesis through detailed placement into `build/flow/base` |
+| `make cts`, `make route_global`, `make route_detail`, `make finish`, `make gds` | the later stages, each from the checkpoint of the one before |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make check_clocks`, `make scan_shift`, `make reset_sim` | the project's checks of the clock trees and the final netlist; `make test_check_clocks`, `test_scan_shift`, `test_reset_sim` run their failing cases |
 | `make model` | the Murphi models (outside CI) |
 | `signoff run signoff/bir_slice.toml -D variant=base` | the full sign-off of one revision |
 
-A clean run of `make ci` took about 30 minutes on this machine: the
-function groups of sign-off with mutants 8 minutes, the flow through global
-placement 15, the early sign-off 5, and the rest 2. Mutants stand open in
-`signoff/pending`, so sign-off reports them and CI passes.
+A clean run of `make ci` took about 30 minutes on this machine before the
+coverage check joined it: the function groups of sign-off with mutants 8
+minutes, the flow through global placement 15, the early sign-off 5, and the
+rest 2.
 
 `build/` is a link to a folder under `/var/cache` on the development
 machine. A stage reruns when the content of its inputs changes.
