@@ -17,13 +17,14 @@ export VARIANT DESIGN_JSON PLACE_EFFORT FLOW_BUILD
 RTL := $(shell python3 flow/design_files.py $(VARIANT) --make $(if $(DESIGN_JSON),--json $(DESIGN_JSON)) 2>/dev/null)
 PLACE_COMMON := flow/settings.tcl flow/load.tcl flow/outline.tcl
 
-# Stop on a constraint that matches nothing
+# Stop on a constraint that matches nothing. STA-1111 is the RVT FF library
+# that lacks some timing groups of the SS one, not a constraint.
 define sdc_matched
-	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(1)
+	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(1) | grep -v 'STA-1111'
 endef
 
-.PHONY: all synth floorplan pdn scan place_global place cts route_global route_detail finish gds \
-        check_clocks test_check_clocks views flow_ci check_ci outline \
+.PHONY: all synth floorplan pdn scan place_global place cts route_global route_detail eco finish gds \
+        check_clocks test_check_clocks views ir_sources flow_ci check_ci outline \
         check_floorplan test_check_floorplan clean_flow FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -40,6 +41,7 @@ place:        $(BUILD)/3_2_place.odb
 cts:          $(BUILD)/4_cts.odb
 route_global: $(BUILD)/5_1_route_global.odb
 route_detail: $(BUILD)/5_2_route_detail.odb
+eco:          $(BUILD)/5_3_eco.odb
 finish:       $(BUILD)/6_final.odb
 gds:          $(BUILD)/6_final.gds
 
@@ -93,9 +95,15 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 	$(OPENROAD) -log $(LOGS)/cts_repair.log flow/cts_repair.tcl
 	$(call sdc_matched,$(LOGS)/cts_repair.log)
 
-$(BUILD)/route_global.stamp: $(BUILD)/4_cts.odb FORCE
-	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/route_global.tcl flow/scan_hold.tcl \
-	    constraints/bir_slice_func.sdc constraints/bir_slice_shift.sdc $<
+$(BUILD)/scan_hold.stamp: $(BUILD)/4_cts.odb FORCE
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/scan_hold.tcl constraints/bir_slice_shift.sdc $<
+
+$(BUILD)/5_0_scan_hold.odb: $(BUILD)/scan_hold.stamp
+	$(OPENROAD) -log $(LOGS)/scan_hold.log flow/scan_hold.tcl
+	$(call sdc_matched,$(LOGS)/scan_hold.log)
+
+$(BUILD)/route_global.stamp: $(BUILD)/5_0_scan_hold.odb FORCE
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/route_global.tcl constraints/bir_slice_func.sdc $<
 
 $(BUILD)/5_1_route_global.odb: $(BUILD)/route_global.stamp
 	$(OPENROAD) -log $(LOGS)/route_global.log flow/route_global.tcl
@@ -106,6 +114,13 @@ $(BUILD)/route_detail.stamp: $(BUILD)/5_1_route_global.odb FORCE
 
 $(BUILD)/5_2_route_detail.odb: $(BUILD)/route_detail.stamp
 	$(OPENROAD) -log $(LOGS)/route_detail.log flow/route_detail.tcl
+
+# ECO round on the routed database, for the last violations
+$(BUILD)/eco.stamp: $(BUILD)/5_2_route_detail.odb FORCE
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/eco.tcl constraints/bir_slice_func.sdc $<
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
+	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 
 # The final stage takes the detailed route, or the ECO's database once an
 # ECO stage has run (FINISH_INPUT).
@@ -179,6 +194,10 @@ test_check_clocks:
 	    grep -q 'FAIL SRAM g_bank\[5\].*off its branch' $(FLOW_TESTS)/sram_clock_off_tree.log && \
 	    echo "check_clocks failed the bad case as it must"; \
 	fi
+
+# IR feed points of the sign-off, from the power grid (generated file)
+ir_sources: $(BUILD)/2_2_pdn.odb
+	$(OPENROAD) -log $(LOGS)/ir_sources.log scripts/ir_sources.tcl
 
 # Outline from the base netlist, for flow/outline.tcl
 outline: build/flow/base/1_synth.v

@@ -24,6 +24,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # Test mode opens the clock gates and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# Both resets are held inactive while the chains shift.
+set_case_analysis 1 [get_ports core_rst_n]
+# The fabric reset likewise.
+set_case_analysis 1 [get_ports ahb_hresetn]
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates

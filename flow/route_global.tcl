@@ -2,7 +2,7 @@
 # route_global.tcl    global route, repair on routed wires
 # ============================================================================
 source flow/late.tcl
-load_late_stage $build/4_cts.odb
+load_late_stage $build/5_0_scan_hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/bir_slice_func.sdc
 
@@ -10,11 +10,6 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
 set_dont_use $dont_use
 set_placement_padding -global -left 1 -right 1
-
-# ----------------------------------------------------------------------------
-# Scan hold
-# ----------------------------------------------------------------------------
-source flow/scan_hold.tcl
 
 # ----------------------------------------------------------------------------
 # Global route

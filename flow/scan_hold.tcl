@@ -1,14 +1,19 @@
 # ============================================================================
 # scan_hold.tcl    hold delay in front of scan inputs
 # ============================================================================
-# Sourced by route_global.tcl. Chains are stitched by location before the
+# A stage of its own, because a session that has read the shift
+# constraints cannot drop them again. Chains are stitched by location before the
 # tree, so neighbours in a chain can sit on branches up to 100 ps apart,
 # and the shift path from one flop's QN to the next one's SI has no logic.
 # The resizer leaves these paths, because their launching flops also drive
 # setup-critical logic. Each scan input that misses hold in the shift
 # constraints gets its own chain of hold buffers, which no other path sees.
 
+source flow/late.tcl
+load_late_stage $build/4_cts.odb
+set ::clock_tree_built 1
 read_sdc constraints/bir_slice_shift.sdc
+set_placement_padding -global -left 1 -right 1
 estimate_parasitics -placement
 report_worst_slack -min > /dev/null
 
@@ -26,11 +31,10 @@ foreach pin [get_pins */SI] {
     }
     incr scan_hold_pins
 }
-set_dont_use [get_lib_cells */$scan_hold_buffer]
 detailed_placement
 puts "scan_hold: $scan_hold_buffers hold buffers in front of $scan_hold_pins scan inputs"
+write_db $build/5_0_scan_hold.odb
 
 estimate_parasitics -placement
 report_worst_slack -min
 report_checks -path_delay min -digits 1 > $reports/scan_hold_shift.rpt
-read_sdc constraints/bir_slice_func.sdc

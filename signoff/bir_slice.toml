@@ -2,7 +2,7 @@
 # bir_slice.toml    sign-off configuration of both revisions
 # ============================================================================
 
-include = "signoff/bir_slice.limits.toml"
+include = ["signoff/bir_slice.limits.toml", "signoff/ir_sources.toml"]
 name    = "bir_slice-$variant"
 design  = "designs/bir_slice_$variant.json"
 

@@ -1,0 +1,45 @@
+# ============================================================================
+# eco.tcl    timing repair on the routed database
+# ============================================================================
+# One round on extracted parasitics: the repairs are placed and legalized
+# inside an incremental global route, and only the nets they touch are
+# routed again.
+source flow/late.tcl
+load_late_stage $build/5_2_route_detail.odb
+set ::clock_tree_built 1
+read_sdc constraints/bir_slice_func.sdc
+set block [ord::get_db_block]
+
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+set_dont_use $dont_use
+set_placement_padding -global -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage_timing eco_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The routed design is repaired to the sign-off margins, since the
+# parasitics are now extracted.
+set eco_setup_margin 0
+set eco_hold_margin  5
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
+    -droute_end_iter $route_end_iter -output_drc $reports/eco_drc.rpt -verbose 1
+
+write_db $build/5_3_eco.odb
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage_timing eco
