@@ -181,8 +181,13 @@ straps and the missing resistance of M8 and M9 do not arise. The power grid
 stage stops when an instance's supply pin is on no net or the grid is not
 connected.
 
-Static IR drop is limited to 3% per rail, with every SRAM counted at 3 mW.
-It has not been analysed at this stage.
+Static IR drop is limited to 3% per rail, with every SRAM counted at its
+own power and the specification's top-up. The block is fed where a chip
+grid would drop onto its top straps: vertical chip straps on M7 every
+21.6 um (four M6 pitches), starting 10.8 um from the core's west edge, each
+with a via onto every M6 strap of its net that it crosses, outside the
+keep-out. That gives 364 feed points on each rail. ``make ir_sources``
+writes them into ``signoff/ir_sources.toml`` from the power grid.
 
 Clocks and resets
 =================

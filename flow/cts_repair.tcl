@@ -28,32 +28,8 @@ foreach {pass tolerance per_net radius} $balance_passes {
 # Most of a bank's registers sit behind clock gates, so no leaf of the tree
 # matches their arrival. Each SRAM takes the output of the ungated clock
 # buffer near it whose arrival is closest to its bank's mean register
-# arrival less the lead that covers the macro's 50 ps hold.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return NULL
-}
-
-# The port whose tree drives a net without a clock gate between, or nothing
-proc ungated_root {net} {
-    while {1} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            set bterms [$net getBTerms]
-            return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : ""}]
-        }
-        if {[string match ICG* [[$driver getMaster] getName]]} { return "" }
-        set input NULL
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
-        }
-        if {$input eq "NULL"} { return "" }
-        set net $input
-    }
-}
-
+# arrival less the lead that covers the macro's 50 ps hold. The tree walks
+# are those of clock_balance.tcl.
 proc bank_of {name} {
     if {![regexp {^(g_bank\[[0-9]+\]\.u_bank)} [string map {\\ {}} $name] -> bank]} { return "" }
     return $bank
@@ -78,7 +54,7 @@ foreach buffer [$block getInsts] {
     if {![regexp {^(clkbuf|delaybuf)} [$buffer getName]]} continue
     set output [[$buffer findITerm Y] getNet]
     set input [[$buffer findITerm A] getNet]
-    if {$output eq "NULL" || $input eq "NULL" || [ungated_root $input] ne "core_clk"} continue
+    if {$output eq "NULL" || $input eq "NULL" || [balance_root $input] ne "core_clk"} continue
     lassign [[$buffer findITerm Y] getAvgXY] found x y
     lappend candidates [list $output $x $y [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]]
 }
@@ -176,13 +152,10 @@ set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 
-# Hold is repaired with the scan enable and test mode free, so that the
-# shift paths between neighbouring scan flops are repaired too.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+# Hold is repaired in functional mode. Shift paths get hold buffers of
+# their own (scan_hold.tcl). With the scan enable free, the resizer also
+# took up hold at the enable's own pins, which no mode times.
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

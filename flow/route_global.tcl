@@ -40,13 +40,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 
-# Hold is repaired with the scan enable and test mode free, so that the
-# shift paths between neighbouring scan flops are repaired too.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+# Hold is repaired in functional mode. Shift paths get hold buffers of
+# their own (scan_hold.tcl). With the scan enable free, the resizer also
+# took up hold at the enable's own pins, which no mode times.
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_global_congestion_timing.rpt
 check_placement -verbose

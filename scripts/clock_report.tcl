@@ -113,10 +113,9 @@ foreach entry $sram_pins {
 # Port registers against the mean
 # ----------------------------------------------------------------------------
 # Sign-off holds the registers on port paths to the mean arrival of their
-# clock; the spread is given here for the tree's designer.
-set port_limit $port_register_window
-puts $clock_handle "\nRegisters on port paths against their clock's mean arrival, ps (limit $port_limit)\n"
-puts $clock_handle [format "%-9s %-6s %7s %10s %10s" clock corner count below_mean above_mean]
+# clock, within 5% of the period or the window below, whichever is wider.
+puts $clock_handle "\nRegisters on port paths against their clock's mean arrival, ps\n"
+puts $clock_handle [format "%-9s %-6s %7s %10s %10s %8s" clock corner count below_mean above_mean limit]
 # The clocks, the scan enable and test mode reach every register and are
 # no data ports.
 set data_inputs {}
@@ -134,6 +133,7 @@ foreach clock {core_clk ahb_hclk} {
     }
     set port_names {}
     foreach cell $port_cells { dict set port_names [get_full_name $cell] 1 }
+    set port_limit [expr {max($port_register_window, 0.05 * [get_property [get_clocks $clock] period])}]
     foreach corner {slow fast} {
         if {![dict exists $clock_mean $clock $corner]} continue
         set mean [dict get $clock_mean $clock $corner]
@@ -149,7 +149,7 @@ foreach clock {core_clk ahb_hclk} {
             set low [expr {min($low, $arrival - $mean)}]
             set high [expr {max($high, $arrival - $mean)}]
         }
-        puts $clock_handle [format "%-9s %-6s %7d %10.1f %10.1f" $clock $corner $count $low $high]
+        puts $clock_handle [format "%-9s %-6s %7d %10.1f %10.1f %8.1f" $clock $corner $count $low $high $port_limit]
         if {$high > $port_limit || -$low > $port_limit} {
             lappend clock_failures "$clock port registers reach [format %.1f [expr {max($high, -$low)}]] ps from the mean at $corner"
         }
