@@ -40,10 +40,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 
-# Hold is repaired in functional mode. Shift paths get hold buffers of
-# their own (scan_hold.tcl). With the scan enable free, the resizer also
-# took up hold at the enable's own pins, which no mode times.
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+# Hold is repaired on the routed database (eco.tcl). Inside the
+# incremental global route, hold repair of 6,893 endpoints had not ended
+# after 45 minutes (run R01).
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_global_congestion_timing.rpt
 check_placement -verbose

@@ -30,13 +30,14 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Coverage | listed misses | 99.9% of lines, 98.7% of branches | sign-off coverage, 0462524 | met (5 points listed in the verification document) |
 | Cells, base | about 48,000 | 94,567 synthesized | P05, 58a35ea | missed (sizing kept at 8 banks, see specification section 4) |
 | Cells, blk | about 52,000 | 101,759 synthesized | P06, 5cb9c17 | missed (as base) |
+| Clock trees, blk | as base | register skew 131 ps at SS, setup -28.9 ps, hold -81.8 ps | C02, 5cb9c17 | open |
 | SRAM macros | 16 | 16 | P05 | met |
 | Utilization, base | 44% | 44.4% at the floorplan, 50.0% placed | P05 | met |
 | Utilization, blk | about 48% | 47.2% at the floorplan | P06, 5cb9c17 | met |
 | Outline | about 1.5:1 | die 250.722 x 167.940 um | `flow/outline.tcl` | set, to be derived again at RTL freeze |
 | SLVT share | <= 28% of cells | 16.8% (base), 24.5% (blk) | P05, P06 | met |
 | Keep-out, pin sides, macro orientation, chains, layers | floorplan targets | all pass | `make check_floorplan`, P05 | met |
-| Routing overflow at global route | 0 | 0 after the clock tree, with 20 rip-up iterations (M2 58.9%, M3 56.4%) | probe of the C01 database | met (probe) |
+| Routing overflow at global route | 0 | 0 (M2 60.9%, M3 58.4%, M4 46.4%) | global route of the C01 database, flow b61bbdb | met |
 | Scan shift through every chain | all chains at their length | 16 of 16 (placed netlist) | `make scan_shift`, 0462524 | met on the placed netlist; final netlist not built |
 | No unknown control output after reset | none | none (placed netlist) | `make reset_sim`, 0462524 | met on the placed netlist; final netlist not built |
 | Static IR drop | <= 3% per rail | | | not run |
@@ -73,7 +74,7 @@ Open, in the order they will be worked:
    (`flow/route_global.tcl`, `flow/route_detail.tcl`, `flow/finish.tcl`,
    `flow/gds.sh`), then the full sign-off run in both modes at SS, TT and FF.
 2. Clock skew: registers on port paths reach 43 ps above the mean.
-3. The `blk` revision from the clock tree on.
+3. The `blk` revision from global routing on (clock trees in C02).
 4. Size: 94,567 synthesized cells against the plan's 48,000 (the receive
    links and banks are about twice their plan, Microarchitecture document).
 5. RTL freeze, which follows the first full pass.
