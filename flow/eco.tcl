@@ -31,6 +31,7 @@ set eco_setup_margin 0
 set eco_hold_margin  5
 
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 detailed_placement

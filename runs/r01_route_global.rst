@@ -51,3 +51,17 @@ had not finished one report line after 45 minutes inside the incremental
 global route. The run was stopped. The stage now repairs setup only, and
 hold is left to the ECO stage on the routed database, with extracted
 parasitics and the functional case analysis.
+
+The stage was run again without hold repair (flow of commit 3cb154b). Its
+own report after the repair, on global-route parasitics:
+
+::
+
+   setup WNS -43.0 ps, TNS -158.5 ps
+   hold  WNS -86.5 ps, TNS -57018.9 ps
+   max slew: 12 pins up to 371 ps against the 320 ps limit
+
+Setup moved from -14 ps in the repair's own estimate to -43 ps after the
+last legalization and incremental route. The slew misses come from cells
+moved in that legalization. Both, and hold, are left to the ECO stage on
+extracted parasitics, which runs ``repair_design`` first.

@@ -17,6 +17,7 @@ P05    58a35ea      base      placement   +0.8      0         --     0 (est.)   
 P06    5cb9c17      blk       placement   +2.9      0         --     0 (est.)   --    13,754 syn   ``p06_blk_placement.rst``
 C01    58a35ea      base      clock tree  -35.0     -331      -65.1  --         --    12,931 syn   ``c01_clock_tree.rst``
 C02    5cb9c17      blk       clock tree  -28.9     -253      -81.8  --         --    13,754 syn   ``c02_blk_clock_tree.rst``
+R01    58a35ea      base      global rt   -43.0     -159      -86.5  0          --    12,931 syn   ``r01_route_global.rst``
 ====== ============ ========= =========== ========= ========= ====== ========== ===== ============ ==========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
