@@ -37,8 +37,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
-    -droute_end_iter $route_end_iter -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -droute_end_iter $route_end_iter -output_drc $reports/eco_drc.rpt -verbose 1
 
 write_db $build/5_3_eco.odb
 

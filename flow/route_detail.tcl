@@ -13,8 +13,7 @@ set_thread_count 14
 
 # ASAP7 has no antenna rules in its technology LEF, so no antenna repair
 # runs. check_antennas below shows that nothing is judged.
-detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
-    -droute_end_iter $route_end_iter -output_drc $reports/route_drc.rpt -drc_report_iter_step 8 \
+detailed_route -droute_end_iter $route_end_iter -output_drc $reports/route_drc.rpt -drc_report_iter_step 8 \
     -verbose 1
 
 write_db $build/5_2_route_detail.odb
