@@ -296,3 +296,27 @@ capacitance and fanout, repairs setup on placed wires, legalizes and reports
 setup at SS with the functional constraints and ideal clocks, the density of each region and the
 global-route congestion. Signal routing uses M2 to M7 with a 0.25 capacity
 adjustment, and clock routing M4 to M7.
+
+Routing
+=======
+
+The routing stages follow the clock trees. Their order and checkpoints are
+listed below.
+
+================ ========================== ====================================================
+Stage            Script                     Checkpoint and content
+================ ========================== ====================================================
+scan hold        ``flow/scan_hold.tcl``     ``5_0_scan_hold.odb``, hold buffers at scan inputs
+global route     ``flow/route_global.tcl``  ``5_1_route_global.odb``, no overflow, setup repair
+detailed route   ``flow/route_detail.tcl``  ``5_2_route_detail.odb``, DRC report of the router
+ECO              ``flow/eco.tcl``           ``5_3_eco.odb``, slew, setup and hold on extraction
+finish           ``flow/finish.tcl``        ``6_final.odb``, fill, netlist, SPEF, final timing
+GDS              ``flow/gds.sh``            ``6_final.gds``, streamed by KLayout
+================ ========================== ====================================================
+
+Global routing stops on overflow, so detailed routing starts only on a
+design that fits. The detailed router runs to at most 64 iterations on 14
+threads. ASAP7's technology LEF has no antenna rules, so no antenna repair
+runs and ``check_antennas`` has nothing to judge. The SRAMs have no layout
+of their own and stream as empty cells. Fill uses the FILLER and DECAP cells
+of the LVT library.
