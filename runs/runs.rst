@@ -6,24 +6,26 @@ Each row is one run of the flow. Timing is setup at SS with the functional
 constraints, 5% OCV and ideal clocks unless a clock tree is built. Hold,
 DRC and overflow are given where the run reached a stage that measures them.
 
-====== ============ ========= =========== ========= ========= ====== ========== ===== ============ ==========================
-Run    Commit       Revision  Stage       WNS (ps)  TNS (ps)  Hold   Overflow   DRC   Cells (um2)  Record
-====== ============ ========= =========== ========= ========= ====== ========== ===== ============ ==========================
-P01    working      base      placement   -375.7    -134,099  --     --         --    12,202       ``p01_first_placement.rst``
-P02    working      base      placement   -84.0     -635      --     0 (est.)   --    12,726       ``p02_placement.rst``
-P03    eea30be      base      placement   -61.4     -2,444    --     0 (est.)   --    12,912       ``p03_placement.rst``
-P04    58a35ea      base      placement   -92.5     -3,889    --     0 (est.)   --    12,931       ``p04_placement.rst``
-P05    58a35ea      base      placement   +0.8      0         --     0 (est.)   --    12,931 syn   ``p05_placement.rst``
-P06    5cb9c17      blk       placement   +2.9      0         --     0 (est.)   --    13,754 syn   ``p06_blk_placement.rst``
-C01    58a35ea      base      clock tree  -35.0     -331      -65.1  --         --    12,931 syn   ``c01_clock_tree.rst``
-C02    5cb9c17      blk       clock tree  -28.9     -253      -81.8  --         --    13,754 syn   ``c02_blk_clock_tree.rst``
-R01    58a35ea      base      global rt   -43.0     -159      -86.5  0          --    12,931 syn   ``r01_route_global.rst``
-====== ============ ========= =========== ========= ========= ====== ========== ===== ============ ==========================
+====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
+Run    Commit       Revision  Stage       WNS (ps)  TNS (ps)  Hold   Overflow   DRC     Cells (um2)  Record
+====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
+P01    working      base      placement   -375.7    -134,099  --     --         --      12,202       ``p01_first_placement.rst``
+P02    working      base      placement   -84.0     -635      --     0 (est.)   --      12,726       ``p02_placement.rst``
+P03    eea30be      base      placement   -61.4     -2,444    --     0 (est.)   --      12,912       ``p03_placement.rst``
+P04    58a35ea      base      placement   -92.5     -3,889    --     0 (est.)   --      12,931       ``p04_placement.rst``
+P05    58a35ea      base      placement   +0.8      0         --     0 (est.)   --      12,931 syn   ``p05_placement.rst``
+P06    5cb9c17      blk       placement   +2.9      0         --     0 (est.)   --      13,754 syn   ``p06_blk_placement.rst``
+C01    58a35ea      base      clock tree  -35.0     -331      -65.1  --         --      12,931 syn   ``c01_clock_tree.rst``
+C02    5cb9c17      blk       clock tree  -28.9     -253      -81.8  --         --      13,754 syn   ``c02_blk_clock_tree.rst``
+R01    58a35ea      base      global rt   -43.0     -159      -86.5  0          --      12,931 syn   ``r01_route_global.rst``
+R02    58a35ea      base      detail rt   --        --        --     --         61,755* 12,931 syn   ``r02_route_detail.rst``
+====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
 be repeated from the repository. From P05 on, the commit is that of the RTL,
 and the flow scripts are those of the commit that adds the run's record.
-Hold is at FF. "syn" marks the standard-cell area of synthesis.
+Hold is at FF. "syn" marks the standard-cell area of synthesis. "*" marks
+the router's markers after its first pass, in a route that did not finish.
 
 The testbench figures of the RTL are listed below.
 

@@ -42,7 +42,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Scan shift through every chain | all chains at their length | 16 of 16 (placed netlist) | `make scan_shift`, 0462524 | met on the placed netlist; final netlist not built |
 | No unknown control output after reset | none | none (placed netlist) | `make reset_sim`, 0462524 | met on the placed netlist; final netlist not built |
 | Static IR drop | <= 3% per rail | | | not run |
-| Detailed routing, ECO, GDS | no DRC marker | detailed route of R01 started, not finished at this landing | | not run |
+| Detailed routing, ECO, GDS | no DRC marker | 61,755 markers after the router's first pass (49 minutes, 38.5 GB), most on M2; not finished | R02 | missed (route not finished) |
 | Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | lock, design, bench, mutants and coverage pass; full run not done | | not signed off |
 
 The design is **not signed off**. `signoff/pending` lists every open item
@@ -71,7 +71,9 @@ Closed:
 
 Open, in the order they will be worked:
 
-1. Detailed routing of base (started on the global route R01), the ECO
+1. Detailed routing of base: R02 did not finish, with most markers on M2;
+   the next global route moves wires from M2 and M3 upwards (larger layer
+   adjustments) and is judged before the router starts. Then the ECO
    stage for hold and the last setup paths, fill and GDS
    (`flow/route_detail.tcl`, `flow/eco.tcl`, `flow/finish.tcl`,
    `flow/gds.sh`), then the full sign-off run in both modes at SS, TT and FF.
