@@ -26,8 +26,10 @@ Track assignment took one minute. The first pass over the whole die (the
    Total wire length = 1255384 um (M2 216,705, M3 370,075, M4 264,272,
    M5 183,578, M6 155,710, M7 65,042); 1,583,048 vias.
 
-The 1st iteration was running when the session's time ran out, so the run
-has no routed database and no DRC figure. M2 carries 61% of its global-route
+The 1st iteration brought the count down as it went (49,179 at 30%, 37,555
+at 60%, 25,078 at 80% of the die, after 47 minutes) and was still running
+when the session's time ran out, so the run has no routed database and no
+DRC figure. M2 carries 61% of its global-route
 capacity at a 0.25 adjustment and most of the markers, against 14% on M7.
 The next route will be judged at global route with larger adjustments on M2
 and M3 (about 0.5 and 0.4), which move wires up to the lightly used layers,
