@@ -23,7 +23,7 @@ define sdc_matched
 	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(1) | grep -v 'STA-1111'
 endef
 
-.PHONY: all synth floorplan pdn scan place_global place cts route_global route_detail eco finish gds \
+.PHONY: all synth floorplan pdn scan place_global place cts scan_hold route_global route_detail eco finish gds \
         check_clocks test_check_clocks views ir_sources flow_ci check_ci outline \
         check_floorplan test_check_floorplan clean_flow FORCE
 .DELETE_ON_ERROR:
@@ -39,6 +39,7 @@ scan:         $(BUILD)/2_3_scan.odb
 place_global: $(BUILD)/3_1_place_global.odb
 place:        $(BUILD)/3_2_place.odb
 cts:          $(BUILD)/4_cts.odb
+scan_hold:    $(BUILD)/5_0_scan_hold.odb
 route_global: $(BUILD)/5_1_route_global.odb
 route_detail: $(BUILD)/5_2_route_detail.odb
 eco:          $(BUILD)/5_3_eco.odb
@@ -88,7 +89,8 @@ $(BUILD)/3_2_place.odb: $(BUILD)/place.stamp
 
 $(BUILD)/cts.stamp: $(BUILD)/3_2_place.odb FORCE
 	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl \
-	    scripts/clock_report.tcl constraints/bir_slice_func.sdc $<
+	    flow/scan_order.tcl scripts/clock_report.tcl constraints/bir_slice_func.sdc \
+	    $(BUILD)/scan_chains.txt $(BUILD)/reports/sync_instances.txt $<
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl

@@ -5,7 +5,7 @@
 # never rebuild it.
 
 CHECK_NETLIST ?= build/flow/$(VARIANT)/6_final.v
-SCAN_CHAINS   ?= build/flow/$(VARIANT)/scan_chains.txt
+SCAN_CHAINS   ?= build/flow/$(VARIANT)/scan_chains_ordered.txt
 CHECKS_BUILD  ?= build/checks/$(VARIANT)
 CHECKS_TESTS  := $(CHECKS_BUILD)/tests
 

@@ -152,6 +152,10 @@ set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 
+# Scan chains take an order by clock arrival, so that the hold repair
+# below meets few shift paths (scan_order.tcl).
+source flow/scan_order.tcl
+
 # Hold is repaired in functional mode. Shift paths get hold buffers of
 # their own (scan_hold.tcl). With the scan enable free, the resizer also
 # took up hold at the enable's own pins, which no mode times.

@@ -11,7 +11,7 @@ read_sdc constraints/bir_slice_func.sdc
 set block [ord::get_db_block]
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+set_route_adjustments
 set_dont_use $dont_use
 set_placement_padding -global -left 1 -right 1
 
@@ -30,13 +30,43 @@ report_stage_timing eco_before
 set eco_setup_margin 0
 set eco_hold_margin  5
 
+# Pins and places of every signal net, to find the nets that the repair
+# touches. Their routed wires are removed, since the router keeps the wires
+# of a net whose pins have moved.
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set items {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+        }
+        dict set signatures [$net getName] [lsort $items]
+    }
+    return $signatures
+}
+set signatures_before [net_signatures]
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 detailed_placement
+
+set touched 0
+dict for {name items} [net_signatures] {
+    if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $items} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
+    }
+}
+puts "eco: routed wires of $touched touched nets removed"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+set_thread_count $route_threads
 detailed_route -droute_end_iter $route_end_iter -output_drc $reports/eco_drc.rpt -verbose 1
 
 write_db $build/5_3_eco.odb

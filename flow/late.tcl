@@ -44,8 +44,18 @@ set repair_tns_percent 10
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
-set route_adjustment 0.25
+# Global-route capacity withheld per layer. At a flat 0.25, M2 carried 61%
+# of its capacity and the detailed router left 61,755 markers, most on M2,
+# while M7 carried 14% (runs R01, R02). With M2 at 0.5, M3 at 0.4 and 0.2
+# above, M2's demand fell by 28% and nothing overflowed (run R03).
+set route_adjustments {M2 0.50 M3 0.40 M4-M7 0.20}
+proc set_route_adjustments {} {
+    foreach {layers value} $::route_adjustments {
+        set_global_routing_layer_adjustment $layers $value
+    }
+}
 set route_end_iter   64
+set route_threads    12
 set filler_cells     {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
                       DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
@@ -111,3 +121,25 @@ proc report_stage_timing {stage} {
 set scan_hold_buffer HB4xp67_ASAP7_75t_L
 set scan_hold_step   25.0
 set scan_hold_margin 15.0
+
+# Hold buffers of their own in front of each scan input under the margin
+proc scan_input_hold {stage margin name} {
+    estimate_parasitics -placement
+    report_worst_slack -min > /dev/null
+    unset_dont_use [get_lib_cells */$::scan_hold_buffer]
+    set pins 0
+    set buffers 0
+    foreach pin [get_pins */SI] {
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack >= $margin} continue
+        set count [expr {int(ceil(($margin - $slack) / $::scan_hold_step))}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $::scan_hold_buffer -load_pins [list $pin] \
+                -buffer_name ${name}_$buffers -net_name ${name}_net_$buffers
+            incr buffers
+        }
+        incr pins
+    }
+    set_dont_use [get_lib_cells */$::scan_hold_buffer]
+    puts "$stage: $buffers hold buffers in front of $pins scan inputs"
+}

@@ -7,9 +7,10 @@ set ::clock_tree_built 1
 read_sdc constraints/bir_slice_func.sdc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
-# The router scales with threads and runs alone on the machine, so it gets
-# a count of its own, pinned like the others so that a route repeats.
-set_thread_count 14
+# The router scales with threads, so it gets a count of its own, pinned
+# like the others so that a route repeats. Twelve leave memory for one
+# more stage beside it (R02 peaked at 38.5 GB on 14).
+set_thread_count $route_threads
 
 # ASAP7 has no antenna rules in its technology LEF, so no antenna repair
 # runs. check_antennas below shows that nothing is judged.

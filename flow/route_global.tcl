@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_sdc constraints/bir_slice_func.sdc
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+set_route_adjustments
 set_dont_use $dont_use
 set_placement_padding -global -left 1 -right 1
 

@@ -19,6 +19,8 @@ C01    58a35ea      base      clock tree  -35.0     -331      -65.1  --         
 C02    5cb9c17      blk       clock tree  -28.9     -253      -81.8  --         --      13,754 syn   ``c02_blk_clock_tree.rst``
 R01    58a35ea      base      global rt   -43.0     -159      -86.5  0          --      12,931 syn   ``r01_route_global.rst``
 R02    58a35ea      base      detail rt   --        --        --     --         61,755* 12,931 syn   ``r02_route_detail.rst``
+R03    58a35ea      base      global rt   --        --        --     0          --      12,931 syn   ``r03_route_layers.rst``
+C03    58a35ea      base      clock tree  -107.0    -2,443    -7.6   --         --      12,931 syn   ``c03_clock_tree.rst``
 ====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
