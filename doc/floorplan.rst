@@ -27,6 +27,8 @@ power grid       ``flow/pdn.tcl``          ``2_2_pdn.odb``
 scan flops       ``flow/scan.tcl``         ``2_3_scan.odb``
 global placement ``flow/place_global.tcl`` ``3_1_place_global.odb``, ``scan_chains.txt``
 placement        ``flow/place.tcl``        ``3_2_place.odb``
+clock trees      ``flow/cts.tcl``,         ``4_1_cts_tree.odb``, ``4_cts.odb``,
+                 ``flow/cts_repair.tcl``   ``scan_chains_ordered.txt``
 ================ ========================= ===========================================
 
 Outline
@@ -238,10 +240,17 @@ Shift paths
 
 Scan chains are stitched before the tree, so that neighbours in a chain can
 be clocked up to 100 ps apart, and the path from one flop's ``QN`` to the next
-flop's ``SI`` has no logic. Each ``SI`` pin that misses hold in the shift
-constraints by more than the flow's 15 ps margin gets a chain of
-``HB4xp67_ASAP7_75t_L`` hold buffers of its own (``flow/scan_hold.tcl``),
-which no functional path passes.
+flop's ``SI`` has no logic. Both modes time it, since the scan inputs keep
+their checks in ``func`` too. Once the tree is balanced, each chain is put
+in bands of 6 ps of early arrival at FF, the latest band first, with the
+order by location kept inside a band (``flow/scan_order.tcl``). A chain
+keeps its flops, ports and band of the floorplan. Each ``SI`` pin still
+below 5 ps of hold slack then gets a chain of ``HB4xp67_ASAP7_75t_L`` hold
+buffers of its own, which no functional path passes, and the resizer's hold
+repair takes the rest. The scan-hold stage does the same in the shift
+constraints for the paths from the scan input ports, with the flow's 15 ps
+margin (``flow/scan_hold.tcl``). The new order is written to
+``scan_chains_ordered.txt``, which the netlist checks read.
 
 The constraints are in ``constraints/bir_slice_func.sdc`` and
 ``constraints/bir_slice_shift.sdc``. Port budgets count from the mean clock
@@ -295,7 +304,7 @@ for each load. The placement stage buffers the ports, repairs slew,
 capacitance and fanout, repairs setup on placed wires, legalizes and reports
 setup at SS with the functional constraints and ideal clocks, the density of each region and the
 global-route congestion. Signal routing uses M2 to M7 with a 0.25 capacity
-adjustment, and clock routing M4 to M7.
+adjustment at placement, and clock routing M4 to M7.
 
 Routing
 =======
@@ -306,7 +315,7 @@ listed below.
 ================ ========================== ====================================================
 Stage            Script                     Checkpoint and content
 ================ ========================== ====================================================
-scan hold        ``flow/scan_hold.tcl``     ``5_0_scan_hold.odb``, hold buffers at scan inputs
+scan hold        ``flow/scan_hold.tcl``     ``5_0_scan_hold.odb``, hold buffers at shift inputs
 global route     ``flow/route_global.tcl``  ``5_1_route_global.odb``, no overflow, setup repair
 detailed route   ``flow/route_detail.tcl``  ``5_2_route_detail.odb``, DRC report of the router
 ECO              ``flow/eco.tcl``           ``5_3_eco.odb``, slew, setup and hold on extraction
@@ -315,8 +324,11 @@ GDS              ``flow/gds.sh``            ``6_final.gds``, streamed by KLayout
 ================ ========================== ====================================================
 
 Global routing stops on overflow, so detailed routing starts only on a
-design that fits. The detailed router runs to at most 64 iterations on 14
-threads. ASAP7's technology LEF has no antenna rules, so no antenna repair
-runs and ``check_antennas`` has nothing to judge. The SRAMs have no layout
+design that fits. It withholds 0.50 of M2's capacity, 0.40 of M3's and 0.20
+above, which moves wires off the layers where the cells' pins are reached
+(run R03). The detailed router runs to at most 64 iterations on 12
+threads. The ECO stage removes the routed wires of every net whose pins it
+changes or moves, and routes them again. ASAP7's technology LEF has no
+antenna rules, so no antenna repair runs and ``check_antennas`` has nothing to judge. The SRAMs have no layout
 of their own and stream as empty cells. Fill uses the FILLER and DECAP cells
 of the LVT library.

@@ -45,8 +45,8 @@ every cycle after the chain has filled, with at least 64 cycles compared. An
 ``x`` or ``z`` in that window matches neither. Each scan flop has only a
 ``QN`` output, so a chain with an odd count of flops must return the inverse.
 The check passes when every chain has exactly the length of the chain list
-(``scan_chains.txt``) and the polarity of that length, and then prints
-``SCAN SHIFT PASS`` as its last line.
+(``scan_chains_ordered.txt`` of the clock-tree stage) and the polarity of
+that length, and then prints ``SCAN SHIFT PASS`` as its last line.
 
 Reset simulation
 ----------------

@@ -43,9 +43,24 @@ their own. The hold repair of the resizer then covered the rest:
 The band order did less than its model promised. The model took the early
 arrival at both ends, but the hold check takes the capturing flop's late
 arrival, and 5% OCV on the part of the tree that the two flops do not share
-costs up to 20 ps where they sit on different branches. Ordering by the
-tree's own branches (all flops of one leaf buffer in a row, leaf buffers in
-depth-first order of the tree) would keep that part short; it is not built.
+costs up to 20 ps where they sit on different branches. A second model,
+run on this stage's tree, counts that part (10.5% of the capture side's
+arrival below the deepest shared buffer) and compares three orders of the
+same chains:
+
+=================================== ============ ============ ============
+Order                               Scan wire    Hops under   Hold
+                                    (mm)         5 ps         buffers
+=================================== ============ ============ ============
+by location (as stitched)           37.2         7,914        9,896
+bands of 6 ps (this stage)          70.7         5,996        5,996
+depth-first through the tree        104.1        1,758        1,812
+=================================== ============ ============ ============
+
+An order that puts all flops of one leaf buffer in a row, and the leaf
+buffers in depth-first order of the tree with the later subtree first,
+would need about a third of the buffers for 33 mm more scan wire. It is not
+built yet.
 
 The table compares the stage with C01.
 

@@ -21,6 +21,7 @@ R01    58a35ea      base      global rt   -43.0     -159      -86.5  0          
 R02    58a35ea      base      detail rt   --        --        --     --         61,755* 12,931 syn   ``r02_route_detail.rst``
 R03    58a35ea      base      global rt   --        --        --     0          --      12,931 syn   ``r03_route_layers.rst``
 C03    58a35ea      base      clock tree  -107.0    -2,443    -7.6   --         --      12,931 syn   ``c03_clock_tree.rst``
+C04    5cb9c17      blk       clock tree  -157.5    -23,103   +11.7  --         --      13,754 syn   ``c04_blk_clock_tree.rst``
 ====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
