@@ -82,6 +82,7 @@ Setup was +10.0 ps (with the 10 ps margin) after its repair and before the
 scan order. The hold buffers moved cells by up to 23.5 um in legalization
 and raised the wire length by 8%, and the worst path now starts at a flop
 whose QN also drives the next scan input across the chain's band (12.7 fF,
-131 ps). The setup repair of the global-route stage takes these paths.
+131 ps). The global route of this database (R04) needed 32 rip-up
+iterations and detoured clock nets, and was stopped.
 One port register is clocked 51.7 ps before the mean at SS, against the
 limit of 50 ps, so ``make check_clocks`` fails on this database.

@@ -21,6 +21,7 @@ R01    58a35ea      base      global rt   -43.0     -159      -86.5  0          
 R02    58a35ea      base      detail rt   --        --        --     --         61,755* 12,931 syn   ``r02_route_detail.rst``
 R03    58a35ea      base      global rt   --        --        --     0          --      12,931 syn   ``r03_route_layers.rst``
 C03    58a35ea      base      clock tree  -107.0    -2,443    -7.6   --         --      12,931 syn   ``c03_clock_tree.rst``
+R04    58a35ea      base      global rt   -935.8*   -760,363* -271.3* 0          --      12,931 syn   ``r04_route_global.rst``
 C04    5cb9c17      blk       clock tree  -157.5    -23,103   +11.7  --         --      13,754 syn   ``c04_blk_clock_tree.rst``
 ====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
 
@@ -28,7 +29,8 @@ C04    5cb9c17      blk       clock tree  -157.5    -23,103   +11.7  --         
 be repeated from the repository. From P05 on, the commit is that of the RTL,
 and the flow scripts are those of the commit that adds the run's record.
 Hold is at FF. "syn" marks the standard-cell area of synthesis. "*" marks
-the router's markers after its first pass, in a route that did not finish.
+the router's markers after its first pass, in a route that did not finish,
+and timing before repair in a stage that was stopped.
 
 The testbench figures of the RTL are listed below.
 
