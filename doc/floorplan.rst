@@ -241,10 +241,13 @@ Shift paths
 Scan chains are stitched before the tree, so that neighbours in a chain can
 be clocked up to 100 ps apart, and the path from one flop's ``QN`` to the next
 flop's ``SI`` has no logic. Both modes time it, since the scan inputs keep
-their checks in ``func`` too. Once the tree is balanced, each chain is put
-in bands of 6 ps of early arrival at FF, the latest band first, with the
-order by location kept inside a band (``flow/scan_order.tcl``). A chain
-keeps its flops, ports and band of the floorplan. Each ``SI`` pin still
+their checks in ``func`` too. Once the tree is balanced, each chain is
+reordered along the tree (``flow/scan_order.tcl``): its flops are sorted by
+their path from the clock root, the later subtree first at every branch,
+and by location among the flops of one leaf buffer. Consecutive flops then
+share their leaf buffer or a branch whose other side is clocked earlier,
+so on-chip variation acts on little of the tree that they do not share. A
+chain keeps its flops, ports and band of the floorplan. Each ``SI`` pin still
 below 5 ps of hold slack then gets a chain of ``HB4xp67_ASAP7_75t_L`` hold
 buffers of its own, which no functional path passes, and the resizer's hold
 repair takes the rest. The scan-hold stage does the same in the shift

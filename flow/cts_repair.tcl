@@ -152,8 +152,8 @@ set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 
-# Scan chains take an order by clock arrival, so that the hold repair
-# below meets few shift paths (scan_order.tcl).
+# Scan chains follow the clock tree, so that the hold repair below meets
+# few shift paths (scan_order.tcl).
 source flow/scan_order.tcl
 
 # Hold is repaired in functional mode. Shift paths get hold buffers of

@@ -1,27 +1,15 @@
 # ============================================================================
-# scan_order.tcl    scan chains reordered by clock arrival after the tree
+# scan_order.tcl    scan chains reordered along the clock tree
 # ============================================================================
-# Sourced by cts_repair.tcl once the tree is balanced and the setup repair
-# has run, ahead of the hold repair.
-# Chains are stitched by location before the clock tree (scan_stitch.tcl).
-# Once the tree is built, neighbours in a chain can sit on branches 100 ps
-# apart at FF, and the shift path from one flop's QN to the next one's SI
-# has no logic, so about 9,000 scan inputs came within 20 ps of a hold miss
-# in functional mode, where the scan inputs are timed too (run R01).
-#
-# Each chain keeps its flops, its ports and its place in the floorplan.
-# Its flops are put in bands of early clock arrival at FF, latest band
-# first, and each band keeps the order by location. Within a band a
-# capturing flop is clocked at most one band width after its launching
-# flop; between bands it is clocked earlier. The scan inputs that still
-# miss the flow's hold margin get hold buffers of their own, as in
-# scan_hold.tcl, which only the shift path sees. The chains' new order is
-# written to scan_chains_ordered.txt, which the netlist checks read.
-
-# Band width, ps of early clock arrival at FF. A QN to SI hop inside a band
-# then has at least the clock-to-output delay (about 27 ps at FF) less the
-# band width against the hold time and uncertainty (about 15 ps).
-set scan_order_band 6.0
+# Sourced by cts_repair.tcl ahead of the hold repair. Both modes time the
+# shift path from one flop's QN to the next flop's SI, which has no logic.
+# Chains stitched by location before the tree put neighbours on branches up
+# to 100 ps apart, and OCV on the branches that they do not share costs up
+# to 20 ps more (runs R01 and C03). Each chain keeps its flops, ports and
+# band of the floorplan. Its flops follow the tree depth first, the later
+# subtree first, so that the flops of one leaf buffer follow each other.
+# The new order goes to scan_chains_ordered.txt, which the netlist checks
+# read.
 
 # Scan inputs are mended to this hold slack at FF, estimated on placed
 # wires; the routed database gets the flow's own margins in the ECO.
@@ -90,8 +78,38 @@ proc qn_net {inst} {
     return $net
 }
 
+# Key of a flop's place in the clock tree: from the root down, each tree
+# cell's early arrival (later first) and name
+set tree_arrival {}
+proc tree_node_arrival {inst pin} {
+    set name [$inst getName]
+    if {![dict exists $::tree_arrival $name]} {
+        set found [get_pins -quiet $name/$pin]
+        dict set ::tree_arrival $name [expr {$found eq "" ? 0.0 : [get_property $found arrival_min_rise]}]
+    }
+    return [dict get $::tree_arrival $name]
+}
+proc tree_key {flop} {
+    set key {}
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set arrival [tree_node_arrival $inst [[$driver getMTerm] getName]]
+        set key [linsert $key 0 "[format %07.1f [expr {1000.0 - $arrival}]]:[$inst getName]"]
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set net [$iterm getNet] }
+        }
+    }
+    return [join $key |]
+}
+
 set order_handle [open $build/scan_chains_ordered.txt w]
-set band_width $scan_order_band
 set moved_ends 0
 foreach entry $chains {
     lassign $entry chain root scan_in_name scan_out_name
@@ -123,18 +141,17 @@ foreach entry $chains {
         break
     }
 
-    # Bands of early arrival, latest first; location order within a band
+    # Depth-first through the clock tree, the later subtree first, so that
+    # the flops of one leaf buffer follow each other; location order within
+    # a leaf
     set keyed {}
     set index 0
     foreach inst $old {
-        set arrival [early_arrival $inst]
-        lappend keyed [list [expr {-int(floor($arrival / $band_width))}] $index $inst $arrival]
+        lappend keyed [list "[tree_key $inst]|[format %05d $index]" $inst]
         incr index
     }
-    set keyed [lsort -integer -index 1 $keyed]
-    set keyed [lsort -integer -index 0 $keyed]
     set order {}
-    foreach item $keyed { lappend order [lindex $item 2] }
+    foreach item [lsort -index 0 $keyed] { lappend order [lindex $item 1] }
 
     # A synchronizer flop at the end trades places with the nearest flop
     # before it that is none.
@@ -160,7 +177,10 @@ foreach entry $chains {
     $end_load disconnect
     $end_load connect $net
 
-    set spread [expr {[lindex [lsort -real -index 3 $keyed] end 3] - [lindex [lsort -real -index 3 $keyed] 0 3]}]
+    set arrivals {}
+    foreach inst $order { lappend arrivals [early_arrival $inst] }
+    set arrivals [lsort -real $arrivals]
+    set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
     puts $order_handle "chain $chain $root [llength $order] $scan_in_name $scan_out_name"
     foreach inst $order { puts $order_handle "  [$inst getName]" }
     puts [format "scan_order: chain %d, %d flops, early arrival spread %.1f ps" $chain [llength $order] $spread]
