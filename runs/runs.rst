@@ -21,10 +21,10 @@ R01    58a35ea      base      global rt   -43.0     -159      -86.5  0          
 R02    58a35ea      base      detail rt   --        --        --     --         61,755* 12,931 syn   ``r02_route_detail.rst``
 R03    58a35ea      base      global rt   --        --        --     0          --      12,931 syn   ``r03_route_layers.rst``
 C03    58a35ea      base      clock tree  -107.0    -2,443    -7.6   --         --      12,931 syn   ``c03_clock_tree.rst``
-R04    58a35ea      base      global rt   -935.8*   -760,363* -271.3* 0          --      12,931 syn   ``r04_route_global.rst``
+R04    58a35ea      base      global rt   -935.8*   -760,363* -271*  0          --      12,931 syn   ``r04_route_global.rst``
+C04    5cb9c17      blk       clock tree  -157.5    -23,103   +11.7  --         --      13,754 syn   ``c04_blk_clock_tree.rst``
 C05    58a35ea      base      clock tree  -172.3    -51,895   +0.1   --         --      12,931 syn   ``c05_clock_tree.rst``
 C05b   5cb9c17      blk       clock tree  -184.7    -11,622   +11.7  --         --      13,754 syn   ``c05_clock_tree.rst``
-C04    5cb9c17      blk       clock tree  -157.5    -23,103   +11.7  --         --      13,754 syn   ``c04_blk_clock_tree.rst``
 ====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
