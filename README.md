@@ -20,9 +20,9 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | WNS +0.8 ps, TNS 0 | P05, RTL 58a35ea, flow 3392c62 | met |
-| Core clock at SS, after the clock tree | 1.0 ns | setup WNS -35.0 ps (TNS -331 ps), hold at FF -65.1 ps (scan inputs) | C01, RTL 58a35ea | missed (repaired again at global route) |
-| Core clock at SS, global route | 1.0 ns | setup WNS -43.0 ps (TNS -159 ps), hold at FF -86.5 ps (TNS -57 ns) on global-route parasitics | R01, RTL 58a35ea, flow 3cb154b | missed (hold and the last setup paths left to the ECO stage) |
-| Clock skew, core clock | port registers within sign-off's rule (5% of the period or 30 ps) | registers 357 to 466 ps at SS (109 ps), port registers -26 to +43 ps from the mean | C01 | met by `make check_clocks`; sign-off not run |
+| Core clock at SS, after the clock tree | 1.0 ns | setup WNS -172.3 ps (TNS -51.9 ns), hold at FF +0.1 ps, with the scan chains in the order of the clock tree and 8,020 hold buffers | C05, RTL 58a35ea, flow 0bd292a | missed (setup repaired again at global route) |
+| Core clock at SS, global route | 1.0 ns | R04 (chains in bands, 16,064 hold buffers): -935.8 ps setup and -271.3 ps hold before repair, clock nets detoured; stopped | R04, flow eebc101 | missed |
+| Clock skew, core clock | port registers within sign-off's rule (5% of the period or 30 ps) | registers 365 to 466 ps at SS (101 ps), port registers -36.0 to +44.9 ps from the mean | C05 | met by `make check_clocks`; sign-off not run |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | 18.7 to 35.6 ps ahead (target 30) | C01 | met |
 | Lookups per cycle, workload | >= 4.0 | 4.224 | `make bench`, 8886f85 | met (RTL) |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
@@ -31,15 +31,15 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Coverage | listed misses | 99.9% of lines, 98.7% of branches | sign-off coverage, 0462524 | met (5 points listed in the verification document) |
 | Cells, base | about 48,000 | 94,567 synthesized | P05, 58a35ea | missed (sizing kept at 8 banks, see specification section 4) |
 | Cells, blk | about 52,000 | 101,759 synthesized | P06, 5cb9c17 | missed (as base) |
-| Clock trees, blk | as base | register skew 131 ps at SS, setup -28.9 ps, hold -81.8 ps | C02, 5cb9c17 | open |
+| Clock trees, blk | as base | register skew 153 ps at SS, setup -184.7 ps, hold +11.7 ps; bank 4 SRAMs 4.1 ps late, a port register 61.9 ps from the mean | C05b, 5cb9c17 | missed |
 | SRAM macros | 16 | 16 | P05 | met |
 | Utilization, base | 44% | 44.4% at the floorplan, 50.0% placed | P05 | met |
 | Utilization, blk | about 48% | 47.2% at the floorplan | P06, 5cb9c17 | met |
 | Outline | about 1.5:1 | die 250.722 x 167.940 um | `flow/outline.tcl` | set, to be derived again at RTL freeze |
 | SLVT share | <= 28% of cells | 16.8% (base), 24.5% (blk) | P05, P06 | met |
 | Keep-out, pin sides, macro orientation, chains, layers | floorplan targets | all pass | `make check_floorplan`, P05 | met |
-| Routing overflow at global route | 0 | 0 (M2 60.9%, M3 58.4%, M4 46.4%) | global route of the C01 database, flow b61bbdb | met |
-| Scan shift through every chain | all chains at their length | 16 of 16 (placed netlist) | `make scan_shift`, 0462524 | met on the placed netlist; final netlist not built |
+| Routing overflow at global route | 0 | 0 with 0.5/0.4/0.2 withheld on M2/M3/above (M2 66.5%, R03); 0 after 32 iterations with detours on C03's database (R04) | R03, R04 | met, with detours in R04 |
+| Scan shift through every chain | all chains at their length | 16 of 16 on the scan-hold netlist with the chains in tree order | `make scan_shift`, C05 | met before routing; final netlist not built |
 | No unknown control output after reset | none | none (placed netlist) | `make reset_sim`, 0462524 | met on the placed netlist; final netlist not built |
 | Static IR drop | <= 3% per rail | | | not run |
 | Detailed routing, ECO, GDS | no DRC marker | 61,755 markers after the router's first pass (49 minutes, 38.5 GB), most on M2; not finished | R02 | missed (route not finished) |
@@ -71,15 +71,19 @@ Closed:
 
 Open, in the order they will be worked:
 
-1. Detailed routing of base: R02 did not finish, with most markers on M2;
-   the next global route moves wires from M2 and M3 upwards (larger layer
-   adjustments) and is judged before the router starts. Then the ECO
-   stage for hold and the last setup paths, fill and GDS
-   (`flow/route_detail.tcl`, `flow/eco.tcl`, `flow/finish.tcl`,
-   `flow/gds.sh`), then the full sign-off run in both modes at SS, TT and FF.
-2. Hold: -86.5 ps at FF on global-route parasitics (TNS -57 ns), left to
-   the ECO stage on the routed database.
-3. The `blk` revision from global routing on (clock trees in C02).
+1. Routing of base from the clock trees of C05: global route, detailed
+   route, ECO for hold and the last setup paths, fill and GDS
+   (`flow/route_global.tcl`, `flow/route_detail.tcl`, `flow/eco.tcl`,
+   `flow/finish.tcl`, `flow/gds.sh`), then the full sign-off run in both
+   modes at SS, TT and FF. R02 (first detailed route) did not finish; R03
+   moved wires from M2 and M3 upwards; R04 showed that the 16,064 hold
+   buffers of C03 make the global route detour.
+2. Hold and setup after the clock tree: the scan order of C05 leaves 8,020
+   hold buffers, most at the 15 ps margin; setup is -172.3 ps where long
+   scan hops load functional QN nets. The next clock-tree run buffers the
+   head of each long hop and lowers the scan inputs' margin (C05).
+3. The `blk` revision from global routing on (clock trees in C05b, which
+   `make check_clocks` fails on two counts).
 4. Size: 94,567 synthesized cells against the plan's 48,000 (the receive
    links and banks are about twice their plan, Microarchitecture document).
 5. RTL freeze, which follows the first full pass.
@@ -97,7 +101,7 @@ the models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make ci` | sign-off lock, design, bench, mutants and coverage; flow through global placement; early sign-off on the placed database; floorplan check and its failing case; hash proofs |
 | `make bench` | every testbench run on both revisions |
 | `make place VARIANT=base` | synthesis through detailed placement into `build/flow/base` |
-| `make cts`, `make route_global`, `make route_detail`, `make finish`, `make gds` | the later stages, each from the checkpoint of the one before |
+| `make cts` (clock trees, scan order, hold), `make scan_hold`, `make route_global`, `make route_detail`, `make finish`, `make gds` | the later stages, each from the checkpoint of the one before |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make check_clocks`, `make scan_shift`, `make reset_sim` | the project's checks of the clock trees and the final netlist; `make test_check_clocks`, `test_scan_shift`, `test_reset_sim` run their failing cases |
 | `make model` | the Murphi models (outside CI) |
