@@ -25,6 +25,7 @@ R04    58a35ea      base      global rt   -935.8*   -760,363* -271*  0          
 C04    5cb9c17      blk       clock tree  -157.5    -23,103   +11.7  --         --      13,754 syn   ``c04_blk_clock_tree.rst``
 C05    58a35ea      base      clock tree  -172.3    -51,895   +0.1   --         --      12,931 syn   ``c05_clock_tree.rst``
 C05b   5cb9c17      blk       clock tree  -184.7    -11,622   +11.7  --         --      13,754 syn   ``c05_clock_tree.rst``
+R05    58a35ea      base      global rt   -252.2    -37,746   -147.7 0          --      12,931 syn   ``r05_route_global.rst``
 ====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
