@@ -21,7 +21,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 |---|---|---|---|---|
 | Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | WNS +0.8 ps, TNS 0 | P05, RTL 58a35ea, flow 3392c62 | met |
 | Core clock at SS, after the clock tree | 1.0 ns | setup WNS -172.3 ps (TNS -51.9 ns), hold at FF +0.1 ps, with the scan chains in the order of the clock tree and 8,020 hold buffers | C05, RTL 58a35ea, flow 0bd292a | missed (setup repaired again at global route) |
-| Core clock at SS, global route | 1.0 ns | R04 (chains in bands, 16,064 hold buffers): -935.8 ps setup and -271.3 ps hold before repair, clock nets detoured; stopped | R04, flow eebc101 | missed |
+| Core clock at SS, global route | 1.0 ns | setup WNS -252.2 ps (TNS -37.7 ns), hold at FF -147.7 ps (TNS -38.8 ns) on global-route parasitics after repair; gated branches arrive up to 144 ps later than the tree's estimate | R05, RTL 58a35ea, flow 0bd292a | missed |
 | Clock skew, core clock | port registers within sign-off's rule (5% of the period or 30 ps) | registers 365 to 466 ps at SS (101 ps), port registers -36.0 to +44.9 ps from the mean | C05 | met by `make check_clocks`; sign-off not run |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | 18.7 to 35.6 ps ahead (target 30) | C01 | met |
 | Lookups per cycle, workload | >= 4.0 | 4.224 | `make bench`, 8886f85 | met (RTL) |
@@ -38,7 +38,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Outline | about 1.5:1 | die 250.722 x 167.940 um | `flow/outline.tcl` | set, to be derived again at RTL freeze |
 | SLVT share | <= 28% of cells | 16.8% (base), 24.5% (blk) | P05, P06 | met |
 | Keep-out, pin sides, macro orientation, chains, layers | floorplan targets | all pass | `make check_floorplan`, P05 | met |
-| Routing overflow at global route | 0 | 0 with 0.5/0.4/0.2 withheld on M2/M3/above (M2 66.5%, R03); 0 after 32 iterations with detours on C03's database (R04) | R03, R04 | met, with detours in R04 |
+| Routing overflow at global route | 0 | 0 after 21 iterations (M2 67.9%, M3 63.7%, M7 19.7%), 0.5/0.4/0.2 withheld on M2/M3/above | R05 | met |
 | Scan shift through every chain | all chains at their length | 16 of 16 on the scan-hold netlist with the chains in tree order | `make scan_shift`, C05 | met before routing; final netlist not built |
 | No unknown control output after reset | none | none (placed netlist) | `make reset_sim`, 0462524 | met on the placed netlist; final netlist not built |
 | Static IR drop | <= 3% per rail | | | not run |
@@ -71,17 +71,19 @@ Closed:
 
 Open, in the order they will be worked:
 
-1. Routing of base from the clock trees of C05: global route, detailed
-   route, ECO for hold and the last setup paths, fill and GDS
-   (`flow/route_global.tcl`, `flow/route_detail.tcl`, `flow/eco.tcl`,
-   `flow/finish.tcl`, `flow/gds.sh`), then the full sign-off run in both
-   modes at SS, TT and FF. R02 (first detailed route) did not finish; R03
-   moved wires from M2 and M3 upwards; R04 showed that the 16,064 hold
-   buffers of C03 make the global route detour.
-2. Hold and setup after the clock tree: the scan order of C05 leaves 8,020
-   hold buffers, most at the 15 ps margin; setup is -172.3 ps where long
-   scan hops load functional QN nets. The next clock-tree run buffers the
-   head of each long hop and lowers the scan inputs' margin (C05).
+1. Routing of base: the detailed route of R05's database is running; then
+   the ECO for hold and the last setup paths, fill and GDS
+   (`flow/route_detail.tcl`, `flow/eco.tcl`, `flow/finish.tcl`,
+   `flow/gds.sh`), then the full sign-off run in both modes at SS, TT and
+   FF.
+2. Clock and hold: on global-route parasitics some gated branches arrive up
+   to 144 ps later at FF than the tree's estimate (R05), which leaves
+   -147.7 ps of hold and most of the setup miss. The branches are to be
+   balanced again on global-route parasitics before the detailed route.
+   The scan order of C05 leaves 8,020 hold buffers, most at the 15 ps
+   margin, and long scan hops that load functional QN nets; the next
+   clock-tree run buffers the head of each long hop and lowers the scan
+   inputs' margin.
 3. The `blk` revision from global routing on (clock trees in C05b, which
    `make check_clocks` fails on two counts).
 4. Size: 94,567 synthesized cells against the plan's 48,000 (the receive
