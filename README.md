@@ -23,12 +23,12 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Core clock at SS, after the clock tree | 1.0 ns | setup WNS -172.3 ps (TNS -51.9 ns), hold at FF +0.1 ps, with the scan chains in the order of the clock tree and 8,020 hold buffers | C05, RTL 58a35ea, flow 0bd292a | missed (setup repaired again at global route) |
 | Core clock at SS, global route | 1.0 ns | setup WNS -252.2 ps (TNS -37.7 ns), hold at FF -147.7 ps (TNS -38.8 ns) on global-route parasitics after repair; gated branches arrive up to 144 ps later than the tree's estimate | R05, RTL 58a35ea, flow 0bd292a | missed |
 | Clock skew, core clock | port registers within sign-off's rule (5% of the period or 30 ps) | registers 365 to 466 ps at SS (101 ps), port registers -36.0 to +44.9 ps from the mean | C05 | met by `make check_clocks`; sign-off not run |
-| SRAM clock on its bank's branch, early | lead on the bank's registers | 18.7 to 35.6 ps ahead (target 30) | C01 | met |
+| SRAM clock on its bank's branch, early | lead on the bank's registers | 15.6 to 34.2 ps ahead (target 30) | C05 | met |
 | Lookups per cycle, workload | >= 4.0 | 4.224 | `make bench`, 8886f85 | met (RTL) |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
 | Testbench runs on RTL | all pass | 12 of 12 on base and on blk | `make bench`, 5cb9c17 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 19 of 20 | sign-off mutants, 8886f85 | met |
-| Coverage | listed misses | 99.9% of lines, 98.7% of branches | sign-off coverage, 0462524 | met (5 points listed in the verification document) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 19 of 20 | sign-off mutants, 8886f85; group passes again at 5f401aa | met |
+| Coverage | listed misses | 99.9% of lines, 98.7% of branches | sign-off coverage, 0462524; passes again at 5f401aa | met (5 points listed in the verification document) |
 | Cells, base | about 48,000 | 94,567 synthesized | P05, 58a35ea | missed (sizing kept at 8 banks, see specification section 4) |
 | Cells, blk | about 52,000 | 101,759 synthesized | P06, 5cb9c17 | missed (as base) |
 | Clock trees, blk | as base | register skew 153 ps at SS, setup -184.7 ps, hold +11.7 ps; bank 4 SRAMs 4.1 ps late, a port register 61.9 ps from the mean | C05b, 5cb9c17 | missed |
@@ -42,8 +42,8 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Scan shift through every chain | all chains at their length | 16 of 16 on the scan-hold netlist with the chains in tree order | `make scan_shift`, C05 | met before routing; final netlist not built |
 | No unknown control output after reset | none | none (placed netlist) | `make reset_sim`, 0462524 | met on the placed netlist; final netlist not built |
 | Static IR drop | <= 3% per rail | | | not run |
-| Detailed routing, ECO, GDS | no DRC marker | 61,755 markers after the router's first pass (49 minutes, 38.5 GB), most on M2; not finished | R02 | missed (route not finished) |
-| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | lock, design, bench, mutants and coverage pass; full run not done | | not signed off |
+| Detailed routing, ECO, GDS | no DRC marker | R02: 61,755 markers after the router's first pass, not finished; the detailed route of R05's database is running | R02, R05 | not run to the end |
+| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | lock, design, bench, mutants and coverage pass (`--only`, SIGNOFF PARTIAL); full run not done | 5f401aa | not signed off |
 
 The design is **not signed off**. `signoff/pending` lists every open item
 with its reason.
