@@ -1,8 +1,9 @@
 # ============================================================================
 # clock_balance.tcl    re-tap late and early clock branches
 # ============================================================================
-# Sourced by cts.tcl after the tree is built and the SRAMs are hung on it,
-# with propagated clocks and placement parasitics.
+# Sourced by cts_repair.tcl after the tree is built, with propagated clocks
+# and placement parasitics, and by route_global.tcl, where the passes run
+# again on global-route parasitics (balance_parasitics).
 #
 # The tree builder balances the clock gates' subtrees against the register
 # tree only coarsely, and the leaves of the register tree spread by about
@@ -42,9 +43,12 @@ proc balance_arrival {iterm} {
     return [get_property $pin arrival_max_rise]
 }
 
+# Parasitics that a pass measures arrivals on
+set balance_parasitics -placement
+
 proc balance_pass {pass tolerance per_net radius} {
     set block [ord::get_db_block]
-    estimate_parasitics -placement
+    estimate_parasitics $::balance_parasitics
     report_worst_slack -max > /dev/null
 
     # Registers of core_clk and their mean arrival

@@ -3,11 +3,13 @@
 # ============================================================================
 # Sourced in a session that holds a database with its clock trees, both
 # corners and parasitics. Arrivals at the slow corner are the late ones, at
-# the fast corner the early ones. Writes $reports/clock_tree.rpt and stops
-# with an error on a miss.
+# the fast corner the early ones. Writes $reports/clock_tree.rpt, or the
+# file that clock_report_file names, and stops with an error on a miss
+# unless clock_report_no_stop is set.
 
 set clock_failures {}
-set clock_handle [open $reports/clock_tree.rpt w]
+set clock_report_path [expr {[info exists ::clock_report_file] ? $::clock_report_file : "$reports/clock_tree.rpt"}]
+set clock_handle [open $clock_report_path w]
 report_worst_slack -max > /dev/null
 
 proc clock_stats {values} {
@@ -163,7 +165,7 @@ if {[llength $clock_failures]} {
     puts $clock_handle "PASS clock trees"
 }
 close $clock_handle
-puts [exec cat $reports/clock_tree.rpt]
+puts [exec cat $clock_report_path]
 if {[llength $clock_failures] && ![info exists ::clock_report_no_stop]} {
     error "clock_report: [llength $clock_failures] misses"
 }
