@@ -2,8 +2,10 @@
 # clock_balance.tcl    re-tap late and early clock branches
 # ============================================================================
 # Sourced by cts_repair.tcl after the tree is built, with propagated clocks
-# and placement parasitics, and by route_global.tcl, where the passes run
-# again on global-route parasitics (balance_parasitics).
+# and placement parasitics (balance_parasitics). Run again on global-route
+# parasitics inside an incremental global route (R06), its moves put the
+# registers' spread from 249 to 755 ps, and the next repair stopped with
+# EST-0104; it is not used there.
 #
 # The tree builder balances the clock gates' subtrees against the register
 # tree only coarsely, and the leaves of the register tree spread by about

@@ -24,8 +24,6 @@ set port_register_window   30.0
 # Branch balancing passes: pass, tolerance (ps), branches a tap may take,
 # search radius (um)
 set balance_passes {1 40 3 60  2 25 3 100  3 20 3 100}
-# Passes again on global-route parasitics (route_global.tcl)
-set route_balance_passes {1 30 3 100  2 20 3 100}
 set sram_lead_max          80.0
 set sram_lead_target       30.0
 set sram_clock_buffer      BUFx8_ASAP7_75t_L

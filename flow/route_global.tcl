@@ -29,27 +29,6 @@ set ::clock_report_no_stop 1
 set clock_report_file $reports/route_global_before_repair_clocks.rpt
 source scripts/clock_report.tcl
 
-# ----------------------------------------------------------------------------
-# Branch balancing on global-route parasitics
-# ----------------------------------------------------------------------------
-# The tree was balanced on clock wires estimated on M5. On the routed
-# wires of R05, a gated branch of bank 4 arrived 144 ps later at FF than
-# that estimate, and it set the worst hold and setup paths. The passes of
-# the clock-tree stage run again on global-route parasitics; each pass
-# routes the moved branches before the next one measures.
-source flow/clock_balance.tcl
-set balance_parasitics -global_routing
-foreach {pass tolerance per_net radius} $route_balance_passes {
-    global_route -start_incremental
-    set moved [balance_pass $pass $tolerance $per_net $radius]
-    global_route -end_incremental
-    if {$moved == 0} break
-}
-estimate_parasitics -global_routing
-report_stage_timing route_global_balanced
-set clock_report_file $reports/route_global_balanced_clocks.rpt
-source scripts/clock_report.tcl
-
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design
