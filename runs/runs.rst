@@ -26,6 +26,8 @@ C04    5cb9c17      blk       clock tree  -157.5    -23,103   +11.7  --         
 C05    58a35ea      base      clock tree  -172.3    -51,895   +0.1   --         --      12,931 syn   ``c05_clock_tree.rst``
 C05b   5cb9c17      blk       clock tree  -184.7    -11,622   +11.7  --         --      13,754 syn   ``c05_clock_tree.rst``
 R05    58a35ea      base      global rt   -252.2    -37,746   -147.7 0          --      12,931 syn   ``r05_route_global.rst``
+R06    58a35ea      base      global rt   -606.6*   -951,076* -522*  0          --      12,931 syn   ``r06_route_global.rst``
+R07    58a35ea      base      global rt   --        --        --     0          --      12,931 syn   ``r07_clock_net_delays.rst``
 ====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
@@ -33,7 +35,7 @@ be repeated from the repository. From P05 on, the commit is that of the RTL,
 and the flow scripts are those of the commit that adds the run's record.
 Hold is at FF. "syn" marks the standard-cell area of synthesis. "*" marks
 the router's markers after its first pass, in a route that did not finish,
-and timing before repair in a stage that was stopped.
+and the last timing of a stage that was stopped.
 
 The testbench figures of the RTL are listed below.
 
