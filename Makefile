@@ -24,7 +24,7 @@ define sdc_matched
 endef
 
 .PHONY: all synth floorplan pdn scan place_global place cts scan_hold route_global route_detail eco finish gds \
-        check_clocks test_check_clocks views ir_sources flow_ci check_ci outline \
+        check_clocks test_check_clocks views image ir_sources flow_ci check_ci outline \
         check_floorplan test_check_floorplan clean_flow FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -112,8 +112,12 @@ $(BUILD)/5_1_route_global.odb: $(BUILD)/route_global.stamp
 	$(OPENROAD) -log $(LOGS)/route_global.log flow/route_global.tcl
 	$(call sdc_matched,$(LOGS)/route_global.log)
 
+# The router's last iteration; 1 stops after the first pass (late.tcl)
+ROUTE_END_ITER ?= 64
+export ROUTE_END_ITER
+
 $(BUILD)/route_detail.stamp: $(BUILD)/5_1_route_global.odb FORCE
-	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/route_detail.tcl $<
+	@STAMP_EXTRA="end_iter=$(ROUTE_END_ITER)" flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/route_detail.tcl $<
 
 $(BUILD)/5_2_route_detail.odb: $(BUILD)/route_detail.stamp
 	$(OPENROAD) -log $(LOGS)/route_detail.log flow/route_detail.tcl
@@ -138,6 +142,11 @@ $(BUILD)/6_final.odb: $(BUILD)/finish.stamp
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.sh
 	flow/gds.sh $(BUILD) > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# Picture of the routed block
+image: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/final_image.log flow/final_image.tcl
+	@ls -l $(BUILD)/reports/final.png
 
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
 VIEWS := $(BUILD)/views

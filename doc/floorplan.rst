@@ -235,6 +235,15 @@ registers on port paths, and fails on an SRAM that is later than its bank or
 more than 80 ps ahead of it. Its failing case moves one SRAM to the clock
 port's net. The figures of the trees are in the run record C01.
 
+The balancing reads clock wires estimated on M5. On the global route's
+wires the registers of the core clock spread 2.5 times as far (R06), and
+the growth sits in a few dozen upper nets of both trees and in the tree
+builder's delay buffers, which span 100 to 150 um unbuffered and take
+detours of about twice their extent (R07). The trees do not yet bound the
+length of a clock net; until they do, the arrivals that the balancing
+sets do not survive routing. Balancing again on global-route parasitics
+was tried and failed (R06).
+
 Shift paths
 -----------
 

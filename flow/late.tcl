@@ -54,7 +54,10 @@ proc set_route_adjustments {} {
         set_global_routing_layer_adjustment $layers $value
     }
 }
-set route_end_iter   64
+# The router's last iteration. ROUTE_END_ITER=1 stops after its first pass
+# over the die (about 65 minutes here), for a first sign-off of a route that
+# is not yet clean (R08).
+set route_end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 set route_threads    12
 set filler_cells     {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
                       DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

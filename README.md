@@ -21,8 +21,8 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 |---|---|---|---|---|
 | Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | WNS +0.8 ps, TNS 0 | P05, RTL 58a35ea, flow 3392c62 | met |
 | Core clock at SS, after the clock tree | 1.0 ns | setup WNS -172.3 ps (TNS -51.9 ns), hold at FF +0.1 ps, with the scan chains in the order of the clock tree and 8,020 hold buffers | C05, RTL 58a35ea, flow 0bd292a | missed (setup repaired again at global route) |
-| Core clock at SS, global route | 1.0 ns | setup WNS -252.2 ps (TNS -37.7 ns), hold at FF -147.7 ps (TNS -38.8 ns) on global-route parasitics after repair; gated branches arrive up to 144 ps later than the tree's estimate | R05, RTL 58a35ea, flow 0bd292a | missed |
-| Clock skew, core clock | port registers within sign-off's rule (5% of the period or 30 ps) | registers 365 to 466 ps at SS (101 ps), port registers -36.0 to +44.9 ps from the mean | C05 | met by `make check_clocks`; sign-off not run |
+| Core clock at SS, global route | 1.0 ns | setup WNS -252.2 ps (TNS -37.7 ns), hold at FF -147.7 ps (TNS -38.8 ns) on global-route parasitics after repair, as in R05 | R06 (rerun), RTL 58a35ea, flow ba5d5dd | missed |
+| Clock skew, core clock | port registers within sign-off's rule (5% of the period or 30 ps) | on the tree's estimate: registers 365 to 466 ps at SS (101 ps), port registers -36.0 to +44.9 ps from the mean (C05, repeated in R06); on global-route parasitics: registers 372 to 615 ps (243 ps), port registers -56.6 to +122.7 ps | C05; R06, flow ba5d5dd | missed on routed wires (R07 locates the cause) |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | 15.6 to 34.2 ps ahead (target 30) | C05 | met |
 | Lookups per cycle, workload | >= 4.0 | 4.224 | `make bench`, 8886f85 | met (RTL) |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
@@ -42,7 +42,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Scan shift through every chain | all chains at their length | 16 of 16 on the scan-hold netlist with the chains in tree order | `make scan_shift`, C05 | met before routing; final netlist not built |
 | No unknown control output after reset | none | none (placed netlist) | `make reset_sim`, 0462524 | met on the placed netlist; final netlist not built |
 | Static IR drop | <= 3% per rail | | | not run |
-| Detailed routing, ECO, GDS | no DRC marker | R02: 61,755 markers after the router's first pass, not finished; the detailed route of R05's database is running | R02, R05 | not run to the end |
+| Detailed routing, ECO, GDS | no DRC marker | 54,111 markers after the router's first pass (65 minutes, 38.2 GB), half on M2 at pin access; a run to the end would take about an hour a pass; the route that stops after its second pass is running; ECO not run | R08, flow ba5d5dd | not run to the end |
 | Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | lock, design, bench, mutants and coverage pass (`--only`, SIGNOFF PARTIAL); full run not done | 5f401aa | not signed off |
 
 The design is **not signed off**. `signoff/pending` lists every open item
@@ -71,24 +71,27 @@ Closed:
 
 Open, in the order they will be worked:
 
-1. Routing of base: the detailed route of R05's database is running; then
-   the ECO for hold and the last setup paths, fill and GDS
-   (`flow/route_detail.tcl`, `flow/eco.tcl`, `flow/finish.tcl`,
-   `flow/gds.sh`), then the full sign-off run in both modes at SS, TT and
-   FF.
-2. Clock and hold: on global-route parasitics some gated branches arrive up
-   to 144 ps later at FF than the tree's estimate (R05), which leaves
-   -147.7 ps of hold and most of the setup miss. The branches are to be
-   balanced again on global-route parasitics before the detailed route.
-   The scan order of C05 leaves 8,020 hold buffers, most at the 15 ps
-   margin, and long scan hops that load functional QN nets; the next
-   clock-tree run buffers the head of each long hop and lowers the scan
-   inputs' margin.
-3. The `blk` revision from global routing on (clock trees in C05b, which
+1. Routing of base: the detailed route of R06's global route stops after
+   the router's second pass (R08) so that fill, GDS and the full sign-off
+   run in both modes at SS, TT and FF can judge a routed database; the ECO
+   stage (`flow/eco.tcl`) has not run.
+2. Clock and hold: on global-route parasitics the core clock's registers
+   spread over 243 ps instead of the tree's 101 (R06), which leaves
+   -147.7 ps of hold and most of the setup miss. The growth sits in a few
+   dozen upper clock nets and delay-buffer nets that span 100 to 150 um
+   unbuffered and take detours (R07). Balancing again on global-route
+   parasitics failed (R06). The next clock-tree run bounds the length of
+   every clock net by buffering long wires, then balances. The scan order
+   of C05 leaves 8,020 hold buffers, most at the 15 ps margin, and long
+   scan hops that load functional QN nets.
+3. Detailed routing: half of the router's 54,111 first-pass markers are M2
+   end-of-line keep-out at pin access (R08); each pass takes about an
+   hour at 12 threads.
+4. The `blk` revision from global routing on (clock trees in C05b, which
    `make check_clocks` fails on two counts).
-4. Size: 94,567 synthesized cells against the plan's 48,000 (the receive
+5. Size: 94,567 synthesized cells against the plan's 48,000 (the receive
    links and banks are about twice their plan, Microarchitecture document).
-5. RTL freeze, which follows the first full pass.
+6. RTL freeze, which follows the first full sign-off run.
 
 ## Using the repository
 
@@ -105,6 +108,8 @@ the models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place VARIANT=base` | synthesis through detailed placement into `build/flow/base` |
 | `make cts` (clock trees, scan order, hold), `make scan_hold`, `make route_global`, `make route_detail`, `make finish`, `make gds` | the later stages, each from the checkpoint of the one before |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make image` | picture of the routed block (`reports/final.png`) |
+| `make route_detail ROUTE_END_ITER=1` | the detailed route, stopped after the router's second pass (default: 64 passes) |
 | `make check_clocks`, `make scan_shift`, `make reset_sim` | the project's checks of the clock trees and the final netlist; `make test_check_clocks`, `test_scan_shift`, `test_reset_sim` run their failing cases |
 | `make model` | the Murphi models (outside CI) |
 | `signoff run signoff/bir_slice.toml -D variant=base` | the full sign-off of one revision |
