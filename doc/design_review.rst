@@ -35,14 +35,16 @@ R5   egress queues overflow with no            serious   result buffer behind ea
      back-pressure                                       only with room in it
 R6   held BISnp cannot be rebuilt from the     serious   entry state gives entry and waiter kind; the     bench ``routing``
      entry                                               SNP waiter keeps LD-ID and opcode
-R7   look-ahead of eight lookups against the   serious   request vector per link, grant in the cycle      synthesis cells by unit; bench
-     crossbar                                            before the read, one accept per link per cycle   ``workload`` and ``latency``
+R7   look-ahead of eight lookups against the   serious   request vector per link, grant in the cycle      synthesis cells by unit (R06:
+     crossbar                                            before the read, one accept per link per cycle   crossbars and arbiters 14,397 cells,
+                                                                                                          planned 13,000); bench ``workload``
+                                                                                                          and ``latency``
 R8   sizing rule for ``NUM_BANKS``             serious   move from 8 only if the base misses 48,000 cells first synthesis (Microarchitecture
                                                          by more than 12.5% and the move brings it nearer document, sizing)
 R9   SRAM power counted twice                  serious   ``macro_mw`` of 0.2 mW tops each SRAM up to 3 mW sign-off power report
 R10  cell ceiling at twice the estimate        serious   no change: the ceiling bounds the synthesized    cells at each synthesis in
-                                               (2 of 3)  netlist; the size is tracked by the project's   ``runs/``
-                                                         own count
+                                               (2 of 3)  netlist; the size is tracked by the              ``runs/``
+                                                         project's own count
 ==== ========================================= ========= ================================================ ==================================
 
 Second review
@@ -64,8 +66,8 @@ S3   core reset alone leaves partners with     serious   link-ready outputs; par
      stale credits                                       while they are low, and both sides issue
                                                          initial credits when they rise
 S4   lines of a Blk form in different slices   serious   slice hash ignores line bits 1 and 0, and Blk    formal proof ``make prove-hash``;
-                                                         forms are naturally aligned (partner rule 5)    bench ``ordering`` (unaligned
-                                                                                                          form rejected)
+                                                         forms are naturally aligned (partner rule        bench ``ordering`` (unaligned
+                                                         5)                                               form rejected)
 S5   device that waits for its BIRsp before    serious   partner rule 3: devices complete admitted        Murphi message model
      completing a request deadlocks                      requests without waiting for a BIRsp
 S6   strict read and write alternation cannot  serious   cadence of two reads and one write, with a held  bench ``workload``; Murphi bank

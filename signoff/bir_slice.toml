@@ -5,6 +5,8 @@
 include = ["signoff/bir_slice.limits.toml", "signoff/ir_sources.toml"]
 name    = "bir_slice-$variant"
 design  = "designs/bir_slice_$variant.json"
+# About 110,000 cells after routing: each tool gets twice its usual time
+patience = 2
 
 [vars]
 variant = "base"
