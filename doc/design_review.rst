@@ -22,7 +22,8 @@ The first review's findings are listed below.
 ID   Failing case                              Severity  Fix                                              Covered by
 ==== ========================================= ========= ================================================ ==================================
 R1   SRAMs have no reset: junk entries after   serious   every bank walks its 256 sets after a core       bench ``core_reset``; gate
-     reset retry forever                                 reset, and no credit is returned before the end  simulation from all ones
+     reset retry forever                                 reset, and no credit is returned before the end  simulation from all ones (sign-off
+                                                                                                          gatesim on the final netlist, R08)
 R2   BIRsp waiting on host BISnp credits       serious   an SNP lookup issues with one host SNP credit    bench ``backpressure``; Murphi
      deadlocks                                           reserved; RSP and CMP never wait for it          message model
 R3   first AHB access after a core reset       serious   the synchronized copy of the core reset decides  bench ``core_reset``
@@ -41,7 +42,8 @@ R7   look-ahead of eight lookups against the   serious   request vector per link
                                                                                                           and ``latency``
 R8   sizing rule for ``NUM_BANKS``             serious   move from 8 only if the base misses 48,000 cells first synthesis (Microarchitecture
                                                          by more than 12.5% and the move brings it nearer document, sizing)
-R9   SRAM power counted twice                  serious   ``macro_mw`` of 0.2 mW tops each SRAM up to 3 mW sign-off power report
+R9   SRAM power counted twice                  serious   ``macro_mw`` of 0.2 mW tops each SRAM up to 3 mW sign-off power report (R08: 2.83 to
+                                                                                                          2.85 mW an SRAM before the top-up)
 R10  cell ceiling at twice the estimate        serious   no change: the ceiling bounds the synthesized    cells at each synthesis in
                                                (2 of 3)  netlist; the size is tracked by the              ``runs/``
                                                          project's own count

@@ -15,6 +15,7 @@ proc final_images {} {
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Scale bar" visible true

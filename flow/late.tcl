@@ -59,8 +59,14 @@ proc set_route_adjustments {} {
 # is not yet clean (R08).
 set route_end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 set route_threads    12
-set filler_cells     {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                      DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill of every Vt flavour that the rows hold: a gap beside an RVT clock
+# gate takes RVT fill (DPL-0050 with LVT fill alone, R08).
+set filler_cells {}
+foreach vt {L SL R} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}
 
 # The final stage takes the detailed route, or an ECO of it
 set finish_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_2_route_detail.odb"}]

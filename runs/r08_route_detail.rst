@@ -31,8 +31,59 @@ The first pass, identical in both attempts:
    Total wire length = 1326360 um.
    Total number of vias = 1547406.
 
-Half of the markers are on M2, and most of those are end-of-line keep-out
+The second pass took 93 minutes, up to 42.6 GB, and left 10,568 markers,
+still mostly M2 end-of-line keep-out:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 10568.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      1      0      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    243      0    124      0     16      0     14      0
+   EOL                  0    720      0    113      0    228      0     12      0      7      0      2
+   Metal Spacing      246    212      0   1278      0    302      0     35      0     15      0      2
+   Recheck             17    624      0    447      0     59      0      2      0      0      0      0
+   Short                0    461     12    246      6    255      1     14      0     10      0      0
+   eolKeepOut           0   3390      0    391      0    976      0     57      0     24      0      6
+   [INFO DRT-0267] cpu time = 17:44:21, elapsed time = 01:33:29, memory = 37649.23 (MB), peak = 42645.66 (MB)
+   Total wire length = 1320734 um.
+
+In the first pass, half of the markers are on M2, and most of those are end-of-line keep-out
 between the short M2 stubs of pin access (784,282 vias up from M2 against
 252,673 from M3). M2 carries 180 mm of wire against 316 mm on M3. As in
 R02, the router's trouble is pin access in the dense standard-cell rows,
 not the capacity that global routing saw (M2 at 68% there).
+
+The finish stage then stopped at fill with ``DPL-0050 No fillers found for
+RVTN``: the rows hold 208 RVT clock gates, and the fill list had LVT cells
+only. Fill now takes the FILLER and DECAP cells of all three flavours.
+
+With the fill fixed, the finish stage extracted the routed block and read
+setup -190.2 ps at SS (TNS -43,336.3 ps) and hold -138.2 ps at FF (TNS
+-32,292.8 ps); the project's clock report gave core-clock registers from
+351.5 to 589.4 ps at SS (237.9 ps) and port registers -45.7 to +108.7 ps
+from the mean. Setup is 62 ps better than on global-route parasitics,
+hold 9.5 ps better.
+
+Sign-off then ran on the final database and GDS by groups (``--only``,
+each with its own folder), flow of commit 513e642 with the crossing
+entries named as in the final netlist. Excerpts:
+
+::
+
+   PASS  gatesim      (final netlist, three random starts and all ones)
+   PASS  equiv, crossings, size, placement, macros, grid, antenna, power, corners, parasitics
+   OPEN  structure    fail constant_output: 360 constant outputs not listed under [[allow]]
+                      fail unread_input: 384 unread inputs not listed under [[allow]]
+   OPEN  slack        fail setup/func/SS: -0.19024 ns ... 1145 of 35422 endpoints miss, by 43.34 ns in all
+                      fail hold/func/FF: -0.13823 ns, g_bank[4].u_bank.lookup[17]_reg/QN to
+                           g_bank[4].u_bank.g_result[2].stored[83]_reg/D; 1126 of 35420 endpoints miss
+   OPEN  electrical   fail slew/func/SS: 667 pins over; worst _150573_/A1 0.8009 ns (at most 0.32)
+   OPEN  lvs          fail shorts: 434 shorts
+
+(The passing checks also failed once each on a pending row that no longer
+had a miss under it; those rows are removed.) Each SRAM drew 2.83 to 2.85 mW
+from Liberty on the workload, before the limits' 0.2 mW top-up. Routing,
+IR drop, DRC, the RTL comparison and the constraint checks had not ended
+when this record was written. The worst hold path is the one of R05: the
+gated branch of bank 4 that routing makes late (R07).

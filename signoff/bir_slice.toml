@@ -46,6 +46,7 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+# Registers by their names in the final netlist, where each ends in _reg.
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ahb_hresetn"]
@@ -54,10 +55,10 @@ reason = "each reset asserts asynchronously and is released by its own two-stage
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_slave.reg_request", "u_regs.reg_acknowledge", "u_core_reset.stage_2"]
+from   = ["u_ahb_slave.reg_request_reg", "u_regs.reg_acknowledge_reg", "u_core_reset.stage_2_reg"]
 reason = "four-phase request and acknowledge of the register handshake, and the core reset seen by the fabric side"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb_slave.reg_address", "u_ahb_slave.reg_write", "u_ahb_slave.reg_write_data", "u_regs.reg_read_data"]
+from   = ["u_ahb_slave.reg_address*_reg", "u_ahb_slave.reg_write_reg", "u_ahb_slave.reg_write_data*_reg", "u_regs.reg_read_data*_reg"]
 reason = "held stable while the request or acknowledge that qualifies them is up"

@@ -10,7 +10,7 @@ device, over 16 credit-based 80-bit header links, 8 hazard banks of two
 fabric clock. It is built flat in ASAP7 at 1.0 GHz in two revisions, `base`
 and `blk` (block back-invalidates), which share one outline and pin placement.
 
-![Placement of the base revision, run P05](runs/img/p05_placement.jpg)
+![Routed base revision, run R08 (router stopped after its second pass)](runs/img/r08_route_detail.jpg)
 
 ## Targets and results
 
@@ -27,8 +27,8 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Lookups per cycle, workload | >= 4.0 | 4.224 | `make bench`, 8886f85 | met (RTL) |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
 | Testbench runs on RTL | all pass | 12 of 12 on base and on blk | `make bench`, 5cb9c17 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 19 of 20 | sign-off mutants, 8886f85; group passes again at 5f401aa | met |
-| Coverage | listed misses | 99.9% of lines, 98.7% of branches | sign-off coverage, 0462524; passes again at 5f401aa | met (5 points listed in the verification document) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 19 of 20 | sign-off mutants, 8886f85; passes again at 14f3841 | met |
+| Coverage | listed misses | 99.9% of lines, 98.7% of branches | sign-off coverage, 0462524; passes again at 14f3841 | met (5 points listed in the verification document) |
 | Cells, base | about 48,000 | 94,567 synthesized | P05, 58a35ea | missed (sizing kept at 8 banks, see specification section 4) |
 | Cells, blk | about 52,000 | 101,759 synthesized | P06, 5cb9c17 | missed (as base) |
 | Clock trees, blk | as base | register skew 153 ps at SS, setup -184.7 ps, hold +11.7 ps; bank 4 SRAMs 4.1 ps late, a port register 61.9 ps from the mean | C05b, 5cb9c17 | missed |
@@ -40,10 +40,13 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Keep-out, pin sides, macro orientation, chains, layers | floorplan targets | all pass | `make check_floorplan`, P05 | met |
 | Routing overflow at global route | 0 | 0 after 21 iterations (M2 67.9%, M3 63.7%, M7 19.7%), 0.5/0.4/0.2 withheld on M2/M3/above | R05 | met |
 | Scan shift through every chain | all chains at their length | 16 of 16 on the scan-hold netlist with the chains in tree order | `make scan_shift`, C05 | met before routing; final netlist not built |
-| No unknown control output after reset | none | none (placed netlist) | `make reset_sim`, 0462524 | met on the placed netlist; final netlist not built |
-| Static IR drop | <= 3% per rail | | | not run |
-| Detailed routing, ECO, GDS | no DRC marker | 54,111 markers after the router's first pass (65 minutes, 38.2 GB), half on M2 at pin access; a run to the end would take about an hour a pass; the route that stops after its second pass is running; ECO not run | R08, flow ba5d5dd | not run to the end |
-| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | lock, design, bench, mutants and coverage pass (`--only`, SIGNOFF PARTIAL); full run not done | 5f401aa | not signed off |
+| No unknown control output after reset | none | none (placed netlist) | `make reset_sim`, 0462524 | met on the placed netlist; not yet run on the final netlist of R08 |
+| SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power (`--only`), R08 | met |
+| Static IR drop | <= 3% per rail | | | not judged yet (R08's run had not ended) |
+| Detailed routing, ECO, GDS | no DRC marker | 10,568 markers after the router's second pass, where the run was set to stop (54,111 after the first; 65 and 93 minutes, up to 42.6 GB), most of them M2 end-of-line keep-out at pin access; ECO not run | R08, flow 513e642 | missed |
+| Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | setup -190.2 ps at SS (1,145 endpoints, TNS -43.3 ns); hold -138.2 ps at FF (1,126 endpoints, TNS -32.3 ns), the same in `shift`; ECO not run | sign-off slack (`--only`), R08, flow 513e642 | missed |
+| Slew and capacitance, routed | Liberty's and the SDC's limits | 667 pins over the 320 ps slew limit at SS (worst 801 ps), one pin at its capacitance limit | sign-off electrical (`--only`), R08 | missed |
+| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | on R08's routed base, run by groups (`--only`): gatesim (final netlist, three random starts and all ones), equiv, crossings, size, placement, macros, grid, antenna, power, corners and parasitics pass; structure, slack, electrical and lvs fail (`signoff/pending`); routing, ir, drc, rtl and the constraint checks had not ended at landing; lock, design, bench, coverage, mutants and size pass at 14f3841. One full run of every check together has not run | R08, 14f3841 and after | not signed off |
 
 The design is **not signed off**. `signoff/pending` lists every open item
 with its reason.
@@ -71,10 +74,13 @@ Closed:
 
 Open, in the order they will be worked:
 
-1. Routing of base: the detailed route of R06's global route stops after
-   the router's second pass (R08) so that fill, GDS and the full sign-off
-   run in both modes at SS, TT and FF can judge a routed database; the ECO
-   stage (`flow/eco.tcl`) has not run.
+1. Routing of base: the detailed route of R06's global route was stopped
+   after the router's second pass with 10,568 markers (R08), so that fill,
+   GDS and sign-off could judge a routed database. Sign-off ran on it by
+   groups; one full run of every check together, in both modes at SS, TT
+   and FF, has not run yet, and the ECO stage (`flow/eco.tcl`) has not run.
+   The crossing entries now name registers as the final netlist does
+   (`_reg`), after which crossings passes.
 2. Clock and hold: on global-route parasitics the core clock's registers
    spread over 243 ps instead of the tree's 101 (R06), which leaves
    -147.7 ps of hold and most of the setup miss. The growth sits in a few
@@ -84,9 +90,9 @@ Open, in the order they will be worked:
    every clock net by buffering long wires, then balances. The scan order
    of C05 leaves 8,020 hold buffers, most at the 15 ps margin, and long
    scan hops that load functional QN nets.
-3. Detailed routing: half of the router's 54,111 first-pass markers are M2
-   end-of-line keep-out at pin access (R08); each pass takes about an
-   hour at 12 threads.
+3. Detailed routing: most of the router's markers are M2 end-of-line
+   keep-out at pin access (R08: 54,111 after the first pass, 10,568 after
+   the second); each pass takes 65 to 93 minutes at 12 threads.
 4. The `blk` revision from global routing on (clock trees in C05b, which
    `make check_clocks` fails on two counts).
 5. Size: 94,567 synthesized cells against the plan's 48,000 (the receive
