@@ -80,10 +80,11 @@ entries named as in the final netlist. Excerpts:
                            g_bank[4].u_bank.g_result[2].stored[83]_reg/D; 1126 of 35420 endpoints miss
    OPEN  electrical   fail slew/func/SS: 667 pins over; worst _150573_/A1 0.8009 ns (at most 0.32)
    OPEN  lvs          fail shorts: 434 shorts
+   OPEN  ir           fail drop/VSS: 4.0069 % (at most 3), 28 mV at clkbuf_5_18_0_core_clk_regs (138.942, 39.96)
 
 (The passing checks also failed once each on a pending row that no longer
 had a miss under it; those rows are removed.) Each SRAM drew 2.83 to 2.85 mW
 from Liberty on the workload, before the limits' 0.2 mW top-up. Routing,
-IR drop, DRC, the RTL comparison and the constraint checks had not ended
+DRC, the RTL comparison and the constraint checks had not ended
 when this record was written. The worst hold path is the one of R05: the
 gated branch of bank 4 that routing makes late (R07).

@@ -42,11 +42,11 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Scan shift through every chain | all chains at their length | 16 of 16 on the scan-hold netlist with the chains in tree order | `make scan_shift`, C05 | met before routing; final netlist not built |
 | No unknown control output after reset | none | none (placed netlist) | `make reset_sim`, 0462524 | met on the placed netlist; not yet run on the final netlist of R08 |
 | SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power (`--only`), R08 | met |
-| Static IR drop | <= 3% per rail | | | not judged yet (R08's run had not ended) |
+| Static IR drop | <= 3% per rail | VSS 4.0% (28 mV); VDD within 3% | sign-off ir (`--only`), R08 | missed on VSS |
 | Detailed routing, ECO, GDS | no DRC marker | 10,568 markers after the router's second pass, where the run was set to stop (54,111 after the first; 65 and 93 minutes, up to 42.6 GB), most of them M2 end-of-line keep-out at pin access; ECO not run | R08, flow 513e642 | missed |
 | Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | setup -190.2 ps at SS (1,145 endpoints, TNS -43.3 ns); hold -138.2 ps at FF (1,126 endpoints, TNS -32.3 ns), the same in `shift`; ECO not run | sign-off slack (`--only`), R08, flow 513e642 | missed |
 | Slew and capacitance, routed | Liberty's and the SDC's limits | 667 pins over the 320 ps slew limit at SS (worst 801 ps), one pin at its capacitance limit | sign-off electrical (`--only`), R08 | missed |
-| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | on R08's routed base, run by groups (`--only`): gatesim (final netlist, three random starts and all ones), equiv, crossings, size, placement, macros, grid, antenna, power, corners and parasitics pass; structure, slack, electrical and lvs fail (`signoff/pending`); routing, ir, drc, rtl and the constraint checks had not ended at landing; lock, design, bench, coverage, mutants and size pass at 14f3841. One full run of every check together has not run | R08, 14f3841 and after | not signed off |
+| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | on R08's routed base, run by groups (`--only`): gatesim (final netlist, three random starts and all ones), equiv, crossings, size, placement, macros, grid, antenna, power, corners and parasitics pass; structure, slack, electrical, ir (VSS) and lvs fail (`signoff/pending`); routing, drc, rtl and the constraint checks had not ended at landing; lock, design, bench, coverage, mutants and size pass at 14f3841. One full run of every check together has not run | R08, 14f3841 and after | not signed off |
 
 The design is **not signed off**. `signoff/pending` lists every open item
 with its reason.
