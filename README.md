@@ -46,7 +46,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Detailed routing, ECO, GDS | no DRC marker | 10,568 markers after the router's second pass, where the run was set to stop (54,111 after the first; 65 and 93 minutes, up to 42.6 GB), most of them M2 end-of-line keep-out at pin access; ECO not run | R08, flow 513e642 | missed |
 | Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | setup -190.2 ps at SS (1,145 endpoints, TNS -43.3 ns); hold -138.2 ps at FF (1,126 endpoints, TNS -32.3 ns), the same in `shift`; ECO not run | sign-off slack (`--only`), R08, flow 513e642 | missed |
 | Slew and capacitance, routed | Liberty's and the SDC's limits | 667 pins over the 320 ps slew limit at SS (worst 801 ps), one pin at its capacitance limit | sign-off electrical (`--only`), R08 | missed |
-| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | on R08's routed base, run by groups (`--only`): gatesim (final netlist, three random starts and all ones), equiv, crossings, size, placement, macros, grid, antenna, power, corners and parasitics pass; structure, slack, electrical, ir (VSS) and lvs fail (`signoff/pending`); routing, drc, rtl and the constraint checks had not ended at landing; lock, design, bench, coverage, mutants and size pass at 14f3841. One full run of every check together has not run | R08, 14f3841 and after | not signed off |
+| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | on R08's routed base, run by groups (`--only`): gatesim (final netlist, three random starts and all ones), equiv, crossings, size, placement, macros, grid, antenna, power, corners and parasitics pass; structure, slack, electrical, ir (VSS), routing and lvs fail (`signoff/pending`); drc, rtl and the constraint checks had not ended at landing; lock, design, bench, coverage, mutants and size pass at 14f3841. One full run of every check together has not run | R08, 14f3841 and after | not signed off |
 
 The design is **not signed off**. `signoff/pending` lists every open item
 with its reason.
