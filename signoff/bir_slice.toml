@@ -2,7 +2,7 @@
 # bir_slice.toml    sign-off configuration of both revisions
 # ============================================================================
 
-include = ["signoff/bir_slice.limits.toml", "signoff/ir_sources.toml"]
+include = ["signoff/bir_slice.limits.toml", "signoff/ir_sources.toml", "signoff/structure_allow.toml"]
 name    = "bir_slice-$variant"
 design  = "designs/bir_slice_$variant.json"
 # About 110,000 cells after routing: each tool gets twice its usual time
