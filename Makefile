@@ -88,7 +88,7 @@ $(BUILD)/3_2_place.odb: $(BUILD)/place.stamp
 	$(call sdc_matched,$(LOGS)/place.log)
 
 $(BUILD)/cts.stamp: $(BUILD)/3_2_place.odb FORCE
-	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl \
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/clock_wires.tcl \
 	    flow/scan_order.tcl scripts/clock_report.tcl constraints/bir_slice_func.sdc \
 	    $(BUILD)/scan_chains.txt $(BUILD)/reports/sync_instances.txt $<
 

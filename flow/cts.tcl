@@ -31,6 +31,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
     -repair_clock_nets
+source flow/clock_wires.tcl
+clock_split_long_nets cts
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

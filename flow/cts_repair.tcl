@@ -22,6 +22,15 @@ foreach {pass tolerance per_net radius} $balance_passes {
     balance_pass $pass $tolerance $per_net $radius
 }
 
+# A branch moved to a tap up to 100 um away is a long clock wire again
+source flow/clock_wires.tcl
+set ::clock_wire_count 100000
+if {[clock_split_long_nets cts_repair]} {
+    # A short last pass, whose moves stay within the repeaters' reach
+    balance_pass 4 20 3 [expr {0.9 * $clock_wire_max}]
+}
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins on their bank's branch
 # ----------------------------------------------------------------------------

@@ -1,9 +1,9 @@
 # ============================================================================
-# eco.tcl    timing repair on the routed database
+# eco.tcl    timing and slew repair on the routed database
 # ============================================================================
-# One round on extracted parasitics: the repairs are placed and legalized
-# inside an incremental global route, and only the nets they touch are
-# routed again.
+# One round on extracted parasitics. The repairs are legalized with every
+# other cell locked, inside an incremental global route, and only the nets
+# whose pins they touch are routed again.
 source flow/late.tcl
 load_late_stage $build/5_2_route_detail.odb
 set ::clock_tree_built 1
@@ -16,17 +16,22 @@ set_dont_use $dont_use
 set_placement_padding -global -left 1 -right 1
 
 # ----------------------------------------------------------------------------
-# Parasitics of the routed wires
+# Parasitics of the routed wires, read into each corner
 # ----------------------------------------------------------------------------
+# One extraction read into both corners: the SPEF read once reaches only
+# the first corner, and the fast corner's hold would be judged on estimates.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_3_eco_before.spef
+read_spef -corner slow $build/5_3_eco_before.spef
+read_spef -corner fast $build/5_3_eco_before.spef
 report_stage_timing eco_before
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The routed design is repaired to the sign-off margins, since the
-# parasitics are now extracted.
+# The margins are sign-off's: the parasitics are now extracted. Nets that
+# the repair changes are estimated from placement until they are routed.
 set eco_setup_margin 0
 set eco_hold_margin  5
 
@@ -46,13 +51,39 @@ proc net_signatures {} {
     }
     return $signatures
 }
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
 set signatures_before [net_signatures]
+set masters_before [cell_masters]
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 5
+
+# Only new and resized cells move: every other placed cell is locked while
+# they are legalized, so that the routed wires around them stay valid.
+set locked {}
+set moving 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    } else {
+        incr moving
+    }
+}
+puts "eco: $moving new or resized cells legalized, [llength $locked] locked"
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
 
 set touched 0
 dict for {name items} [net_signatures] {
@@ -65,11 +96,17 @@ dict for {name items} [net_signatures] {
 }
 puts "eco: routed wires of $touched touched nets removed"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+write_db $build/5_3_eco_placed.odb
 
-set_thread_count $route_threads
+# Eight threads, pinned, so that the round repeats and leaves memory for
+# a stage beside it.
+set_thread_count $eco_route_threads
 detailed_route -droute_end_iter $route_end_iter -output_drc $reports/eco_drc.rpt -verbose 1
 
 write_db $build/5_3_eco.odb
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+read_spef -corner slow $build/5_3_eco.spef
+read_spef -corner fast $build/5_3_eco.spef
 report_stage_timing eco

@@ -59,6 +59,7 @@ proc set_route_adjustments {} {
 # is not yet clean (R08).
 set route_end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 set route_threads    12
+set eco_route_threads 8
 # Fill of every Vt flavour that the rows hold: a gap beside an RVT clock
 # gate takes RVT fill (DPL-0050 with LVT fill alone, R08).
 set filler_cells {}
