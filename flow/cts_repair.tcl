@@ -91,7 +91,7 @@ foreach bank [lsort [dict keys $bank_srams]] {
     set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
 
     set best {}
-    foreach radius {80 160 400} {
+    foreach radius [list $clock_wire_max 80 160 400] {
         foreach candidate $candidates {
             lassign $candidate net cx cy arrival
             if {abs($cx - $x) + abs($cy - $y) > [dbu $radius]} continue
@@ -114,12 +114,14 @@ foreach bank [lsort [dict keys $bank_srams]] {
         [expr {$target + $sram_lead_target + $sram_buffer_delay}] $target [lindex $best 3]]
 }
 
-# The buffer's delay with the two SRAM clock pins and their wire is only
-# estimated above, so each bank's tap is chosen again from the measured
-# SRAM arrival.
+# A tap farther than the repeaters' reach gets its own repeaters, before
+# the SRAM arrival is measured. The buffer's delay with the two SRAM clock
+# pins and their wire is only estimated above, so each bank's tap is chosen
+# again from the measured SRAM arrival, within the repeaters' reach.
+clock_split_long_nets sram_hookup
 global_connect
 detailed_placement
-foreach round {1 2} {
+foreach round {1 2 3} {
     estimate_parasitics -placement
     report_worst_slack -max > /dev/null
     foreach bank [lsort [dict keys $bank_srams]] {
@@ -137,7 +139,7 @@ foreach round {1 2} {
         set best {}
         foreach candidate $candidates {
             lassign $candidate net cx cy candidate_arrival
-            if {abs($cx - $x) + abs($cy - $y) > [dbu 160]} continue
+            if {abs($cx - $x) + abs($cy - $y) > [dbu $clock_wire_max]} continue
             if {$best eq "" || abs($candidate_arrival - $wanted) < abs([lindex $best 3] - $wanted)} { set best $candidate }
         }
         if {$best eq "" || [lindex $best 0] eq $tap} continue
