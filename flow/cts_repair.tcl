@@ -167,6 +167,19 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 # few shift paths (scan_order.tcl).
 source flow/scan_order.tcl
 
+# The new order hangs scan hops on functional QN nets. In C06 the worst
+# path started at a scan flop whose QN drove such a hop (34.2 fF, 434 ps
+# slew, 220.6 ps of delay), after slew repair had run. Slew and setup are
+# therefore repaired again on the chains as ordered.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+
 # Hold is repaired in functional mode. Shift paths get hold buffers of
 # their own (scan_hold.tcl). With the scan enable free, the resizer also
 # took up hold at the enable's own pins, which no mode times.
