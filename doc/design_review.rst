@@ -30,8 +30,10 @@ R3   first AHB access after a core reset       serious   the synchronized copy o
                                                          the outcome; windows in fabric edges (Interface
                                                          6.1); a request into a core entering reset is
                                                          withdrawn
-R4   throughput goal equal to the peak, with   serious   the figure counts bank lookups of every verdict  bench ``workload``
-     retries counted out                                 (``LOOKUP_COUNT``); retry share printed
+R4   throughput goal equal to the peak, with   serious   the figure counts bank lookups of every verdict  bench ``workload``; on the final
+     retries counted out                                 (``LOOKUP_COUNT``); retry share printed          netlist of R08 (sign-off gatesim):
+                                                                                                          4.220 lookups a cycle, retry
+                                                                                                          share 0.00194, as on the RTL
 R5   egress queues overflow with no            serious   result buffer behind each bank; a bank grants    bench ``backpressure``
      back-pressure                                       only with room in it
 R6   held BISnp cannot be rebuilt from the     serious   entry state gives entry and waiter kind; the     bench ``routing``

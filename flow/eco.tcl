@@ -3,14 +3,10 @@
 # ============================================================================
 # One round on extracted parasitics. The repairs are legalized with every
 # other cell locked, inside an incremental global route, and only the nets
-# whose pins they touch are routed again.
+# whose pins they touch are routed again, by eco_route.tcl.
 source flow/late.tcl
-load_late_stage $build/5_2_route_detail.odb
-set ::clock_tree_built 1
-read_sdc constraints/bir_slice_func.sdc
+load_routed_stage $build/5_2_route_detail.odb
 set block [ord::get_db_block]
-
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set_route_adjustments
 set_dont_use $dont_use
 set_placement_padding -global -left 1 -right 1
@@ -18,13 +14,7 @@ set_placement_padding -global -left 1 -right 1
 # ----------------------------------------------------------------------------
 # Parasitics of the routed wires, read into each corner
 # ----------------------------------------------------------------------------
-# One extraction read into both corners: the SPEF read once reaches only
-# the first corner, and the fast corner's hold would be judged on estimates.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_3_eco_before.spef
-read_spef -corner slow $build/5_3_eco_before.spef
-read_spef -corner fast $build/5_3_eco_before.spef
+read_extracted_parasitics $build/5_3_eco_before.spef
 report_stage_timing eco_before
 
 # ----------------------------------------------------------------------------
@@ -97,16 +87,3 @@ dict for {name items} [net_signatures] {
 puts "eco: routed wires of $touched touched nets removed"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 write_db $build/5_3_eco_placed.odb
-
-# Eight threads, pinned, so that the round repeats and leaves memory for
-# a stage beside it.
-set_thread_count $eco_route_threads
-detailed_route -droute_end_iter $route_end_iter -output_drc $reports/eco_drc.rpt -verbose 1
-
-write_db $build/5_3_eco.odb
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-read_spef -corner slow $build/5_3_eco.spef
-read_spef -corner fast $build/5_3_eco.spef
-report_stage_timing eco

@@ -21,11 +21,7 @@ write_sdc $build/6_final.sdc
 # ----------------------------------------------------------------------------
 # Extraction and final timing
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+read_extracted_parasitics $build/6_final.spef
 report_stage_timing final
 set ::clock_report_no_stop 1
 source scripts/clock_report.tcl

@@ -106,6 +106,29 @@ proc load_late_stage {odb} {
     set_wire_rc -clock -layer $::clock_wire_layer
 }
 
+# A routed stage: its checkpoint, propagated clocks and routing layers
+proc load_routed_stage {odb} {
+    load_late_stage $odb
+    set ::clock_tree_built 1
+    read_sdc constraints/bir_slice_func.sdc
+    set_routing_layers -signal $::min_route_layer-$::max_route_layer \
+        -clock $::min_clock_layer-$::max_route_layer
+}
+
+# Extraction of the routed wires, written to a SPEF and read into each
+# corner: a SPEF read once reaches only the first corner, and the fast
+# corner's hold would be judged on estimates.
+proc read_extracted_parasitics {spef} {
+    if {![info exists ::extraction_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner_defined 1
+    }
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
 # Setup at the slow corner and hold at the fast one, with the worst paths
 proc report_stage_timing {stage} {
     set file $::reports/${stage}_timing.rpt

@@ -2,10 +2,7 @@
 # route_detail.tcl    detailed route and its DRC report
 # ============================================================================
 source flow/late.tcl
-load_late_stage $build/5_1_route_global.odb
-set ::clock_tree_built 1
-read_sdc constraints/bir_slice_func.sdc
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+load_routed_stage $build/5_1_route_global.odb
 
 # The router scales with threads, so it gets a count of its own, pinned
 # like the others so that a route repeats. Twelve leave memory for one

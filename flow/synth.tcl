@@ -27,6 +27,14 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design_top
 
+# Unpacked arrays become one register per word and bit, named as the RTL
+# names them. Left to synth, memory_share widens an array's words into one
+# word whose bits lose the word index, and sign-off's rtl check then found
+# no partner for 1,211 registers of R08 (slot_state, slot_after, owed,
+# host_after_last and others).
+yosys proc
+memory -nowiden
+
 # Generic synthesis, hierarchy kept for the unit report
 synth -top $design_top -noabc
 yosys rename -wire -suffix _reg t:*DFF*

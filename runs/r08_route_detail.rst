@@ -88,3 +88,50 @@ from Liberty on the workload, before the limits' 0.2 mW top-up. Routing,
 DRC, the RTL comparison and the constraint checks had not ended
 when this record was written. The worst hold path is the one of R05: the
 gated branch of bank 4 that routing makes late (R07).
+
+Full sign-off run
+-----------------
+
+With the structure allow-list in place (the header bits that the interface
+leaves reserved or constant, and the AHB inputs that it ignores, generated
+by ``scripts/structure_allow.py``), one full ``signoff run`` of every check
+judged R08's final database and GDS, in both modes at SS, TT and FF (commit
+c2f4262, ``-j 8``, 88 minutes, ``--record`` into ``runs/signoff.csv``):
+
+::
+
+   OPEN  lvs          fail shorts: 434 shorts
+   OPEN  electrical   fail slew/func/SS: 667 pins over; worst _150573_/A1 0.8009 ns (at most 0.32)
+   OPEN  slack        fail setup/func/SS: -0.19024 ns ... 1145 of 35422 endpoints miss
+                      fail hold/func/FF: -0.13823 ns ... 1126 of 35420 endpoints miss
+   OPEN  drc          11 of 14 items fail, on 89 of the die's 442 windows (M4.S.2 133, M4.AUX.3 102, M4.S.1 100, ...)
+   OPEN  ir           fail drop/VSS: 4.0069 % (at most 3), 28 mV at clkbuf_5_18_0_core_clk_regs
+   OPEN  routing      3 of 37 items passed
+   OPEN  rtl          fail outputs: 240 of 1386 outputs differ from the RTL
+                      fail registers: 8084 of 16924 registers' next states differ from the RTL
+                      fail macros: 144 of 1200 macro inputs differ from the RTL
+                      note: 1211 registers of the RTL have no partner
+   OPEN  clocks       fail port_skew/func/SS/core_clk: 0.097027 ns (at most 0.05); 142 of 2540 port registers over
+                      fail slew/func/TT: 393.95 ps (at most 60); 375 of 17029 pins over
+   SIGNOFF OPEN bir_slice-base (not signed off): 20 passed; open: rtl, routing, ir, drc, lvs, slack, clocks, electrical
+
+Every failing item stood on a row of ``signoff/pending``, so the verdict is
+OPEN. The 20 passing checks include gatesim (the bench on the final
+netlist: the workload gives 4.220 lookups a cycle and a retry share of
+0.00194, as on the RTL), equiv, crossings, structure, power, mutants and
+coverage.
+
+The rtl check's misses do not come from the layout. The registers without
+a partner all belong to unpacked arrays (``slot_state``, ``slot_after``,
+``owed``, ``host_after_last`` and others): synthesis had widened each array
+into one word, so a register named ``slot_state[0][10]_reg`` in the netlist
+stands for the RTL's ``slot_state[5][0]``. Random runs start such
+registers apart, and everything that they feed differs. The synthesis
+script now maps each array to one register per word and bit before the
+generic synthesis (``memory -nowiden``); on ``bir_link_rx`` alone the
+registers then carry the RTL's names (``slot_state[5][0]_reg``). No layout
+has been built from that synthesis at this record.
+
+The project's own netlist checks passed on the final netlist of R08:
+``make scan_shift`` (16 of 16 chains at their listed lengths, 1,331 shift
+cycles) and ``make reset_sim`` (no control output unknown after reset).

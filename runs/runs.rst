@@ -29,6 +29,7 @@ R05    58a35ea      base      global rt   -252.2    -37,746   -147.7 0          
 R06    58a35ea      base      global rt   -606.6*   -951,076* -522*  0          --      12,931 syn   ``r06_route_global.rst``
 R07    58a35ea      base      global rt   --        --        --     0          --      12,931 syn   ``r07_clock_net_delays.rst``
 R08    58a35ea      base      detail rt   --        --        --     --         10,568  12,931 syn   ``r08_route_detail.rst``
+C06    58a35ea      base      clock tree  -159.7    -5,677    +10.1  --         --      12,931 syn   ``c06_clock_repeaters.rst``
 ====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot

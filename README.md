@@ -21,6 +21,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 |---|---|---|---|---|
 | Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | WNS +0.8 ps, TNS 0 | P05, RTL 58a35ea, flow 3392c62 | met |
 | Core clock at SS, after the clock tree | 1.0 ns | setup WNS -172.3 ps (TNS -51.9 ns), hold at FF +0.1 ps, with the scan chains in the order of the clock tree and 8,020 hold buffers | C05, RTL 58a35ea, flow 0bd292a | missed (setup repaired again at global route) |
+| Core clock at SS, after the clock tree, with clock repeaters | 1.0 ns | setup WNS -159.7 ps (TNS -5.7 ns), hold at FF +10.1 ps, 7,098 hold buffers, 147 clock repeaters; SRAMs of banks 4 and 6 clocked 13.5 and 35.4 ps after their registers | C06, RTL 58a35ea, flow 72343f6 | missed (both faults mended in the flow since, not yet run: `runs/c06_clock_repeaters.rst`) |
 | Core clock at SS, global route | 1.0 ns | setup WNS -252.2 ps (TNS -37.7 ns), hold at FF -147.7 ps (TNS -38.8 ns) on global-route parasitics after repair, as in R05 | R06 (rerun), RTL 58a35ea, flow ba5d5dd | missed |
 | Clock skew, core clock | port registers within sign-off's rule (5% of the period or 30 ps) | on the tree's estimate: registers 365 to 466 ps at SS (101 ps), port registers -36.0 to +44.9 ps from the mean (C05, repeated in R06); on global-route parasitics: registers 372 to 615 ps (243 ps), port registers -56.6 to +122.7 ps | C05; R06, flow ba5d5dd | missed on routed wires (R07 locates the cause) |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | 15.6 to 34.2 ps ahead (target 30) | C05 | met |
@@ -35,18 +36,19 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | SRAM macros | 16 | 16 | P05 | met |
 | Utilization, base | 44% | 44.4% at the floorplan, 50.0% placed | P05 | met |
 | Utilization, blk | about 48% | 47.2% at the floorplan | P06, 5cb9c17 | met |
-| Outline | about 1.5:1 | die 250.722 x 167.940 um | `flow/outline.tcl` | set, to be derived again at RTL freeze |
+| Outline | 44% utilization at 1.5:1 on the base netlist of the frozen RTL | die 251.856 x 168.750 um (42,500.7 um2) from 12,887.4 um2 of standard cells in 94,048 cells (`make outline`); R08 and before were built on 250.722 x 167.940 um | synthesis of commit 5cb9c17's RTL with the flow of this landing | set; first layout on it in progress (base11) |
 | SLVT share | <= 28% of cells | 16.8% (base), 24.5% (blk) | P05, P06 | met |
 | Keep-out, pin sides, macro orientation, chains, layers | floorplan targets | all pass | `make check_floorplan`, P05 | met |
 | Routing overflow at global route | 0 | 0 after 21 iterations (M2 67.9%, M3 63.7%, M7 19.7%), 0.5/0.4/0.2 withheld on M2/M3/above | R05 | met |
-| Scan shift through every chain | all chains at their length | 16 of 16 on the scan-hold netlist with the chains in tree order | `make scan_shift`, C05 | met before routing; final netlist not built |
-| No unknown control output after reset | none | none (placed netlist) | `make reset_sim`, 0462524 | met on the placed netlist; not yet run on the final netlist of R08 |
+| Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R08 (1,331 shift cycles) | `make scan_shift`, R08 | met |
+| No unknown control output after reset | none | none on the final netlist of R08 (link-ready outputs all 1 at core edge 259 after release) | `make reset_sim`, R08 | met |
 | SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power (`--only`), R08 | met |
-| Static IR drop | <= 3% per rail | VSS 4.0% (28 mV); VDD within 3% | sign-off ir (`--only`), R08 | missed on VSS |
+| Static IR drop | <= 3% per rail | VSS 4.0% (28 mV); VDD within 3% | full sign-off run on R08, c2f4262 | missed on VSS |
 | Detailed routing, ECO, GDS | no DRC marker | 10,568 markers after the router's second pass, where the run was set to stop (54,111 after the first; 65 and 93 minutes, up to 42.6 GB), most of them M2 end-of-line keep-out at pin access; ECO not run | R08, flow 513e642 | missed |
 | Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | setup -190.2 ps at SS (1,145 endpoints, TNS -43.3 ns); hold -138.2 ps at FF (1,126 endpoints, TNS -32.3 ns), the same in `shift`; ECO not run | sign-off slack (`--only`), R08, flow 513e642 | missed |
 | Slew and capacitance, routed | Liberty's and the SDC's limits | 667 pins over the 320 ps slew limit at SS (worst 801 ps), one pin at its capacitance limit | sign-off electrical (`--only`), R08 | missed |
-| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | on R08's routed base, run by groups (`--only`): gatesim (final netlist, three random starts and all ones), equiv, crossings, size, placement, macros, grid, antenna, power, corners and parasitics pass; structure, slack, electrical, ir (VSS), routing and lvs fail (`signoff/pending`); drc, rtl and the constraint checks had not ended at landing; lock, design, bench, coverage, mutants and size pass at 14f3841. One full run of every check together has not run | R08, 14f3841 and after | not signed off |
+| Final netlist against the RTL (sign-off rtl) | every output, register and SRAM input equal in random runs | 240 outputs, 8,084 register next states and 144 SRAM inputs differ: 1,211 registers of unpacked arrays had no partner, since synthesis widened each array into one word; synthesis keeps one register per word and bit from this landing on | full run on R08, c2f4262 | missed on R08; fix not yet built into a layout |
+| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | one full run of every check, both modes, SS, TT and FF, on R08's routed base: **SIGNOFF OPEN**, 20 checks pass (lock, size, design, placement, structure, grid, macros, bench, coverage, crossings, equiv, parasitics, corners, power, gatesim, mutants, exceptions, constrained, sdc, goals); rtl, routing, ir, drc, lvs, slack, clocks and electrical fail and are listed in `signoff/pending` with their figures | full run on R08, commit c2f4262 (`runs/r08_route_detail.rst`, `runs/signoff.csv`) | not signed off |
 
 The design is **not signed off**. `signoff/pending` lists every open item
 with its reason.
@@ -68,36 +70,52 @@ Closed:
   revisions; mutants and coverage at their bars.
 - Flow through detailed placement (placed timing met) and clock trees with
   the project's branch balancing and SRAM clock buffers.
+- The first full pass of base: scan, clock trees, global and detailed
+  routing, fill, GDS and one full sign-off run in both modes at SS, TT and
+  FF (R08: SIGNOFF OPEN, every miss in `signoff/pending`).
 - The project's checks, each with a failing case: floorplan
   (`make check_floorplan`), clock trees (`make check_clocks`), scan shift
   (`make scan_shift`) and reset (`make reset_sim`).
 
 Open, in the order they will be worked:
 
-1. Routing of base: the detailed route of R06's global route was stopped
-   after the router's second pass with 10,568 markers (R08), so that fill,
-   GDS and sign-off could judge a routed database. Sign-off ran on it by
-   groups; one full run of every check together, in both modes at SS, TT
-   and FF, has not run yet, and the ECO stage (`flow/eco.tcl`) has not run.
-   The crossing entries now name registers as the final netlist does
-   (`_reg`), after which crossings passes.
-2. Clock and hold: on global-route parasitics the core clock's registers
-   spread over 243 ps instead of the tree's 101 (R06), which leaves
-   -147.7 ps of hold and most of the setup miss. The growth sits in a few
-   dozen upper clock nets and delay-buffer nets that span 100 to 150 um
-   unbuffered and take detours (R07). Balancing again on global-route
-   parasitics failed (R06). The next clock-tree run bounds the length of
-   every clock net by buffering long wires, then balances. The scan order
-   of C05 leaves 8,020 hold buffers, most at the 15 ps margin, and long
-   scan hops that load functional QN nets.
-3. Detailed routing: most of the router's markers are M2 end-of-line
+1. Base on the frozen RTL: a new synthesis (one register per array word and
+   bit, so that sign-off's rtl check can partner every register), the
+   outline that 44% gives on it, and the clock-tree stage with repeaters on
+   long clock wires (C06), SRAM taps within their reach and slew and setup
+   repaired again after the scan order. This build (base11) is under way;
+   it is judged at global route before detailed routing starts.
+2. Clock and hold on routed wires: R08 spread the core clock's registers
+   over 237.9 ps against the tree's 101 ps, which leaves hold at -138.2 ps
+   and port registers up to 97 ps from the mean. C06's repeaters bound
+   the clock wires that R07 found detoured; their effect on routed wires
+   is not yet measured.
+3. The ECO stage (`flow/eco.tcl`, then `flow/eco_route.tcl`) on R08: its
+   repairs ran (setup -190.2 to -38.1 ps and hold -138.2 to -53.7 ps on
+   the resizer's estimate, 573 hold buffers, 84 slew buffers, 657 cells
+   resized); its detailed route was stopped twice for memory while
+   sign-off ran beside it and runs alone now.
+4. Detailed routing: most of the router's markers are M2 end-of-line
    keep-out at pin access (R08: 54,111 after the first pass, 10,568 after
-   the second); each pass takes 65 to 93 minutes at 12 threads.
-4. The `blk` revision from global routing on (clock trees in C05b, which
+   the second); each pass takes 65 to 93 minutes at 12 threads. The GDS
+   has 434 shorts and 11 failing DRC rules on the router's unfinished
+   wires.
+5. Static IR drop on VSS: 4.0% against 3% at the chip grid's feed points
+   (R08), while VDD is within the limit.
+6. The `blk` revision from global routing on (clock trees in C05b, which
    `make check_clocks` fails on two counts).
-5. Size: 94,567 synthesized cells against the plan's 48,000 (the receive
+7. Size: 94,048 synthesized cells against the plan's 48,000 (the receive
    links and banks are about twice their plan, Microarchitecture document).
-6. RTL freeze, which follows the first full sign-off run.
+
+## RTL freeze
+
+The RTL is frozen at commit 5cb9c17, the last change under `rtl/`. The
+first full sign-off run (R08) called for no RTL change: its rtl-check
+misses come from how synthesis named the registers of unpacked arrays,
+which the synthesis script now fixes, and its other misses are in the
+layout. From here on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit. Coverage runs in CI
+(`make ci`) from the freeze on.
 
 ## Using the repository
 
@@ -115,10 +133,12 @@ the models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make cts` (clock trees, scan order, hold), `make scan_hold`, `make route_global`, `make route_detail`, `make finish`, `make gds` | the later stages, each from the checkpoint of the one before |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make image` | picture of the routed block (`reports/final.png`) |
+| `make eco` | the ECO round on the routed database: repair on extracted parasitics (`flow/eco.tcl`, checkpoint `5_3_eco_placed.odb`), then the detailed route of the touched nets (`flow/eco_route.tcl`); `make finish FINISH_INPUT=5_3_eco.odb` takes it on |
+| `python3 scripts/structure_allow.py > signoff/structure_allow.toml` | regenerates the structure check's list of header and AHB bits that the interface leaves constant or unread |
 | `make route_detail ROUTE_END_ITER=1` | the detailed route, stopped after the router's second pass (default: 64 passes) |
 | `make check_clocks`, `make scan_shift`, `make reset_sim` | the project's checks of the clock trees and the final netlist; `make test_check_clocks`, `test_scan_shift`, `test_reset_sim` run their failing cases |
 | `make model` | the Murphi models (outside CI) |
-| `signoff run signoff/bir_slice.toml -D variant=base` | the full sign-off of one revision |
+| `signoff run signoff/bir_slice.toml -D variant=base` | the full sign-off of one revision; with `--record` it writes its figures to `runs/signoff.csv` (generated by sign-off) |
 
 A clean run of `make ci` took about 30 minutes on this machine before the
 coverage check joined it: the function groups of sign-off with mutants 8
