@@ -93,15 +93,22 @@ Open, in the order they will be worked:
 3. The ECO stage (`flow/eco.tcl`, then `flow/eco_route.tcl`) on R08: its
    repairs ran (setup -190.2 to -38.1 ps and hold -138.2 to -53.7 ps on
    the resizer's estimate, 573 hold buffers, 84 slew buffers, 657 cells
-   resized); its detailed route was stopped twice for memory while
-   sign-off ran beside it and runs alone now.
+   resized), but its detailed route did not finish. It was stopped twice
+   for memory beside sign-off. Alone, it grew to 43 GB in the router's
+   guide initialisation and was stopped by hand. The checkpoint holds
+   exactly the guides of R08's global route, so the incremental global
+   route of a new session seems to write none for the repaired nets
+   (`signoff/pending`, row eco_route).
 4. Detailed routing: most of the router's markers are M2 end-of-line
    keep-out at pin access (R08: 54,111 after the first pass, 10,568 after
    the second); each pass takes 65 to 93 minutes at 12 threads. The GDS
    has 434 shorts and 11 failing DRC rules on the router's unfinished
    wires.
 5. Static IR drop on VSS: 4.0% against 3% at the chip grid's feed points
-   (R08), while VDD is within the limit.
+   (R08), while VDD is within the limit. All 48 pins over the limit sit
+   on one VSS rail that lies exactly on the lower edge of the SRAM grid's
+   halo under banks 3 and 4, where neither grid drops a via stack for
+   43 um. The fix is a grid halo that ends between rails.
 6. The `blk` revision from global routing on (clock trees in C05b, which
    `make check_clocks` fails on two counts).
 7. Size: 94,048 synthesized cells against the plan's 48,000 (the receive
