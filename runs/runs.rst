@@ -30,6 +30,8 @@ R06    58a35ea      base      global rt   -606.6*   -951,076* -522*  0          
 R07    58a35ea      base      global rt   --        --        --     0          --      12,931 syn   ``r07_clock_net_delays.rst``
 R08    58a35ea      base      detail rt   --        --        --     --         10,568  12,931 syn   ``r08_route_detail.rst``
 C06    58a35ea      base      clock tree  -159.7    -5,677    +10.1  --         --      12,931 syn   ``c06_clock_repeaters.rst``
+P07    5cb9c17      base      placement   +5.6      0         --     0 (est.)   --      12,887 syn   ``p07_frozen_rtl.rst``
+P08    5cb9c17      blk       placement   +3.3      0         --     0 (est.)   --      13,763 syn   ``p07_frozen_rtl.rst``
 ====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot

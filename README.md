@@ -19,7 +19,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | WNS +0.8 ps, TNS 0 | P05, RTL 58a35ea, flow 3392c62 | met |
+| Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | base WNS +5.6 ps, blk +3.3 ps, TNS 0 (frozen RTL, new outline) | P07, P08, RTL 5cb9c17, flow 7962c64 | met |
 | Core clock at SS, after the clock tree | 1.0 ns | setup WNS -172.3 ps (TNS -51.9 ns), hold at FF +0.1 ps, with the scan chains in the order of the clock tree and 8,020 hold buffers | C05, RTL 58a35ea, flow 0bd292a | missed (setup repaired again at global route) |
 | Core clock at SS, after the clock tree, with clock repeaters | 1.0 ns | setup WNS -159.7 ps (TNS -5.7 ns), hold at FF +10.1 ps, 7,098 hold buffers, 147 clock repeaters; SRAMs of banks 4 and 6 clocked 13.5 and 35.4 ps after their registers | C06, RTL 58a35ea, flow 72343f6 | missed (both faults mended in the flow since, not yet run: `runs/c06_clock_repeaters.rst`) |
 | Core clock at SS, global route | 1.0 ns | setup WNS -252.2 ps (TNS -37.7 ns), hold at FF -147.7 ps (TNS -38.8 ns) on global-route parasitics after repair, as in R05 | R06 (rerun), RTL 58a35ea, flow ba5d5dd | missed |
@@ -30,15 +30,15 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Testbench runs on RTL | all pass | 12 of 12 on base and on blk | `make bench`, 5cb9c17 | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 19 of 20 | sign-off mutants, 8886f85; passes again at 14f3841 | met |
 | Coverage | listed misses | 99.9% of lines, 98.7% of branches | sign-off coverage, 0462524; passes again at 14f3841 | met (5 points listed in the verification document) |
-| Cells, base | about 48,000 | 94,567 synthesized | P05, 58a35ea | missed (sizing kept at 8 banks, see specification section 4) |
-| Cells, blk | about 52,000 | 101,759 synthesized | P06, 5cb9c17 | missed (as base) |
+| Cells, base | about 48,000 | 94,048 synthesized | P07, 5cb9c17 | missed (sizing kept at 8 banks, see specification section 4) |
+| Cells, blk | about 52,000 | 101,506 synthesized | P08, 5cb9c17 | missed (as base) |
 | Clock trees, blk | as base | register skew 153 ps at SS, setup -184.7 ps, hold +11.7 ps; bank 4 SRAMs 4.1 ps late, a port register 61.9 ps from the mean | C05b, 5cb9c17 | missed |
 | SRAM macros | 16 | 16 | P05 | met |
-| Utilization, base | 44% | 44.4% at the floorplan, 50.0% placed | P05 | met |
-| Utilization, blk | about 48% | 47.2% at the floorplan | P06, 5cb9c17 | met |
+| Utilization, base | 44% | 43.7% at the floorplan, 48.2% placed | P07 | met |
+| Utilization, blk | about 48% | 46.6% at the floorplan | P08, 5cb9c17 | met |
 | Outline | 44% utilization at 1.5:1 on the base netlist of the frozen RTL | die 251.856 x 168.750 um (42,500.7 um2) from 12,887.4 um2 of standard cells in 94,048 cells (`make outline`); R08 and before were built on 250.722 x 167.940 um | synthesis of commit 5cb9c17's RTL with the flow of this landing | set; first layout on it in progress (base11) |
-| SLVT share | <= 28% of cells | 16.8% (base), 24.5% (blk) | P05, P06 | met |
-| Keep-out, pin sides, macro orientation, chains, layers | floorplan targets | all pass | `make check_floorplan`, P05 | met |
+| SLVT share | <= 28% of cells | 16.0% (base), 19.1% (blk) | `make check_floorplan`, P07, P08 | met |
+| Keep-out, pin sides, macro orientation, chains, layers | floorplan targets | all pass on both revisions | `make check_floorplan`, P07, P08 | met |
 | Routing overflow at global route | 0 | 0 after 21 iterations (M2 67.9%, M3 63.7%, M7 19.7%), 0.5/0.4/0.2 withheld on M2/M3/above | R05 | met |
 | Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R08 (1,331 shift cycles) | `make scan_shift`, R08 | met |
 | No unknown control output after reset | none | none on the final netlist of R08 (link-ready outputs all 1 at core edge 259 after release) | `make reset_sim`, R08 | met |
