@@ -23,7 +23,13 @@ proc balance_driver_of {net} {
 }
 
 proc balance_root {net} {
+    set path {}
     while {1} {
+        # A clock tree is no deeper than this; a longer walk is a loop
+        lappend path [$net getName]
+        if {[llength $path] > 200} {
+            error "clock_balance: the clock network loops through [lrange $path end-7 end]"
+        }
         set driver [balance_driver_of $net]
         if {$driver eq "NULL"} {
             set bterms [$net getBTerms]
@@ -123,11 +129,15 @@ proc balance_pass {pass tolerance per_net radius} {
         lappend branches [list $inst $clock_in $deviation $x $y $source_arrival]
     }
 
-    # Largest deviation first
+    # Largest deviation first. A leaf buffer is both a branch and a tap: one
+    # whose output has taken a branch in this pass stays where it is, or two
+    # leaves could be hung on each other (a loop in base11's fourth pass).
     set moved 0
     set taken {}
+    set tapped {}
     foreach branch [lsort -real -decreasing -index 2 [lmap b $branches {lreplace $b 2 2 [expr {abs([lindex $b 2])}] }]] {
         lassign $branch inst clock_in size x y source_arrival
+        if {[dict exists $tapped $inst]} continue
         foreach original $branches {
             if {[lindex $original 0] eq $inst} { set deviation [lindex $original 2] }
         }
@@ -146,6 +156,7 @@ proc balance_pass {pass tolerance per_net radius} {
         $clock_in disconnect
         $clock_in connect [lindex $best 0]
         dict incr taken [lindex $best 0]
+        dict set tapped [lindex $best 4] 1
         incr moved
     }
     puts [format "clock_balance pass %d: mean %.1f ps, %d branches beyond %.0f ps, %d moved" \
