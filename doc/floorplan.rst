@@ -212,8 +212,12 @@ wire estimate                    M5 (19 ohm/um), where the trunks are routed
 routing layers                   M4 to M7
 register clusters                20 sinks within 50 um
 clock-gate clusters              8 gates within 60 um
-branch balancing                 passes at 40, 25 and 20 ps, radius 60 to 100 um
-SRAM lead on its bank            30 ps, one ``BUFx8`` for each bank's two SRAMs
+branch balancing                 passes at 40, 25 and 20 ps, radius 60 to 100 um,
+                                 then one at 20 ps within 45 um
+clock repeaters                  ``BUFx8`` at most 40 um apart on every clock
+                                 wire that reaches a tree cell from beyond 50 um
+SRAM lead on its bank            30 ps, one ``BUFx8`` for each bank's two SRAMs,
+                                 its tap within 50 um or given repeaters
 ================================ ==============================================
 
 The core clock reaches 16,959 registers, 11,768 of them behind the 208 clock
@@ -239,10 +243,20 @@ The balancing reads clock wires estimated on M5. On the global route's
 wires the registers of the core clock spread 2.5 times as far (R06), and
 the growth sits in a few dozen upper nets of both trees and in the tree
 builder's delay buffers, which span 100 to 150 um unbuffered and take
-detours of about twice their extent (R07). The trees do not yet bound the
-length of a clock net; until they do, the arrivals that the balancing
-sets do not survive routing. Balancing again on global-route parasitics
-was tried and failed (R06).
+detours of about twice their extent (R07). Balancing again on
+global-route parasitics was tried and failed (R06). The trees therefore
+bound the length of their wires: every clock wire that reaches a buffer or
+clock gate from more than 50 um of its driver gets a chain of repeaters,
+after the tree builder and again after the balancing, whose moves hang a
+branch up to 100 um away; a last balancing pass moves branches only within
+the repeaters' reach (``flow/clock_wires.tcl``). Register leaves stay as
+the tree builder clustered them. On placement estimates this took the
+tree's total negative slack from -51.9 to -5.7 ns (C06); whether the
+arrivals now survive routing is measured at the next global route.
+
+A leaf buffer is both a branch that the balancing may move and a tap that
+may take other branches, so within one pass a leaf that has taken a branch
+is not moved, or two leaves could be hung on each other.
 
 Shift paths
 -----------

@@ -135,3 +135,36 @@ has been built from that synthesis at this record.
 The project's own netlist checks passed on the final netlist of R08:
 ``make scan_shift`` (16 of 16 chains at their listed lengths, 1,331 shift
 cycles) and ``make reset_sim`` (no control output unknown after reset).
+
+ECO stage
+---------
+
+The ECO stage then ran on R08's routed database (``flow/eco.tcl``, commit
+72343f6 with the checkpoint before the router). On extracted parasitics,
+read into both corners, it read setup -190.2 ps and hold -138.2 ps, as
+sign-off did, and repaired:
+
+::
+
+   [INFO RSZ-0038] Inserted 84 buffers in 130 nets.
+   final |  0 |  657 |  1 |  8 |  77 | +0.0% | -38.138 | ... |  12 | g_tx[0]...g_slot[0].u_gate.u_icg/ENA
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   final |  0 |  573 |  0 | +1.2% | -53.672 | -1103.018 | g_bank[4].u_bank.g_result[2].stored[83]_reg/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   eco: 5175 new or resized cells legalized, 108195 locked
+   eco: routed wires of 3865 touched nets removed
+
+These figures are the resizer's, with the repaired nets estimated from wire
+load models (EST-0027) until they are routed. Hold stops at -53.7 ps where
+more delay would break setup: the worst paths are squeezed from both sides
+by the spread of the routed clock tree.
+
+The detailed route of the repairs did not finish. Twice it was stopped for
+memory while sign-off ran beside it (24.0 and 21.4 GB when the system ran
+out). Run alone from the checkpoint (``flow/eco_route.tcl``), it grew to
+43 GB in the router's guide initialisation, which took seconds and 2.5 GB
+in R08's own detailed route, and it was stopped by hand. The checkpoint
+holds 1,566,583 guides, exactly as many as R08's global route wrote, so the
+incremental global route of the new session seems to have written no
+guides for the repaired nets. The row ``eco_route`` of ``signoff/pending``
+lists it.
