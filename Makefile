@@ -25,7 +25,7 @@ endef
 
 .PHONY: all synth floorplan pdn scan place_global place cts scan_hold route_global route_detail eco finish gds \
         check_clocks test_check_clocks views image ir_sources flow_ci check_ci outline \
-        check_floorplan test_check_floorplan clean_flow FORCE
+        check_floorplan test_check_floorplan check_rails test_check_rails clean_flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -211,6 +211,23 @@ test_check_clocks:
 	else \
 	    grep -q 'FAIL SRAM g_bank\[5\].*off its branch' $(FLOW_TESTS)/sram_clock_off_tree.log && \
 	    echo "check_clocks failed the bad case as it must"; \
+	fi
+
+# Via stacks along the standard-cell rails of the power grid
+check_rails: $(BUILD)/2_2_pdn.odb
+	$(OPENROAD) -log $(LOGS)/check_rails.log scripts/check_rails.tcl
+
+# The bad case removes four via stacks from one VSS rail and must fail
+test_check_rails: $(BUILD)/2_2_pdn.odb
+	@mkdir -p $(FLOW_TESTS)
+	CASE_ODB=$(FLOW_TESTS)/rail_without_vias.odb \
+	    $(OPENROAD) -log $(FLOW_TESTS)/rail_without_vias_build.log tests/cases/rail_without_vias.tcl
+	@if CHECK_ODB=$(FLOW_TESTS)/rail_without_vias.odb \
+	    $(OPENROAD) -log $(FLOW_TESTS)/rail_without_vias.log scripts/check_rails.tcl; then \
+	    echo "check_rails passed a rail without via stacks"; exit 1; \
+	else \
+	    grep -q '^FAIL VSS .* without a via stack' $(FLOW_TESTS)/rail_without_vias.log && \
+	    echo "check_rails failed the bad case as it must"; \
 	fi
 
 # IR feed points of the sign-off, from the power grid (generated file)
