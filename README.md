@@ -81,10 +81,13 @@ Open, in the order they will be worked:
 
 1. Base on the frozen RTL: a new synthesis (one register per array word and
    bit, so that sign-off's rtl check can partner every register), the
-   outline that 44% gives on it, and the clock-tree stage with repeaters on
-   long clock wires (C06), SRAM taps within their reach and slew and setup
-   repaired again after the scan order. This build (base11) is under way;
-   it is judged at global route before detailed routing starts.
+   outline that 44% gives on it (P07), and the clock-tree stage with
+   repeaters on long clock wires, SRAM taps within their reach and slew and
+   setup repaired again after the scan order (C07: setup +5.2 ps and hold
+   +9.7 ps on placement estimates). Its global route is judged before
+   detailed routing starts. The tree's register spread (156 ps), port
+   registers (+78.7 ps against 50) and bank 6's late SRAMs are to be
+   mended in the tree stage.
 2. Clock and hold on routed wires: R08 spread the core clock's registers
    over 237.9 ps against the tree's 101 ps, which leaves hold at -138.2 ps
    and port registers up to 97 ps from the mean. C06's repeaters bound
