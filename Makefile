@@ -214,11 +214,11 @@ test_check_clocks:
 	fi
 
 # Via stacks along the standard-cell rails of the power grid
-check_rails: $(BUILD)/2_2_pdn.odb
+check_rails:
 	$(OPENROAD) -log $(LOGS)/check_rails.log scripts/check_rails.tcl
 
 # The bad case removes four via stacks from one VSS rail and must fail
-test_check_rails: $(BUILD)/2_2_pdn.odb
+test_check_rails:
 	@mkdir -p $(FLOW_TESTS)
 	CASE_ODB=$(FLOW_TESTS)/rail_without_vias.odb \
 	    $(OPENROAD) -log $(FLOW_TESTS)/rail_without_vias_build.log tests/cases/rail_without_vias.tcl

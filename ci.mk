@@ -32,6 +32,8 @@ ci-early:
 ci-floorplan:
 	$(MAKE) check_ci
 	$(MAKE) FLOW_BUILD=$(CI_BUILD) test_check_floorplan
+	$(MAKE) FLOW_BUILD=$(CI_BUILD) check_rails
+	$(MAKE) FLOW_BUILD=$(CI_BUILD) test_check_rails
 
 ci-hash:
 	$(MAKE) prove-hash prove-hash-bad-case

@@ -29,8 +29,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # The fakeram supply pins are M4 rails across the macro. M5 straps at half
 # the core pitch pick them up and meet the M6 straps above.
+#
+# The core grid's M5 straps stop at this grid's halo, and this grid drops
+# no via stack on the standard-cell rails. With the placement halo of four
+# rows, the rails on the halo's lower and upper edges ran under the SRAM
+# pairs with no stack for 43.2 um, and one of them dropped 4.0% in R08
+# (make check_rails, sign-off's ir check). With a halo of two rows the
+# core straps reach every rail that cells sit on.
+set sram_grid_halo [expr {2 * $row_height}]
 define_pdn_grid -name sram -macro -cells $macro_master -grid_over_boundary \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $sram_grid_halo $sram_grid_halo $sram_grid_halo $sram_grid_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_m5_pitch_macros -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

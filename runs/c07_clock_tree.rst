@@ -67,3 +67,9 @@ rounds leave the registers spread over 156 ps at SS, port registers up to
 clocked 7.7 and 8.1 ps after their registers. ``check_clocks`` fails on
 these three counts. They are estimates on placement; the global route of
 C07 measures what the repeaters keep on routed wires.
+
+C08 ran the same stage on P08, the blk revision (flow of commit 6255c11):
+setup +1.6 ps and hold +2.5 ps with TNS 0, 192 clock repeaters and 8,792
+hold buffers; the registers spread over 144 ps at SS and port registers
+reach -54.5 to +80.4 ps from the mean, which ``check_clocks`` fails; the
+SRAMs are all ahead of their banks.

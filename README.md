@@ -32,7 +32,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Coverage | listed misses | 99.9% of lines, 98.7% of branches | sign-off coverage, 0462524; passes again at 14f3841 | met (5 points listed in the verification document) |
 | Cells, base | about 48,000 | 94,048 synthesized | P07, 5cb9c17 | missed (sizing kept at 8 banks, see specification section 4) |
 | Cells, blk | about 52,000 | 101,506 synthesized | P08, 5cb9c17 | missed (as base) |
-| Clock trees, blk | as base | register skew 153 ps at SS, setup -184.7 ps, hold +11.7 ps; bank 4 SRAMs 4.1 ps late, a port register 61.9 ps from the mean | C05b, 5cb9c17 | missed |
+| Clock trees, blk | as base | setup +1.6 ps, hold +2.5 ps (TNS 0) on placement estimates; register spread 144 ps at SS, port registers -54.5 to +80.4 ps from the mean | C08, RTL 5cb9c17, flow 6255c11 | missed (port registers; `make check_clocks` fails on them) |
 | SRAM macros | 16 | 16 | P05 | met |
 | Utilization, base | 44% | 43.7% at the floorplan, 48.2% placed | P07 | met |
 | Utilization, blk | about 48% | 46.6% at the floorplan | P08, 5cb9c17 | met |
@@ -112,11 +112,11 @@ Open, in the order they will be worked:
    on one VSS rail that lies exactly on the lower edge of the SRAM grid's
    halo under banks 3 and 4, where neither grid drops a via stack for
    43 um; a VDD rail on the halo's upper edge is the same. `make
-   check_rails` now finds both. An SRAM grid halo of two rows leaves no
-   rail more than 5.4 um without a stack on P07's floorplan; no layout has
-   that grid yet.
-6. The `blk` revision from global routing on (clock trees in C05b, which
-   `make check_clocks` fails on two counts).
+   check_rails` now finds both, and runs in CI. The flow's SRAM grid now
+   has a halo of two rows, which leaves no rail more than 5.4 um without
+   a stack on P07's floorplan; no placed layout has that grid yet.
+6. The `blk` revision from global routing on (clock trees in C08, whose
+   port registers `make check_clocks` fails).
 7. Size: 94,048 synthesized cells against the plan's 48,000 (the receive
    links and banks are about twice their plan, Microarchitecture document).
 
