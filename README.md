@@ -24,29 +24,29 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Clock skew after the tree, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | registers 391 to 547 ps at SS (156 ps), port registers -36.1 to +78.7 ps from the mean, SRAMs of bank 6 clocked 7.7 and 8.1 ps after their registers | C07 (`make check_clocks` fails on these three) | missed |
 | Core clock at SS, global route | 1.0 ns | setup WNS -252.2 ps (TNS -37.7 ns), hold at FF -147.7 ps (TNS -38.8 ns) on global-route parasitics after repair, as in R05 | R06 (rerun), RTL 58a35ea, flow ba5d5dd | missed |
 | Clock skew on routed wires, core clock (R08's tree) | port registers within sign-off's rule (5% of the period, 50 ps) | on the tree's estimate: registers 365 to 466 ps at SS (101 ps), port registers -36.0 to +44.9 ps from the mean (C05, repeated in R06); on global-route parasitics: registers 372 to 615 ps (243 ps), port registers -56.6 to +122.7 ps | C05; R06, flow ba5d5dd | missed on routed wires (R07 locates the cause) |
-| SRAM clock on its bank's branch, early | lead on the bank's registers | 15.6 to 34.2 ps ahead (target 30) | C05 | met |
-| Lookups per cycle, workload | >= 4.0 | 4.224 | `make bench`, 8886f85 | met (RTL) |
+| SRAM clock on its bank's branch, early | lead on the bank's registers | 21.7 to 43.3 ps ahead for 14 SRAMs; bank 6's two SRAMs 7.7 and 8.1 ps late (target 30 ps ahead) | C07 | missed on bank 6 (C05 met it: 15.6 to 34.2 ps) |
+| Lookups per cycle, workload | >= 4.0 | 4.224 on the RTL; 4.220 on the final netlist of R08 (retry share 0.00194) | `make bench`, 8886f85; sign-off gatesim, full run on R08 | met |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
 | Testbench runs on RTL | all pass | 12 of 12 on base and on blk | `make bench`, 5cb9c17 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 19 of 20 | sign-off mutants, 8886f85; passes again at 14f3841 | met |
-| Coverage | listed misses | 99.9% of lines, 98.7% of branches | sign-off coverage, 0462524; passes again at 14f3841 | met (5 points listed in the verification document) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 19 of 20 | sign-off mutants, 8886f85; passes again in the full run at c2f4262 | met |
+| Coverage | listed misses | 99.9% of lines, 98.7% of branches | sign-off coverage, 0462524; passes again in the full run at c2f4262 | met (5 points listed in the verification document) |
 | Cells, base | about 48,000 | 94,048 synthesized | P07, 5cb9c17 | missed (sizing kept at 8 banks, see specification section 4) |
 | Cells, blk | about 52,000 | 101,506 synthesized | P08, 5cb9c17 | missed (as base) |
 | Clock trees, blk | as base | setup +1.6 ps, hold +2.5 ps (TNS 0) on placement estimates; register spread 144 ps at SS, port registers -54.5 to +80.4 ps from the mean | C08, RTL 5cb9c17, flow 6255c11 | missed (port registers; `make check_clocks` fails on them) |
 | SRAM macros | 16 | 16 | P05 | met |
 | Utilization, base | 44% | 43.7% at the floorplan, 48.2% placed | P07 | met |
 | Utilization, blk | about 48% | 46.6% at the floorplan | P08, 5cb9c17 | met |
-| Outline | 44% utilization at 1.5:1 on the base netlist of the frozen RTL | die 251.856 x 168.750 um (42,500.7 um2) from 12,887.4 um2 of standard cells in 94,048 cells (`make outline`); R08 and before were built on 250.722 x 167.940 um | synthesis of commit 5cb9c17's RTL with the flow of this landing | set; first layout on it in progress (base11) |
+| Outline | 44% utilization at 1.5:1 on the base netlist of the frozen RTL | die 251.856 x 168.750 um (42,500.7 um2) from 12,887.4 um2 of standard cells in 94,048 cells (`make outline`); R08 and before were built on 250.722 x 167.940 um | synthesis of commit 5cb9c17's RTL with the flow of 7962c64 | set; P07 and P08 are placed on it |
 | SLVT share | <= 28% of cells | 16.0% (base), 19.1% (blk) | `make check_floorplan`, P07, P08 | met |
 | Keep-out, pin sides, macro orientation, chains, layers | floorplan targets | all pass on both revisions | `make check_floorplan`, P07, P08 | met |
 | Routing overflow at global route | 0 | 0 after 21 iterations (M2 67.9%, M3 63.7%, M7 19.7%), 0.5/0.4/0.2 withheld on M2/M3/above | R05 | met |
 | Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R08 (1,331 shift cycles) | `make scan_shift`, R08 | met |
 | No unknown control output after reset | none | none on the final netlist of R08 (link-ready outputs all 1 at core edge 259 after release) | `make reset_sim`, R08 | met |
-| SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power (`--only`), R08 | met |
+| SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power, full run on R08, c2f4262 | met |
 | Static IR drop | <= 3% per rail | VSS 4.0% (28 mV); VDD within 3% | full sign-off run on R08, c2f4262 | missed on VSS |
-| Detailed routing, ECO, GDS | no DRC marker | 10,568 markers after the router's second pass, where the run was set to stop (54,111 after the first; 65 and 93 minutes, up to 42.6 GB), most of them M2 end-of-line keep-out at pin access; ECO not run | R08, flow 513e642 | missed |
-| Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | setup -190.2 ps at SS (1,145 endpoints, TNS -43.3 ns); hold -138.2 ps at FF (1,126 endpoints, TNS -32.3 ns), the same in `shift`; ECO not run | sign-off slack (`--only`), R08, flow 513e642 | missed |
-| Slew and capacitance, routed | Liberty's and the SDC's limits | 667 pins over the 320 ps slew limit at SS (worst 801 ps), one pin at its capacitance limit | sign-off electrical (`--only`), R08 | missed |
+| Detailed routing, ECO, GDS | no DRC marker | 10,568 markers after the router's second pass, where the run was set to stop (54,111 after the first; 65 and 93 minutes, up to 42.6 GB), most of them M2 end-of-line keep-out at pin access; the ECO's repairs ran but its route did not finish (`eco_route` in `signoff/pending`) | R08, flow 513e642; ECO 72343f6 | missed |
+| Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | setup -190.2 ps at SS (1,145 endpoints, TNS -43.3 ns); hold -138.2 ps at FF (1,126 endpoints, TNS -32.3 ns), -133.8 at TT, -129.7 at SS, the same in `shift` | full sign-off run on R08, c2f4262 | missed |
+| Slew and capacitance, routed | Liberty's and the SDC's limits | 667 pins over the 320 ps slew limit at SS (349 at TT, 411 at FF; worst 801 ps), one pin at its capacitance limit | full sign-off run on R08, c2f4262 | missed |
 | Final netlist against the RTL (sign-off rtl) | every output, register and SRAM input equal in random runs | 240 outputs, 8,084 register next states and 144 SRAM inputs differ: 1,211 registers of unpacked arrays had no partner, since synthesis widened each array into one word; synthesis keeps one register per word and bit from this landing on | full run on R08, c2f4262 | missed on R08; fix not yet built into a layout |
 | Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | one full run of every check, both modes, SS, TT and FF, on R08's routed base: **SIGNOFF OPEN**, 20 checks pass (lock, size, design, placement, structure, grid, macros, bench, coverage, crossings, equiv, parasitics, corners, power, gatesim, mutants, exceptions, constrained, sdc, goals); rtl, routing, ir, drc, lvs, slack, clocks and electrical fail and are listed in `signoff/pending` with their figures | full run on R08, commit c2f4262 (`runs/r08_route_detail.rst`, `runs/signoff.csv`) | not signed off |
 
