@@ -1,0 +1,41 @@
+==============================================================
+R10: Global route of C07
+==============================================================
+
+R10 ran the global-route stage on the clock trees of C07 (frozen RTL,
+new outline, clock repeaters; flow of commit 6255c11). The router reached
+no overflow after 29 extra iterations and more than an hour, against 21
+in R05:
+
+::
+
+   Total          4763766       2298117           48.24%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1590868 um
+
+Before repair, on global-route parasitics, against R06 (R08's tree):
+
+=================================== ============= =============
+Figure                              R06           R10
+=================================== ============= =============
+Setup WNS at SS (ps)                -495.5        -433.0
+Setup TNS (ps)                      -400,474      -278,761
+Hold WNS at FF (ps)                 -128.6        -164.0
+Hold TNS (ps)                       -38,585       -203,451
+Registers at SS (ps)                372 to 621    437 to 791
+Register spread SS / FF (ps)        249 / 173     354 / 247
+Port registers from the mean (ps)   --            -97.0/+169.5
+=================================== ============= =============
+
+The repeaters did not keep the tree's arrivals on routed wires. The
+registers spread over 354 ps instead of the 156 ps that the tree stage
+estimated, and wider than R08's tree did on the same kind of parasitics;
+the mean insertion delay rose from 443 to 536 ps. Hold is much worse
+(-203 ns of TNS), since the hold buffers were placed against the
+estimated arrivals. Two SRAMs of bank 1 are clocked 2.0 and 2.8 ps after
+their bank and those of bank 4 lead it by 92 to 94 ps. So the growth that
+R07 found is not only in long unbuffered nets. Which nets grow here has
+not been measured yet (``scripts/clock_net_delays.tcl`` on this
+checkpoint is the next step). Detailed routing does not start from this
+global route.
+
+The repair of this stage was still running when this record was written.

@@ -84,10 +84,12 @@ Open, in the order they will be worked:
    outline that 44% gives on it (P07), and the clock-tree stage with
    repeaters on long clock wires, SRAM taps within their reach and slew and
    setup repaired again after the scan order (C07: setup +5.2 ps and hold
-   +9.7 ps on placement estimates). Its global route is judged before
-   detailed routing starts. The tree's register spread (156 ps), port
-   registers (+78.7 ps against 50) and bank 6's late SRAMs are to be
-   mended in the tree stage.
+   +9.7 ps on placement estimates). Its global route (R10) has no
+   overflow, but on its parasitics the registers spread over 354 ps (R06:
+   249 ps), setup reads -433.0 ps and hold -164.0 ps before repair: the
+   clock repeaters did not keep the tree's arrivals on routed wires.
+   Which clock nets grow there is the next measurement; detailed routing
+   waits for it.
 2. Clock and hold on routed wires: R08 spread the core clock's registers
    over 237.9 ps against the tree's 101 ps, which leaves hold at -138.2 ps
    and port registers up to 97 ps from the mean. C06's repeaters bound
