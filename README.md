@@ -22,8 +22,8 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | base WNS +5.6 ps, blk +3.3 ps, TNS 0 (frozen RTL, new outline) | P07, P08, RTL 5cb9c17, flow 7962c64 | met |
 | Core clock at SS, after the clock tree | 1.0 ns | setup WNS +5.2 ps (TNS 0), hold at FF +9.7 ps, 8,199 hold buffers, 160 clock repeaters, on placement estimates | C07, RTL 5cb9c17, flow 6255c11 | met at the tree; routed wires not yet measured |
 | Clock skew after the tree, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | registers 391 to 547 ps at SS (156 ps), port registers -36.1 to +78.7 ps from the mean, SRAMs of bank 6 clocked 7.7 and 8.1 ps after their registers | C07 (`make check_clocks` fails on these three) | missed |
-| Core clock at SS, global route | 1.0 ns | setup WNS -252.2 ps (TNS -37.7 ns), hold at FF -147.7 ps (TNS -38.8 ns) on global-route parasitics after repair, as in R05 | R06 (rerun), RTL 58a35ea, flow ba5d5dd | missed |
-| Clock skew on routed wires, core clock (R08's tree) | port registers within sign-off's rule (5% of the period, 50 ps) | on the tree's estimate: registers 365 to 466 ps at SS (101 ps), port registers -36.0 to +44.9 ps from the mean (C05, repeated in R06); on global-route parasitics: registers 372 to 615 ps (243 ps), port registers -56.6 to +122.7 ps | C05; R06, flow ba5d5dd | missed on routed wires (R07 locates the cause) |
+| Core clock at SS, global route | 1.0 ns | before repair: setup WNS -433.0 ps (TNS -278.8 ns), hold at FF -164.0 ps (TNS -203.5 ns); the previous tree after repair: -252.2 / -147.7 ps (R06) | R10, RTL 5cb9c17, flow 6255c11 (repair not finished at this landing) | missed |
+| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | C07's tree on global-route parasitics: registers 437 to 791 ps at SS (354 ps), port registers -97.0 to +169.5 ps from the mean; R08's tree: 372 to 621 ps (249 ps) | R10; R06 | missed (the repeaters did not keep the arrivals) |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | 21.7 to 43.3 ps ahead for 14 SRAMs; bank 6's two SRAMs 7.7 and 8.1 ps late (target 30 ps ahead) | C07 | missed on bank 6 (C05 met it: 15.6 to 34.2 ps) |
 | Lookups per cycle, workload | >= 4.0 | 4.224 on the RTL; 4.220 on the final netlist of R08 (retry share 0.00194) | `make bench`, 8886f85; sign-off gatesim, full run on R08 | met |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
