@@ -38,4 +38,18 @@ not been measured yet (``scripts/clock_net_delays.tcl`` on this
 checkpoint is the next step). Detailed routing does not start from this
 global route.
 
-The repair of this stage was still running when this record was written.
+After the stage's slew and setup repair, on global-route parasitics:
+
+=================================== ============= =============
+Figure                              R06           R10
+=================================== ============= =============
+Setup WNS at SS (ps)                -252.2        -417.3
+Setup TNS (ps)                      -37,746       -68,453
+Hold WNS at FF (ps)                 -147.7        -146.5
+Hold TNS (ps)                       -38,839       -191,624
+Registers at SS (ps)                372 to 615    438 to 756
+Port registers from the mean (ps)   -56.6/+122.7  -95.3/+170.0
+=================================== ============= =============
+
+R10 is worse than R06 on every figure but hold WNS, so the clock-tree
+changes of C06 and C07 are not taken into detailed routing as they stand.

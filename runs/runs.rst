@@ -34,7 +34,7 @@ P07    5cb9c17      base      placement   +5.6      0         --     0 (est.)   
 P08    5cb9c17      blk       placement   +3.3      0         --     0 (est.)   --      13,763 syn   ``p07_frozen_rtl.rst``
 C07    5cb9c17      base      clock tree  +5.2      0         +9.7   --         --      12,887 syn   ``c07_clock_tree.rst``
 C08    5cb9c17      blk       clock tree  +1.6      0         +2.5   --         --      13,763 syn   ``c07_clock_tree.rst``
-R10    5cb9c17      base      global rt   -433.0*   -278,761* -164*  0          --      12,887 syn   ``r10_route_global.rst``
+R10    5cb9c17      base      global rt   -417.3    -68,453   -146.5 0          --      12,887 syn   ``r10_route_global.rst``
 ====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot

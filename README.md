@@ -22,7 +22,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | base WNS +5.6 ps, blk +3.3 ps, TNS 0 (frozen RTL, new outline) | P07, P08, RTL 5cb9c17, flow 7962c64 | met |
 | Core clock at SS, after the clock tree | 1.0 ns | setup WNS +5.2 ps (TNS 0), hold at FF +9.7 ps, 8,199 hold buffers, 160 clock repeaters, on placement estimates | C07, RTL 5cb9c17, flow 6255c11 | met at the tree; routed wires not yet measured |
 | Clock skew after the tree, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | registers 391 to 547 ps at SS (156 ps), port registers -36.1 to +78.7 ps from the mean, SRAMs of bank 6 clocked 7.7 and 8.1 ps after their registers | C07 (`make check_clocks` fails on these three) | missed |
-| Core clock at SS, global route | 1.0 ns | before repair: setup WNS -433.0 ps (TNS -278.8 ns), hold at FF -164.0 ps (TNS -203.5 ns); the previous tree after repair: -252.2 / -147.7 ps (R06) | R10, RTL 5cb9c17, flow 6255c11 (repair not finished at this landing) | missed |
+| Core clock at SS, global route | 1.0 ns | after repair: setup WNS -417.3 ps (TNS -68.5 ns), hold at FF -146.5 ps (TNS -191.6 ns); the previous tree: -252.2 / -147.7 ps (R06) | R10, RTL 5cb9c17, flow 6255c11 | missed |
 | Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | C07's tree on global-route parasitics: registers 437 to 791 ps at SS (354 ps), port registers -97.0 to +169.5 ps from the mean; R08's tree: 372 to 621 ps (249 ps) | R10; R06 | missed (the repeaters did not keep the arrivals) |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | 21.7 to 43.3 ps ahead for 14 SRAMs; bank 6's two SRAMs 7.7 and 8.1 ps late (target 30 ps ahead) | C07 | missed on bank 6 (C05 met it: 15.6 to 34.2 ps) |
 | Lookups per cycle, workload | >= 4.0 | 4.224 on the RTL; 4.220 on the final netlist of R08 (retry share 0.00194) | `make bench`, 8886f85; sign-off gatesim, full run on R08 | met |
@@ -86,8 +86,9 @@ Open, in the order they will be worked:
    setup repaired again after the scan order (C07: setup +5.2 ps and hold
    +9.7 ps on placement estimates). Its global route (R10) has no
    overflow, but on its parasitics the registers spread over 354 ps (R06:
-   249 ps), setup reads -433.0 ps and hold -164.0 ps before repair: the
-   clock repeaters did not keep the tree's arrivals on routed wires.
+   249 ps), and after repair setup reads -417.3 ps and hold -146.5 ps
+   (R06: -252.2 and -147.7): the clock repeaters did not keep the tree's
+   arrivals on routed wires.
    Which clock nets grow there is the next measurement; detailed routing
    waits for it.
 2. Clock and hold on routed wires: R08 spread the core clock's registers
