@@ -53,3 +53,25 @@ Port registers from the mean (ps)   -56.6/+122.7  -95.3/+170.0
 
 R10 is worse than R06 on every figure but hold WNS, so the clock-tree
 changes of C06 and C07 are not taken into detailed routing as they stand.
+
+The probe of R07 (``scripts/clock_net_delays.tcl``) then ran on C07's
+scan-hold checkpoint. Of 2,092 clock nets, 25 grow by more than 20 ps from
+the placement estimate to global-route parasitics and 12 by more than
+50 ps; 110 become faster. Now 17 of the 25 are nets inside the gated
+subtrees (below the clock gates of the banks' lookup, result and held
+clocks), 5 are repeater nets and 3 others. The worst wires are short on
+placement, not long:
+
+::
+
+   net                                            loads drv_pl wire_pl drv_grt wire_grt dwire
+   clknet_2_2_0_g_bank[3].u_bank.lookup_clock         2  405.5     5.4   505.5    143.1 137.8
+   clknet_3_1_0_g_bank[1].u_bank.lookup_clock         8  438.7     8.8   472.7    127.7 118.9
+   clknet_3_4__leaf_g_bank[0].u_bank.lookup_clock     6  443.0     5.1   641.5    114.8 109.6
+   clknet_leaf_10_core_clk                            9  350.4     9.9   475.6     95.7  85.9
+
+A wire that the estimate puts at 5 ps and the global route at 143 ps is
+not explained by length; the nets of the gated subtrees are the next thing
+to examine, with their global-route guides (layers and detours), before
+the tree stage changes again.
+

@@ -89,8 +89,11 @@ Open, in the order they will be worked:
    249 ps), and after repair setup reads -417.3 ps and hold -146.5 ps
    (R06: -252.2 and -147.7): the clock repeaters did not keep the tree's
    arrivals on routed wires.
-   Which clock nets grow there is the next measurement; detailed routing
-   waits for it.
+   The probe of R07 on this checkpoint finds the growth now mostly in
+   short nets inside the gated subtrees of the banks (17 of the 25 nets
+   that grow by more than 20 ps, up to 138 ps on a net estimated at
+   5 ps); their global-route guides are the next thing to examine, and
+   detailed routing waits for that.
 2. Clock and hold on routed wires: R08 spread the core clock's registers
    over 237.9 ps against the tree's 101 ps, which leaves hold at -138.2 ps
    and port registers up to 97 ps from the mean. C06's repeaters bound
