@@ -172,17 +172,30 @@ global-route stage now trims on routed clocks.
 Global route, detailed route, power, IR, router markers, run time
 -----------------------------------------------------------------
 
-These figures are to come from the global routes R12 (``blk``) and R13
-(``base``) and the runs that follow them. The table below is filled in as
-those runs end.
+R14 routed both revisions globally from C09's trees with the flow of the
+commit that adds its record: 0.4, 0.3, 0.2 and 0.1 of the capacity
+withheld on M2, M3, M4 and M5 to M7, clock nets from M4 up, the trunks
+with double spacing, and no port-register trim (its incremental route
+ended with congestion). The figures are on global-route parasitics,
+before repair.
 
-=================== ================ ================
-Item                ``base`` (R13)   ``blk`` (R12)
-=================== ================ ================
-global route        not yet run      not yet run
-detailed route      not yet run      not yet run
-power               not yet run      not yet run
-IR drop             not yet run      not yet run
-router markers      not yet run      not yet run
-run time            not yet run      not yet run
-=================== ================ ================
+=================================== ============== ==============
+Item                                ``base`` (R14) ``blk`` (R14)
+=================================== ============== ==============
+overflow                            0              0
+extra iterations, router time       12, 8.5 min    12, 16 min
+usage M2 / M3 / M4                  66% / 59% /    68% / 61% /
+                                    52%            56%
+register spread SS (ps)             196            461
+port registers from the mean (ps)   -48.5 / +65.2  -107.2 / +134.6
+clock nets over 3x their HPWL       2              14
+setup WNS at SS (ps)                -416.2         -555.0
+hold WNS at FF (ps)                 -128.8         -274.7
+detailed route                      not yet run    not yet run
+power, IR drop, router markers      not yet run    not yet run
+=================================== ============== ==============
+
+``blk``'s trees are the worse by far on routed wires: the root net of the
+core clock and its first repeaters go round congested places, 4 to 6
+times their HPWL, so every register behind them is late. Its detailed
+route and sign-off are not run.

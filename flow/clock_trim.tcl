@@ -115,36 +115,33 @@ proc trim_taps {} {
     return $taps
 }
 
-# One round: measured on the global route, then changed and routed again.
-# The timer reads no arrivals inside an incremental route.
 # One round, measured on the global route and then routed again. Arrivals
 # are read outside the incremental route, where the timer has none.
+#
+# The resizer's commands check that no net lost its parasitics since the
+# last estimate, and stop with EST-0104 otherwise (C09's first global route:
+# a retap inside the incremental route, followed by insert_buffer). So a
+# round moves late branches first, inside an incremental route of its own,
+# estimates again, and only then inserts the buffers of early branches.
+# insert_buffer routes the nets that it makes itself, since the parasitics
+# come from the global route; the legalization after it is routed again.
 proc trim_round {round} {
     set branches [trim_branches $::trim_tolerance]
     set taps [trim_taps]
-    global_route -start_incremental
-    set delayed 0
     set buffers 0
     set moved 0
     set kept 0
     set done {}
+    set early {}
+
+    global_route -start_incremental
     foreach branch $branches {
         lassign $branch clock_in deviation x y source_arrival ports
-        set inst [$clock_in getInst]
-        set pin "[$inst getName]/[[$clock_in getMTerm] getName]"
         if {$deviation < 0} {
-            set count [expr {max(1, int(round(-$deviation / $::trim_step)))}]
-            for {set index 0} {$index < $count} {incr index} {
-                set name "clock_trim_${round}_$::trim_count"
-                insert_buffer -buffer_cell $::trim_buffer -load_pins [list [get_pins $pin]] \
-                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                    -buffer_name $name -net_name ${name}_net
-                incr ::trim_count
-                incr buffers
-            }
-            incr delayed
+            lappend early $branch
             continue
         }
+        set inst [$clock_in getInst]
         set wanted [expr {$source_arrival - $deviation}]
         set best ""
         foreach tap $taps {
@@ -163,11 +160,29 @@ proc trim_round {round} {
         dict set done [lindex $best 0] 1
         incr moved
     }
+    global_route -end_incremental -allow_congestion -congestion_report_file $::reports/clock_trim_congestion_${round}_moves.rpt
+
+    estimate_parasitics -global_routing
+    foreach branch $early {
+        lassign $branch clock_in deviation x y source_arrival ports
+        set inst [$clock_in getInst]
+        set pin "[$inst getName]/[[$clock_in getMTerm] getName]"
+        set count [expr {max(1, int(round(-$deviation / $::trim_step)))}]
+        for {set index 0} {$index < $count} {incr index} {
+            set name "clock_trim_${round}_$::trim_count"
+            insert_buffer -buffer_cell $::trim_buffer -load_pins [list [get_pins $pin]] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name $name -net_name ${name}_net
+            incr ::trim_count
+            incr buffers
+        }
+    }
+    global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $::reports/clock_trim_congestion_$round.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $::reports/clock_trim_congestion_$round.rpt
     puts [format "clock_trim round %d: mean %.1f ps, %d branches beyond %.0f ps: %d delayed by %d buffers, %d moved earlier, %d without an earlier tap" \
-        $round $::trim_mean [llength $branches] $::trim_tolerance $delayed $buffers $moved $kept]
-    return [expr {$delayed + $moved}]
+        $round $::trim_mean [llength $branches] $::trim_tolerance [llength $early] $buffers $moved $kept]
+    return [expr {[llength $early] + $moved}]
 }
 
 proc clock_trim {} {

@@ -44,14 +44,17 @@ set repair_tns_percent 10
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
-# Global-route capacity withheld per layer, from the detailed router's
-# markers per unit of global-route demand in R08: 16 per thousand on M2,
-# 4.7 on M3, 3.8 on M4 and under 0.3 on M5 to M7. The upper layers give
-# back what the router can use there.
-set route_adjustments {M2 0.55 M3 0.45 M4 0.30 M5-M7 0.10}
+# Global-route capacity withheld per layer. R08's detailed route left 16
+# markers per thousand of global-route demand on M2, 4.7 on M3, 3.8 on M4
+# and under 0.3 on M5 to M7, so the lower layers withhold more. Withholding
+# 0.55, 0.45 and 0.30 on M2 to M4 (R12, R13) left the router in its
+# overflow iterations for over four hours; 0.5, 0.4 and 0.2 (R10) took 78
+# minutes; 0.4, 0.3, 0.2 and 0.1 route without overflow in 8 to 12 minutes,
+# with M2 at 66% and M3 at 59% of what remains (R14).
+set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5-M7 0.1}
 
 # Clock trunk nets (those that drive only clock buffers and clock gates)
-# are routed on M6 and M7 with double spacing. The width tables of M4 to
+# are routed on M4 to M7 (min_clock_layer) with double spacing. The width tables of M4 to
 # M7 allow no width between one and five times the minimum, so the rule
 # widens nothing.
 set clock_ndr_spacing {M2 0.039 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
@@ -69,6 +72,12 @@ proc clock_trunk_nets {} {
     }
     return $nets
 }
+# Experiments at global route may override the three routing choices above
+# from the environment (ROUTE_ADJUSTMENTS, MIN_CLOCK_LAYER, CLOCK_NDR=0|1);
+# a run record names the values it used.
+if {[info exists ::env(ROUTE_ADJUSTMENTS)]} { set route_adjustments $::env(ROUTE_ADJUSTMENTS) }
+if {[info exists ::env(MIN_CLOCK_LAYER)]}   { set min_clock_layer $::env(MIN_CLOCK_LAYER) }
+set clock_ndr [expr {[info exists ::env(CLOCK_NDR)] ? $::env(CLOCK_NDR) : 1}]
 proc set_route_adjustments {} {
     foreach {layers value} $::route_adjustments {
         set_global_routing_layer_adjustment $layers $value

@@ -16,10 +16,12 @@ set_placement_padding -global -left 1 -right 1
 # ----------------------------------------------------------------------------
 create_ndr -name clock_spacing -spacing $clock_ndr_spacing
 set trunk_nets [clock_trunk_nets]
-foreach net $trunk_nets {
-    assign_ndr -ndr clock_spacing -net [$net getName]
+if {$clock_ndr} {
+    foreach net $trunk_nets {
+        assign_ndr -ndr clock_spacing -net [$net getName]
+    }
 }
-puts "route_global: [llength $trunk_nets] clock trunk nets on $min_clock_layer to $max_route_layer with double spacing"
+puts "route_global: [llength $trunk_nets] clock trunk nets, clock nets on $min_clock_layer to $max_route_layer, spacing rule [expr {$clock_ndr ? {on} : {off}}], adjustments $route_adjustments"
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -28,7 +30,8 @@ puts "route_global: [llength $trunk_nets] clock trunk nets on $min_clock_layer t
 # routing never starts on a congested design.
 pin_access
 global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $reports/route_global_congestion.rpt
+    -congestion_report_file $reports/route_global_congestion.rpt \
+    -congestion_report_iter_step 5
 source scripts/clock_detours.tcl
 clock_detours $reports/route_global_clock_nets.rpt
 
@@ -40,10 +43,15 @@ source scripts/clock_report.tcl
 # ----------------------------------------------------------------------------
 # Port-register branches
 # ----------------------------------------------------------------------------
-source flow/clock_trim.tcl
-if {[catch {clock_trim} message]} {
-    puts "route_global: clock trim stopped: $message"
-    catch {global_route -end_incremental}
+# The trim is off unless CLOCK_TRIM=1: on R14's route its incremental
+# route of the moved branches ended with congestion, and the buffers that
+# followed stopped with EST-0104 (runs/r14_route_global.rst). The late port
+# registers therefore stay as routed.
+if {[info exists ::env(CLOCK_TRIM)] && $::env(CLOCK_TRIM)} {
+    source flow/clock_trim.tcl
+    clock_trim
+} else {
+    puts "route_global: clock trim not run (CLOCK_TRIM=1 runs it)"
 }
 
 # ----------------------------------------------------------------------------
@@ -70,10 +78,18 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_global_congestion_timing.rpt
 
-# Hold is repaired here, on the arrivals of routed clock nets, in
-# functional mode. Shift paths have hold buffers of their own
-# (scan_hold.tcl).
-estimate_parasitics -global_routing
+# Hold is repaired in functional mode; shift paths have hold buffers of
+# their own (scan_hold.tcl). The repair runs on placement estimates
+# (HOLD_PARASITICS=global_routing runs it on the global route's): on
+# global-route parasitics every hold buffer makes the router route its
+# nets again (est::updateParasitics, grt::updateDirtyRoutes), and R14's
+# repair of 7,233 endpoints printed no progress after its first row in 70
+# minutes. On estimates R14 took 7,849 buffers in minutes and left hold at
+# -117.0 ps on the global route, which falls to the ECO on the routed
+# database.
+set hold_parasitics [expr {[info exists ::env(HOLD_PARASITICS)] ? $::env(HOLD_PARASITICS) : "placement"}]
+puts "route_global: hold repaired on $hold_parasitics parasitics"
+estimate_parasitics -$hold_parasitics
 set hold_endpoints [sta::endpoint_violation_count min]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental

@@ -93,7 +93,11 @@ set place_density   0.62
 set port_buffer     BUFx4_ASAP7_75t_L
 set min_route_layer M2
 set max_route_layer M7
-set min_clock_layer M6
+# Clock nets from M4 up: the global router kept trunks on M6 and M7 in its
+# overflow iterations for over half an hour where M4 to M7 took 12 minutes
+# (R14), and M4 gave fewer detours than M2 (2 nets over three times their
+# HPWL against 5) and 196 ps of register spread against 280.
+set min_clock_layer M4
 
 set scan_chains     16
 set scan_chain_max  1400

@@ -39,8 +39,10 @@ R11    5cb9c17      base      global rt   --        --        --     0          
 L01    5cb9c17      base      scan hold   --        --        --     --         --      12,887 syn   ``l01_logic_checks.rst``
 C09    5cb9c17      base      clock tree  +9.5      0         -82.2  --         --      12,887 syn   ``c09_clock_tree.rst``
 C09    5cb9c17      blk       clock tree  -7.7      -43       -102.1 --         --      13,763 syn   ``c09_clock_tree.rst``
-R12    5cb9c17      blk       global rt   --        --        --     running    --      13,763 syn   ``r12_route_global.rst``
-R13    5cb9c17      base      global rt   --        --        --     running    --      12,887 syn   ``r12_route_global.rst``
+R12    5cb9c17      blk       global rt   --        --        --     stopped    --      13,763 syn   ``r12_route_global.rst``
+R13    5cb9c17      base      global rt   --        --        --     stopped    --      12,887 syn   ``r12_route_global.rst``
+R14    5cb9c17      base      global rt   -69.2     -736      -117.0 0          --      12,887 syn   ``r14_route_global.rst``
+R14    5cb9c17      blk       global rt   -555.0*   -335,514* -274.7* 0         --      13,763 syn   ``r14_route_global.rst``
 ====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
@@ -61,8 +63,12 @@ C09    base      clock trees           122 s        2.3 GB
 C09    base      balancing, repair     1,541 s      2.7 GB
 C09    blk       clock trees           118 s        2.4 GB
 C09    blk       balancing, repair     1,811 s      2.8 GB
-R12    blk       global route          > 3 h        4.1 GB so far
-R13    base      global route          > 2.5 h      3.8 GB so far
+R12    blk       global route          > 4.6 h      4.1 GB so far
+R13    base      global route          > 4.1 h      3.8 GB so far
+R14    base      global route (first)  508 s (d)    4.2 GB
+R14    base      global-route stage    2,037 s (x)    4.7 GB
+R14    blk       global route (first)  960 s        4.7 GB
+R14    blk       global-route stage    stopped, 3 h   4.7 GB
 ====== ========= ===================== ============ ==============
 
 The testbench figures of the RTL are listed below.

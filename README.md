@@ -22,8 +22,8 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | base WNS +5.6 ps, blk +3.3 ps, TNS 0 (frozen RTL, new outline) | P07, P08, RTL 5cb9c17, flow 7962c64 | met |
 | Core clock at SS, after the clock tree | 1.0 ns | base setup WNS +9.5 ps (TNS 0), blk -7.7 ps (TNS -43 ps), on placement estimates; hold is repaired at the global route from C09 on (before repair: base -82.2 ps, blk -102.1 ps at FF) | C09, RTL 5cb9c17, flow 455824f (base's repairs after the scan order: 82f80a5) | met on base, missed by 7.7 ps on blk (estimates) |
 | Clock skew after the tree, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base: registers 387 to 519 ps at SS (131 ps), port registers -40.7 to +83.8 ps from the mean; blk: 407 to 561 ps (155 ps), -66.8 to +87.3 ps; the branch balancing does not converge (more branches beyond its tolerance after each pass) | C09 | missed |
-| Core clock at SS, global route | 1.0 ns | after repair: setup WNS -417.3 ps (TNS -68.5 ns), hold at FF -146.5 ps (TNS -191.6 ns); the previous tree: -252.2 / -147.7 ps (R06) | R10, RTL 5cb9c17, flow 6255c11 | missed |
-| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | C07's tree on global-route parasitics: registers 437 to 791 ps at SS (354 ps), port registers -97.0 to +169.5 ps from the mean; R08's tree: 372 to 621 ps (249 ps) | R10; R06 | missed (the repeaters did not keep the arrivals) |
+| Core clock at SS, global route | 1.0 ns | after repair (hold on placement estimates): setup WNS -69.2 ps (TNS -736 ps), hold at FF -117.0 ps (TNS -38.2 ns), 7,849 hold buffers; blk before repair -555.0 / -274.7 ps (its stage was stopped in hold repair) | R14 (base run x, blk), RTL 5cb9c17, flow of the commit that adds R14 | missed |
+| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on global-route parasitics: registers 440 to 636 ps at SS (196 ps), port registers -48.5 to +65.1 ps from the mean at SS, -31.2 to +30.6 ps at FF; two SRAMs lead their bank by 81.2 and 81.7 ps (80 ps limit); blk: 461 ps, -107.2 to +134.6 ps | R14 | missed (base 15 ps over at SS; blk far over) |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | base: every SRAM ahead of its bank; blk: bank 1's two SRAMs 14 and 15 ps behind | C09 | met on base, missed on blk |
 | Lookups per cycle, workload | >= 4.0 | 4.224 on the RTL; 4.220 on the final netlist of R08 (retry share 0.00194) | `make bench`, 8886f85; sign-off gatesim, full run on R08 | met |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
@@ -39,7 +39,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Outline | 44% utilization at 1.5:1 on the base netlist of the frozen RTL | die 251.856 x 168.750 um (42,500.7 um2) from 12,887.4 um2 of standard cells in 94,048 cells (`make outline`); R08 and before were built on 250.722 x 167.940 um | synthesis of commit 5cb9c17's RTL with the flow of 7962c64 | set; P07 and P08 are placed on it |
 | SLVT share | <= 28% of cells | 16.0% (base), 19.1% (blk) of placed cells | `make check_floorplan`, C09 | met |
 | Keep-out, pin sides, macro orientation, chains, layers | floorplan targets; the keep-out free of the block's metal on M1 to M7 | all pass on both revisions' placements; routing obstructions on M1 to M7 over the keep-out and a 0.5 um halo, straps and supply pins end at the halo; the check finds cells, pins, straps and routed wires there (it fails R08's final database, whose straps and 105 nets cross it) | `make check_floorplan`, C09 | met (placed; no routed layout on this floorplan yet) |
-| Routing overflow at global route | 0 | 0 after 21 iterations (M2 67.9%, M3 63.7%, M7 19.7%), 0.5/0.4/0.2 withheld on M2/M3/above | R05 | met |
+| Routing overflow at global route | 0 | 0 after 12 extra iterations in 8.5 minutes (M2 66.3%, M3 59.1%, M7 10.5%), 0.4/0.3/0.2/0.1 withheld on M2/M3/M4/M5-M7; blk 0 in 16 minutes | R14 (base d, blk) | met |
 | Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R08 (1,331 shift cycles) | `make scan_shift`, R08 | met |
 | No unknown control output after reset | none | none on the final netlist of R08 (link-ready outputs all 1 at core edge 259 after release) | `make reset_sim`, R08 | met |
 | SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power, full run on R08, c2f4262 | met |
@@ -96,22 +96,23 @@ Also closed since the first full pass:
 Open, in the order they will be worked:
 
 1. Clock trees that hold on routed wires. R11 found the cause of the spread
-   on global-route parasitics: the global router sent clock trunk nets round
-   the macro band, up to five times their HPWL, while it removed overflow.
-   Trunk nets now route on M6 and M7 with double spacing, and the
-   global-route stage trims the branches of port registers and repairs hold
-   on routed clocks. The global routes of C09 with these changes (R12 blk,
-   R13 base) had not finished at this landing: after more than three
-   hours the router was still in its maze-routing iterations, against 78
-   minutes for R10 (record R12); R13n, without the spacing rule, is to
-   show what the rule costs. On placement estimates the trees still leave port registers
-   up to 84 to 87 ps from the mean, because the branch balancing does not
-   converge (C09).
-2. Detailed routing and its time and memory (R08: 65 to 93 minutes a pass
-   at 12 threads, up to 42.6 GB, 54,111 markers after the first pass,
-   mostly M2 end-of-line keep-out at pin access). The global route's
-   capacity per layer is now calibrated to R08's markers per unit of
-   demand; whether the router ends clean is not yet measured.
+   on global-route parasitics: the global router sends clock nets round
+   the macro band while it removes overflow. R14 routes clock nets on M4 to
+   M7 with double spacing on the trunks, which gave base a register spread
+   of 196 ps at SS (R10: 354 ps) with port registers -48.5 to +65.1 ps from
+   the mean (rule 50 ps), but blk 461 ps, its root net routed at 4.3 times
+   its HPWL. The port-register trim stops with EST-0104 after its
+   incremental route ends with congestion, and is off. Clock nets routed
+   before the signals (R11 did so once by hand) are the next fix; the
+   stage has no such step yet.
+2. Hold: on global-route parasitics every hold buffer makes the router
+   route its nets again, and the repair did not progress in 70 minutes, so
+   hold is repaired on placement estimates and leaves -117.0 ps at FF on the
+   global route (R14). Detailed routing and its time and memory on the new
+   grid: R08 took 65 to 93 minutes a pass at 12 threads, up to 42.6 GB,
+   with 54,111 markers after the first pass. The global route's capacity
+   is now calibrated so that it converges (R14); whether the router ends
+   clean is not yet measured.
 3. The ECO stage: its route did not finish on R08, and an incremental
    global route started from stored guides stops with GRT-0228 (R11), so
    the ECO needs to run where the global router holds its own routes
