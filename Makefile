@@ -127,16 +127,10 @@ $(BUILD)/5_2_route_detail.odb: $(BUILD)/route_detail.stamp
 
 # ECO round on the routed database, for the last violations
 $(BUILD)/eco.stamp: $(BUILD)/5_2_route_detail.odb FORCE
-	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/eco.tcl constraints/bir_slice_func.sdc $<
+	@STAMP_EXTRA="end_iter=$(ROUTE_END_ITER)" flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/eco.tcl constraints/bir_slice_func.sdc $<
 
-$(BUILD)/5_3_eco_placed.odb: $(BUILD)/eco.stamp
-	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
-
-$(BUILD)/eco_route.stamp: $(BUILD)/5_3_eco_placed.odb FORCE
-	@STAMP_EXTRA="end_iter=$(ROUTE_END_ITER)" flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/eco_route.tcl $<
-
-$(BUILD)/5_3_eco.odb: $(BUILD)/eco_route.stamp
-	$(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
+	flock build/heavy.lock $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 
 # The final stage takes the detailed route, or the ECO's database once an
 # ECO stage has run (FINISH_INPUT).

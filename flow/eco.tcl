@@ -1,9 +1,13 @@
 # ============================================================================
 # eco.tcl    timing and slew repair on the routed database
 # ============================================================================
-# One round on extracted parasitics. The repairs are legalized with every
-# other cell locked, inside an incremental global route, and only the nets
-# whose pins they touch are routed again, by eco_route.tcl.
+# One round on extracted parasitics, in one session: the repairs are
+# legalized with every other cell locked, inside an incremental global
+# route, and only the nets whose pins they touch lose their wires and are
+# routed again by the detailed router of the same session, which takes the
+# incremental route's guides from memory. R08's ECO routed its repairs in a
+# second session from a checkpoint, whose guides lacked the repaired nets,
+# and that router grew to 43 GB in its guide initialisation.
 source flow/late.tcl
 load_routed_stage $build/5_2_route_detail.odb
 set block [ord::get_db_block]
@@ -87,3 +91,14 @@ dict for {name items} [net_signatures] {
 puts "eco: routed wires of $touched touched nets removed"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 write_db $build/5_3_eco_placed.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route of the touched nets
+# ----------------------------------------------------------------------------
+# Pinned like the main route, so that the round repeats.
+set_thread_count $eco_route_threads
+detailed_route -droute_end_iter $route_end_iter -output_drc $reports/eco_drc.rpt -verbose 1
+write_db $build/5_3_eco.odb
+
+read_extracted_parasitics $build/5_3_eco.spef
+report_stage_timing eco

@@ -98,6 +98,16 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_global_congestion_hold.rpt
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 puts "route_global: $hold_endpoints hold endpoints before repair, $hold_buffers hold buffers"
+
+# Setup once more on global-route parasitics. The hold buffers were placed
+# against estimated arrivals and cost setup on the routed clocks: R14 went
+# from +7.5 ps after its setup repair to -69.2 ps after the hold repair.
+estimate_parasitics -global_routing
+report_stage_timing route_global_after_hold
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_global_congestion_setup.rpt
 check_placement -verbose
 
 write_db $build/5_1_route_global.odb

@@ -83,16 +83,16 @@ Clocks on the route
 On global-route parasitics, before the port-register trim and repair
 (``scripts/clock_report.tcl``, ``scripts/clock_detours.tcl``):
 
-======================================= =========== =========== ===========
-Figure                                  R10         c (M2)      d (M4)
-======================================= =========== =========== ===========
-Registers at SS (ps)                    437 to 791  399 to 679  440 to 636
-Register spread SS / FF (ps)            354 / 247   280 / 227   196 / 172
-Port registers from the mean, SS (ps)   -97.0/+169.5 -48.4/+77.4 -48.5/+65.2
-Port registers from the mean, FF (ps)   --          -28.6/+54.9 -31.2/+30.6
-SRAMs over the 80 ps lead               --          4           2
-Clock nets over 2x / 3x their HPWL      70 / 7      39 / 5      39 / 2
-======================================= =========== =========== ===========
+======================================= ============ =========== ===========
+Figure                                  R10          c (M2)      d (M4)
+======================================= ============ =========== ===========
+Registers at SS (ps)                    437 to 791   399 to 679  440 to 636
+Register spread SS / FF (ps)            354 / 247    280 / 227   196 / 172
+Port registers from the mean, SS (ps)   -97.0/+169.5 -48.4/+77.4  -48.5/+65.2
+Port registers from the mean, FF (ps)   --           -28.6/+54.9 -31.2/+30.6
+SRAMs over the 80 ps lead               --           4           2
+Clock nets over 2x / 3x their HPWL      70 / 7       39 / 5      39 / 2
+======================================= ============ =========== ===========
 
 Trunks from M4 give the smallest spread measured on routed clocks in this
 project so far (196 ps against R10's 354 ps), and every port register is

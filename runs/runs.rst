@@ -6,44 +6,46 @@ Each row is one run of the flow. Timing is setup at SS with the functional
 constraints, 5% OCV and ideal clocks unless a clock tree is built. Hold,
 DRC and overflow are given where the run reached a stage that measures them.
 
-====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
-Run    Commit       Revision  Stage       WNS (ps)  TNS (ps)  Hold   Overflow   DRC     Cells (um2)  Record
-====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
-P01    working      base      placement   -375.7    -134,099  --     --         --      12,202       ``p01_first_placement.rst``
-P02    working      base      placement   -84.0     -635      --     0 (est.)   --      12,726       ``p02_placement.rst``
-P03    eea30be      base      placement   -61.4     -2,444    --     0 (est.)   --      12,912       ``p03_placement.rst``
-P04    58a35ea      base      placement   -92.5     -3,889    --     0 (est.)   --      12,931       ``p04_placement.rst``
-P05    58a35ea      base      placement   +0.8      0         --     0 (est.)   --      12,931 syn   ``p05_placement.rst``
-P06    5cb9c17      blk       placement   +2.9      0         --     0 (est.)   --      13,754 syn   ``p06_blk_placement.rst``
-C01    58a35ea      base      clock tree  -35.0     -331      -65.1  --         --      12,931 syn   ``c01_clock_tree.rst``
-C02    5cb9c17      blk       clock tree  -28.9     -253      -81.8  --         --      13,754 syn   ``c02_blk_clock_tree.rst``
-R01    58a35ea      base      global rt   -43.0     -159      -86.5  0          --      12,931 syn   ``r01_route_global.rst``
-R02    58a35ea      base      detail rt   --        --        --     --         61,755* 12,931 syn   ``r02_route_detail.rst``
-R03    58a35ea      base      global rt   --        --        --     0          --      12,931 syn   ``r03_route_layers.rst``
-C03    58a35ea      base      clock tree  -107.0    -2,443    -7.6   --         --      12,931 syn   ``c03_clock_tree.rst``
-R04    58a35ea      base      global rt   -935.8*   -760,363* -271*  0          --      12,931 syn   ``r04_route_global.rst``
-C04    5cb9c17      blk       clock tree  -157.5    -23,103   +11.7  --         --      13,754 syn   ``c04_blk_clock_tree.rst``
-C05    58a35ea      base      clock tree  -172.3    -51,895   +0.1   --         --      12,931 syn   ``c05_clock_tree.rst``
-C05b   5cb9c17      blk       clock tree  -184.7    -11,622   +11.7  --         --      13,754 syn   ``c05_clock_tree.rst``
-R05    58a35ea      base      global rt   -252.2    -37,746   -147.7 0          --      12,931 syn   ``r05_route_global.rst``
-R06    58a35ea      base      global rt   -606.6*   -951,076* -522*  0          --      12,931 syn   ``r06_route_global.rst``
-R07    58a35ea      base      global rt   --        --        --     0          --      12,931 syn   ``r07_clock_net_delays.rst``
-R08    58a35ea      base      detail rt   --        --        --     --         10,568  12,931 syn   ``r08_route_detail.rst``
-C06    58a35ea      base      clock tree  -159.7    -5,677    +10.1  --         --      12,931 syn   ``c06_clock_repeaters.rst``
-P07    5cb9c17      base      placement   +5.6      0         --     0 (est.)   --      12,887 syn   ``p07_frozen_rtl.rst``
-P08    5cb9c17      blk       placement   +3.3      0         --     0 (est.)   --      13,763 syn   ``p07_frozen_rtl.rst``
-C07    5cb9c17      base      clock tree  +5.2      0         +9.7   --         --      12,887 syn   ``c07_clock_tree.rst``
-C08    5cb9c17      blk       clock tree  +1.6      0         +2.5   --         --      13,763 syn   ``c07_clock_tree.rst``
-R10    5cb9c17      base      global rt   -417.3    -68,453   -146.5 0          --      12,887 syn   ``r10_route_global.rst``
-R11    5cb9c17      base      global rt   --        --        --     0          --      12,887 syn   ``r11_clock_detours.rst``
-L01    5cb9c17      base      scan hold   --        --        --     --         --      12,887 syn   ``l01_logic_checks.rst``
-C09    5cb9c17      base      clock tree  +9.5      0         -82.2  --         --      12,887 syn   ``c09_clock_tree.rst``
-C09    5cb9c17      blk       clock tree  -7.7      -43       -102.1 --         --      13,763 syn   ``c09_clock_tree.rst``
-R12    5cb9c17      blk       global rt   --        --        --     stopped    --      13,763 syn   ``r12_route_global.rst``
-R13    5cb9c17      base      global rt   --        --        --     stopped    --      12,887 syn   ``r12_route_global.rst``
-R14    5cb9c17      base      global rt   -69.2     -736      -117.0 0          --      12,887 syn   ``r14_route_global.rst``
-R14    5cb9c17      blk       global rt   -555.0*   -335,514* -274.7* 0         --      13,763 syn   ``r14_route_global.rst``
-====== ============ ========= =========== ========= ========= ====== ========== ======= ============ ===========================
+====== ============ ========= =========== ========= ========= ======= ========== ======= ============ ===========================
+Run    Commit       Revision  Stage       WNS (ps)  TNS (ps)  Hold    Overflow   DRC     Cells (um2)  Record
+====== ============ ========= =========== ========= ========= ======= ========== ======= ============ ===========================
+P01    working      base      placement   -375.7    -134,099  --      --         --      12,202       ``p01_first_placement.rst``
+P02    working      base      placement   -84.0     -635      --      0 (est.)   --      12,726       ``p02_placement.rst``
+P03    eea30be      base      placement   -61.4     -2,444    --      0 (est.)   --      12,912       ``p03_placement.rst``
+P04    58a35ea      base      placement   -92.5     -3,889    --      0 (est.)   --      12,931       ``p04_placement.rst``
+P05    58a35ea      base      placement   +0.8      0         --      0 (est.)   --      12,931 syn   ``p05_placement.rst``
+P06    5cb9c17      blk       placement   +2.9      0         --      0 (est.)   --      13,754 syn   ``p06_blk_placement.rst``
+C01    58a35ea      base      clock tree  -35.0     -331      -65.1   --         --      12,931 syn   ``c01_clock_tree.rst``
+C02    5cb9c17      blk       clock tree  -28.9     -253      -81.8   --         --      13,754 syn   ``c02_blk_clock_tree.rst``
+R01    58a35ea      base      global rt   -43.0     -159      -86.5   0          --      12,931 syn   ``r01_route_global.rst``
+R02    58a35ea      base      detail rt   --        --        --      --         61,755* 12,931 syn   ``r02_route_detail.rst``
+R03    58a35ea      base      global rt   --        --        --      0          --      12,931 syn   ``r03_route_layers.rst``
+C03    58a35ea      base      clock tree  -107.0    -2,443    -7.6    --         --      12,931 syn   ``c03_clock_tree.rst``
+R04    58a35ea      base      global rt   -935.8*   -760,363* -271*   0          --      12,931 syn   ``r04_route_global.rst``
+C04    5cb9c17      blk       clock tree  -157.5    -23,103   +11.7   --         --      13,754 syn   ``c04_blk_clock_tree.rst``
+C05    58a35ea      base      clock tree  -172.3    -51,895   +0.1    --         --      12,931 syn   ``c05_clock_tree.rst``
+C05b   5cb9c17      blk       clock tree  -184.7    -11,622   +11.7   --         --      13,754 syn   ``c05_clock_tree.rst``
+R05    58a35ea      base      global rt   -252.2    -37,746   -147.7  0          --      12,931 syn   ``r05_route_global.rst``
+R06    58a35ea      base      global rt   -606.6*   -951,076* -522*   0          --      12,931 syn   ``r06_route_global.rst``
+R07    58a35ea      base      global rt   --        --        --      0          --      12,931 syn   ``r07_clock_net_delays.rst``
+R08    58a35ea      base      detail rt   --        --        --      --         10,568  12,931 syn   ``r08_route_detail.rst``
+C06    58a35ea      base      clock tree  -159.7    -5,677    +10.1   --         --      12,931 syn   ``c06_clock_repeaters.rst``
+P07    5cb9c17      base      placement   +5.6      0         --      0 (est.)   --      12,887 syn   ``p07_frozen_rtl.rst``
+P08    5cb9c17      blk       placement   +3.3      0         --      0 (est.)   --      13,763 syn   ``p07_frozen_rtl.rst``
+C07    5cb9c17      base      clock tree  +5.2      0         +9.7    --         --      12,887 syn   ``c07_clock_tree.rst``
+C08    5cb9c17      blk       clock tree  +1.6      0         +2.5    --         --      13,763 syn   ``c07_clock_tree.rst``
+R10    5cb9c17      base      global rt   -417.3    -68,453   -146.5  0          --      12,887 syn   ``r10_route_global.rst``
+R11    5cb9c17      base      global rt   --        --        --      0          --      12,887 syn   ``r11_clock_detours.rst``
+L01    5cb9c17      base      scan hold   --        --        --      --         --      12,887 syn   ``l01_logic_checks.rst``
+C09    5cb9c17      base      clock tree  +9.5      0         -82.2   --         --      12,887 syn   ``c09_clock_tree.rst``
+C09    5cb9c17      blk       clock tree  -7.7      -43       -102.1  --         --      13,763 syn   ``c09_clock_tree.rst``
+R12    5cb9c17      blk       global rt   --        --        --      stopped    --      13,763 syn   ``r12_route_global.rst``
+R13    5cb9c17      base      global rt   --        --        --      stopped    --      12,887 syn   ``r12_route_global.rst``
+R14    5cb9c17      base      global rt   -69.2     -736      -117.0  0          --      12,887 syn   ``r14_route_global.rst``
+R14    5cb9c17      blk       global rt   -555.0*   -335,514* -274.7*  0         --      13,763 syn   ``r14_route_global.rst``
+R15    5cb9c17      base      global rt   +9.9      0         -117.0  0          --      12,887 syn   ``r15_route_detail.rst``
+R15    5cb9c17      blk       global rt   -78.5*    -356,706* -172.7*  0         --      13,763 syn   ``r15_route_detail.rst``
+====== ============ ========= =========== ========= ========= ======= ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
 be repeated from the repository. From P05 on, the commit is that of the RTL,
@@ -54,7 +56,8 @@ and the last timing of a stage that was stopped. From C09 on, hold is repaired
 at the global route, so a clock-tree row gives hold before any repair.
 
 The long stages' wall time and peak memory are given below, from C09 on
-(8 threads unless stated).
+(8 threads unless stated; detailed routes 12). "GRT-0116": the stage
+stopped when an incremental route ended with congestion.
 
 ====== ========= ===================== ============ ==============
 Run    Revision  Stage                 Wall time    Peak memory
@@ -69,6 +72,11 @@ R14    base      global route (first)  508 s (d)    4.2 GB
 R14    base      global-route stage    2,037 s (x)    4.7 GB
 R14    blk       global route (first)  960 s        4.7 GB
 R14    blk       global-route stage    stopped, 3 h   4.7 GB
+R15    base      global route (first)  313 s          --
+R15    base      global-route stage    1,117 s        --
+R15    blk       global route (first)  498 s          --
+R15    blk       global-route stage    GRT-0116     --
+R15    base      detailed route, 1st   1,959 s      36.7 GB
 ====== ========= ===================== ============ ==============
 
 The testbench figures of the RTL are listed below.

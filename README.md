@@ -150,7 +150,7 @@ the models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make views VARIANT=...` | hand-off views of one revision: GDS, LEF abstract with the keep-out left open, Liberty and SPEF at SS, TT and FF (each corner in a session of its own), netlist, SDC of each mode (Integration Notes) |
 | `make compare_revisions` | compares the final databases of base and blk (die, core, every pin's layer and shape, macros, keep-out) and fails on any difference; `make test_compare_revisions` runs its failing case (one pin moved by a track) |
 | `make image` | picture of the routed block (`reports/final.png`) |
-| `make eco` | the ECO round on the routed database: repair on extracted parasitics (`flow/eco.tcl`, checkpoint `5_3_eco_placed.odb`), then the detailed route of the touched nets (`flow/eco_route.tcl`); `make finish FINISH_INPUT=5_3_eco.odb` takes it on |
+| `make eco` | the ECO round on the routed database, in one session (`flow/eco.tcl`): repair on extracted parasitics inside an incremental global route, then the detailed route of the touched nets (checkpoint `5_3_eco_placed.odb` between them); `make finish FINISH_INPUT=5_3_eco.odb` takes it on |
 | `python3 scripts/structure_allow.py > signoff/structure_allow.toml` | regenerates the structure check's list of header and AHB bits that the interface leaves constant or unread |
 | `make route_detail ROUTE_END_ITER=1` | the detailed route, stopped after the router's second pass (default: 64 passes) |
 | `make check_floorplan`, `make check_clocks`, `make check_rails`, `make scan_shift`, `make reset_sim` | the project's checks of the floorplan (utilization, keep-out free of cells, pins, straps and routed wires, pin sides, macros, chains, layers, SLVT share; `CHECK_ODB` names another database), the clock trees, the power grid's rail via stacks and the final netlist; `make test_check_floorplan`, `test_check_clocks`, `test_check_rails`, `test_scan_shift`, `test_reset_sim` run their failing cases |
