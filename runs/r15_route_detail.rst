@@ -141,3 +141,136 @@ clock nets alone, to fix them before the signals are routed, grew to
 21.8 GB by 30% of its first pass on 4 threads and was stopped to leave
 memory for the detailed route of base; it is not a cheap step in this
 router.
+
+A fourth probe changed the tree itself (base, ``C10`` in the build folder
+of its own, 3 threads): leaf clusters of at most 30 um instead of 50, and
+``-balance_levels``, the tree builder's balancing of levels across the
+clock-gate subtrees. This
+OpenROAD declares the option obsolete (``CTS-0132``) and ignores it. The
+smaller diameter made 316 leaf buffers instead of 311, so the cluster size
+of 20, not the diameter, bounds most leaves. On placement estimates after
+the balancing passes, the registers spread over 149.4 ps at SS instead of
+131.1, hold before repair read -120.4 ps instead of -82.2, and an SRAM of
+bank 7 came 6.8 ps after its bank. Its global route was stopped to leave
+memory to the detailed route of base, and the change is not taken.
+
+Detailed route (base)
+=====================
+
+``make route_detail`` on the global-route checkpoint above, 12 threads,
+the router's default of up to 64 iterations (``ROUTE_END_ITER``). It ended
+after its eighth iteration with no marker, the first route of this project
+to do so (R08 was stopped after two passes with 10,568):
+
+======== ==================== =========== =========== ===========
+Pass     Kind                 Markers     Wall time   Peak memory
+======== ==================== =========== =========== ===========
+0        optimization         54,066      32 min 39 s 36.7 GB
+1        optimization         9,337       49 min 46 s 41.9 GB
+2        optimization         7,329       35 min 59 s 41.9 GB
+3        optimization         293         18 min 47 s 41.9 GB
+4        optimization         56          6 min 13 s  41.9 GB
+5        guides tiles         18          16 min 48 s 41.9 GB
+6        guides tiles         18          15 s        41.9 GB
+7        stubborn tiles       0           2 min 12 s  41.9 GB
+======== ==================== =========== =========== ===========
+
+The stage took 2 h 44 min 17 s of wall time (``/usr/bin/time``) and 42.9 GB
+of peak resident memory, and left 1,296,459 um of wire and 1,462,295 vias.
+``check_antennas`` finds nothing, since ASAP7's technology LEF has no
+antenna rules. Pass 5 ran on one core for 16 minutes (17 minutes of CPU
+time), on the few workers that still held markers.
+
+The first pass left as many markers as R08's (54,066 against 54,111), with
+the same mix: M2 end-of-line keep-out 14,925, M2 recheck 6,909, M3 recheck
+5,026, M2 shorts 3,441. So the capacity withheld at the global route did
+not change what the router's first pass meets at the pins, but the later
+passes converged where R08's second pass had left 10,568: pass 1 reached
+9,337 and pass 3 fell to 293. The markers of the first passes were not
+written to a file (the report is written every eighth pass and at the
+end), so where they lay is not mapped here.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 54066.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    646      0   1096      0    140      0     88      0
+   EOL                  0      0   2688      0    541      0    491      0    107      0     55      0     17
+   Metal Spacing      434      0   1139      0   2454      0   1432      0    959      0    253      0     64
+   Recheck             47      0   6909      0   5026      0   1956      0    627      0     97      0     14
+   Short                0      2   3441    137   1071     33   1050    165    776     21    383      6     26
+   eolKeepOut           0      0  14925      0   1835      0   2149      0    498      0    217      0     51
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+Finish and sign-off (base)
+==========================
+
+``make gds`` (fill, extraction, final database, GDS) took 3 min 26 s at
+4.1 GB, and the flow's own extracted timing read setup -47.0 ps at SS and
+hold -61.5 ps at FF. The layout (``make image``):
+
+.. image:: img/r15_route_detail.jpg
+
+One full ``signoff run`` of the final database, ``-j 8``, recorded with
+``--record`` into ``runs/signoff.csv``; it took 38 minutes:
+
+::
+
+   PASS  placement, size, structure, grid, design, macros, bench, crossings,
+         equiv, coverage, parasitics, corners, power, gatesim, rtl, mutants,
+         exceptions, constrained, sdc, goals, lock
+   FAIL  lvs          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row bir_slice:lvs: remove the row
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row bir_slice:drc: remove the row
+   FAIL  routing      5 of 6 items passed
+           fail pending/*: nothing fails under the pending row bir_slice:routing: remove the row
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 280 pins over; worst output20276/A 0.4554 ns (at most 0.32)
+           fail slew/func/TT: 87 pins over; worst _142776_/A 0.383 ns (at most 0.32)
+           fail slew/func/FF: 143 pins over; worst _151382_/B1 0.3585 ns (at most 0.32)
+   OPEN  slack        31 of 39 items passed
+           fail setup/func/SS: -0.046994 ns, g_rx[15].u_link_rx.preference[2]_reg/QN to g_arb[2].u_arb.grant[4]_reg/D; 36 of 35438 endpoints miss
+           fail output_setup/func/SS: -0.002179 ns, u_core_reset.stage_2_reg/QN to dev_out_valid[4]
+           fail hold/func/SS: -0.045844 ns, ...g_result[0].stored[24]_reg/QN to ...g_result[2].stored[22]_reg/SI; 8 of 35436 endpoints miss
+           fail hold/func/TT: -0.056864 ns; 190 of 35436 endpoints miss
+           fail hold/func/FF: -0.061519 ns; 1991 of 35436 endpoints miss, by 12.78 ns in all
+   OPEN  ir           1 of 2 items passed
+           fail drop/VSS: 3.1114 % (at most 3), 21.8 mV at delaybuf_31_core_clk (99.954, 83.7)
+   OPEN  clocks       13 of 16 items passed
+           fail port_skew/func/SS/core_clk: 0.063524 ns (at most 0.05); 12 of 2535 port registers over
+           fail slew/func/TT: 342.9 ps (at most 60), g_bank[0].u_bank.g_result[1].stored[10]_reg/CLK; 461 of 17037 pins over
+   SIGNOFF FAIL bir_slice-base (not signed off): 21 passed; failed: routing, drc, lvs; open: ir, slack, clocks, electrical
+
+The verdict is FAIL only because the pending rows of routing, drc and lvs,
+kept from R08, had nothing left to excuse: every other item of those
+checks passed (drc on 89 of the die's 442 windows, as sign-off draws
+them). The rows are removed with this record. Against R08:
+
+=================================== ================ ================
+Figure                              R08              R15
+=================================== ================ ================
+Router markers at the end           10,568 (stopped) 0
+Setup WNS at SS (ps)                -190.2           -47.0
+Setup endpoints missing             1,145            36
+Hold WNS at FF (ps)                 -138.2           -61.5
+Hold endpoints missing at FF        1,126            1,991
+Slew misses at SS (data pins)       667 (801 ps)     280 (455 ps)
+Port registers from the mean (ps)   97.0             63.5
+Clock pins over 60 ps at TT         375 (394 ps)     461 (342.9 ps)
+IR drop VSS / VDD                   4.0% / 1.07%     3.11% / 2.86%
+Wire length (um)                    1,320,730        1,296,460
+=================================== ================ ================
+
+The hold misses are scan hops between flops whose routed clocks differ
+(the worst, ``stored[24]`` to ``stored[22]`` of bank 1's results), as at
+the global route. The clock-slew misses sit on branch nets that drive
+registers over long spans, such as the 14-pin net of bank 0's
+``g_result[1]`` with 85 um of HPWL. The IR drop peaks at 11 pins of one
+row end, at x = 99.4 to 100.0 um beside an SRAM column's halo, on the
+macro band's centre line (y = 83.7 um), where the core clock's first
+BUFx12 buffers and delay buffers are placed together; VDD's worst pin is
+at the same place. The grid's M5 straps every 10.8 um (R08: 5.4 um) used
+most of the VDD budget, which the pitch was derived from; the rest is
+this cluster of clock drivers.

@@ -45,6 +45,7 @@ R14    5cb9c17      base      global rt   -69.2     -736      -117.0  0         
 R14    5cb9c17      blk       global rt   -555.0*   -335,514* -274.7*  0         --      13,763 syn   ``r14_route_global.rst``
 R15    5cb9c17      base      global rt   +9.9      0         -117.0  0          --      12,887 syn   ``r15_route_detail.rst``
 R15    5cb9c17      blk       global rt   -78.5*    -356,706* -172.7*  0         --      13,763 syn   ``r15_route_detail.rst``
+R15    5cb9c17      base      detail rt   -47.0     -535      -61.5   --         0       12,887 syn   ``r15_route_detail.rst``
 ====== ============ ========= =========== ========= ========= ======= ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
@@ -77,6 +78,9 @@ R15    base      global-route stage    1,117 s        --
 R15    blk       global route (first)  498 s          --
 R15    blk       global-route stage    GRT-0116     --
 R15    base      detailed route, 1st   1,959 s      36.7 GB
+R15    base      detailed route, all   9,857 s      42.9 GB
+R15    base      finish, GDS           206 s        4.1 GB
+R15    base      sign-off, -j 8        2,296 s      --
 ====== ========= ===================== ============ ==============
 
 The testbench figures of the RTL are listed below.

@@ -10,7 +10,7 @@ device, over 16 credit-based 80-bit header links, 8 hazard banks of two
 fabric clock. It is built flat in ASAP7 at 1.0 GHz in two revisions, `base`
 and `blk` (block back-invalidates), which share one outline and pin placement.
 
-![Routed base revision, run R08 (router stopped after its second pass)](runs/img/r08_route_detail.jpg)
+![Routed base revision, run R15 (detailed route without markers)](runs/img/r15_route_detail.jpg)
 
 ## Targets and results
 
@@ -22,13 +22,13 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | base WNS +5.6 ps, blk +3.3 ps, TNS 0 (frozen RTL, new outline) | P07, P08, RTL 5cb9c17, flow 7962c64 | met |
 | Core clock at SS, after the clock tree | 1.0 ns | base setup WNS +9.5 ps (TNS 0), blk -7.7 ps (TNS -43 ps), on placement estimates; hold is repaired at the global route from C09 on (before repair: base -82.2 ps, blk -102.1 ps at FF) | C09, RTL 5cb9c17, flow 455824f (base's repairs after the scan order: 82f80a5) | met on base, missed by 7.7 ps on blk (estimates) |
 | Clock skew after the tree, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base: registers 387 to 519 ps at SS (131 ps), port registers -40.7 to +83.8 ps from the mean; blk: 407 to 561 ps (155 ps), -66.8 to +87.3 ps; the branch balancing does not converge (more branches beyond its tolerance after each pass) | C09 | missed |
-| Core clock at SS, global route | 1.0 ns | after repair (hold on placement estimates): setup WNS -69.2 ps (TNS -736 ps), hold at FF -117.0 ps (TNS -38.2 ns), 7,849 hold buffers; blk before repair -555.0 / -274.7 ps (its stage was stopped in hold repair) | R14 (base run x, blk), RTL 5cb9c17, flow of the commit that adds R14 | missed |
-| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on global-route parasitics: registers 440 to 636 ps at SS (196 ps), port registers -48.5 to +65.1 ps from the mean at SS, -31.2 to +30.6 ps at FF; two SRAMs lead their bank by 81.2 and 81.7 ps (80 ps limit); blk: 461 ps, -107.2 to +134.6 ps | R14 | missed (base 15 ps over at SS; blk far over) |
+| Core clock at SS, global route | 1.0 ns | base after repair: setup WNS +9.9 ps (TNS 0), hold at FF -117.0 ps (TNS -38.3 ns) with 7,849 hold buffers placed on estimates; blk: setup -78.5 ps on the resizer's estimate when its stage stopped (GRT-0116 in an incremental route), hold -172.7 ps | R15 (base, blk), RTL 5cb9c17, flow 5626c16 | setup met on base; hold missed; blk missed |
+| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on global-route parasitics: registers 440 to 636 ps at SS (196 ps), port registers -48.5 to +65.1 ps from the mean at SS, -31.2 to +30.6 ps at FF; two SRAMs lead their bank by 81.2 and 81.7 ps (80 ps limit); blk: 450 to 759 ps (309 ps), port registers up to 139.1 ps from the mean, SRAMs of banks 1, 2 and 5 behind their bank ; routed and extracted (sign-off): port registers up to 63.5 ps from the mean at SS, 12 of 2,535 over | R14 (base, repeated exactly in R15); R15 (blk); full sign-off run on R15, flow 5626c16 | missed (base 15 ps over at SS; blk far over) |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | base: every SRAM ahead of its bank; blk: bank 1's two SRAMs 14 and 15 ps behind | C09 | met on base, missed on blk |
-| Lookups per cycle, workload | >= 4.0 | 4.224 on the RTL; 4.220 on the final netlist of R08 (retry share 0.00194) | `make bench`, 8886f85; sign-off gatesim, full run on R08 | met |
+| Lookups per cycle, workload | >= 4.0 | 4.224 on the RTL; 4.22 on the final netlist of R15 (retry share 0.00194) | `make bench`, 8886f85; sign-off gatesim, full sign-off run on R15, flow 5626c16 | met |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
 | Testbench runs on RTL | all pass | 12 of 12 on base and on blk | `make bench`, 5cb9c17 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 19 of 20 | sign-off mutants, 8886f85; passes again in the full run at c2f4262 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 19 of 20 (3 survivors listed by sign-off) | sign-off mutants, 8886f85; passes again in the full sign-off run on R15, flow 5626c16 | met |
 | Coverage | listed misses | 99.9% of lines, 98.7% of branches | sign-off coverage, 0462524; passes again in the full run at c2f4262 | met (5 points listed in the verification document) |
 | Cells, base | about 48,000 | 94,048 synthesized | P07, 5cb9c17 | missed (sizing kept at 8 banks, see specification section 4) |
 | Cells, blk | about 52,000 | 101,506 synthesized | P08, 5cb9c17 | missed (as base) |
@@ -43,13 +43,13 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R08 (1,331 shift cycles) | `make scan_shift`, R08 | met |
 | No unknown control output after reset | none | none on the final netlist of R08 (link-ready outputs all 1 at core edge 259 after release) | `make reset_sim`, R08 | met |
 | SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power, full run on R08, c2f4262 | met |
-| Static IR drop | <= 3% per rail | R08: VSS 4.0% (28 mV) on a rail without via stacks at the SRAM grid's halo edge, VDD 1.07%. The grid now has a two-row SRAM halo and M5 straps every 10.8 um, derived from R08's VDD drop (Floorplan, Power grid); `make check_rails` passes on both revisions' grids (10.8 um at most between stacks, limit 21.6) | full sign-off run on R08, c2f4262; C09 | missed on R08; the new grid is not yet routed or signed off |
-| Detailed routing, ECO, GDS | no DRC marker | 10,568 markers after the router's second pass, where the run was set to stop (54,111 after the first; 65 and 93 minutes, up to 42.6 GB), most of them M2 end-of-line keep-out at pin access; the ECO's repairs ran but its route did not finish (`eco_route` in `signoff/pending`) | R08, flow 513e642; ECO 72343f6 | missed |
-| Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | setup -190.2 ps at SS (1,145 endpoints, TNS -43.3 ns); hold -138.2 ps at FF (1,126 endpoints, TNS -32.3 ns), -133.8 at TT, -129.7 at SS, the same in `shift` | full sign-off run on R08, c2f4262 | missed |
-| Slew and capacitance, routed | Liberty's and the SDC's limits | 667 pins over the 320 ps slew limit at SS (349 at TT, 411 at FF; worst 801 ps), one pin at its capacitance limit | full sign-off run on R08, c2f4262 | missed |
-| Final netlist against the RTL (sign-off rtl) | every output, register and SRAM input equal | every item passes on C07's scan-hold netlist with the synthesis that keeps one register per array word and bit (54,056 compare points, 6 of them by 20,000 random cycles); equiv and structure pass too. R08's final netlist missed (1,211 unpartnered registers) | L01 (sign-off rtl, equiv, structure on C07's netlist, checkout becc61d) | met on the netlist of C07; not yet run on a final netlist |
+| Static IR drop | <= 3% per rail | VSS 3.11% (21.8 mV) at 11 pins of one row end beside an SRAM column's halo on the macro band's centre line, where the core clock's first buffers sit; VDD 2.86% at the same place (R08 on the earlier grid: VSS 4.0%, VDD 1.07%) | full sign-off run on R15, flow 5626c16 | missed (VSS by 0.11 points) |
+| Detailed routing, ECO, GDS | no DRC marker | the router ends with no marker after 8 passes (54,066 after the first, 9,337, 7,329, 293, 56, 18, 18, 0) in 2 h 44 min at 12 threads, 42.9 GB peak; sign-off's routing, drc (89 of 442 windows) and lvs pass | R15 (`runs/r15_route_detail.rst`) | met on base |
+| Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | setup -47.0 ps at SS (36 endpoints, TNS -0.53 ns); hold -61.5 ps at FF (1,991 endpoints, TNS -12.8 ns), -56.9 at TT, -45.8 at SS, the same in `shift` (R08: -190.2 / -138.2 ps) | full sign-off run on R15, flow 5626c16 | missed |
+| Slew and capacitance, routed | Liberty's and the SDC's limits | 280 pins over the 320 ps slew limit at SS (87 at TT, 143 at FF; worst 455 ps), no capacitance miss; clock slew at TT up to 342.9 ps at 461 of 17,037 clock pins (60 ps rule) | full sign-off run on R15, flow 5626c16 | missed |
+| Final netlist against the RTL (sign-off rtl) | every output, register and SRAM input equal | every item passes on the final netlist of R15 (54,056 compare points, 6 of them by 20,000 random cycles); equiv and structure pass too | full sign-off run on R15, flow 5626c16 | met |
 | Outline and pins of both revisions | identical | `make compare_revisions` on the floorplan checkpoints of C09: REVISIONS MATCH (2,824 pins, 16 macros, one blockage and seven obstructions each); its failing case (one pin moved by a track) fails as it must | C09, CI | met at the floorplan; final databases not yet built |
-| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | one full run of every check, both modes, SS, TT and FF, on R08's routed base: **SIGNOFF OPEN**, 20 checks pass (lock, size, design, placement, structure, grid, macros, bench, coverage, crossings, equiv, parasitics, corners, power, gatesim, mutants, exceptions, constrained, sdc, goals); rtl, routing, ir, drc, lvs, slack, clocks and electrical fail and are listed in `signoff/pending` with their figures | full run on R08, commit c2f4262 (`runs/r08_route_detail.rst`, `runs/signoff.csv`) | not signed off |
+| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | one full run of every check, both modes, SS, TT and FF, on R15's routed base: **SIGNOFF FAIL**, 21 checks pass; routing, drc and lvs pass their items but fail on their pending rows, which R08's misses had left and which are now removed; ir, slack, clocks and electrical are open with their figures in `signoff/pending`; blk not run | full sign-off run on R15, flow 5626c16 (`runs/signoff.csv`) | not signed off |
 
 The design is **not signed off**. `signoff/pending` lists every open item
 with its reason.
@@ -92,35 +92,39 @@ Also closed since the first full pass:
   outline, the revision note (Revisions document) and the comparison of the
   two revisions' layouts (`make compare_revisions`, in CI with its failing
   case).
+- The detailed route of base on the new grid ends with no marker (R15:
+  8 passes, 2 h 44 min at 12 threads, 42.9 GB), and sign-off's routing,
+  drc and lvs pass on it, as do rtl, equiv, structure and gatesim on its
+  final netlist.
+- The global route converges without overflow in 5 to 8 minutes (R14,
+  R15), and setup is met at the global route (+9.9 ps, R15).
 
 Open, in the order they will be worked:
 
-1. Clock trees that hold on routed wires. R11 found the cause of the spread
-   on global-route parasitics: the global router sends clock nets round
-   the macro band while it removes overflow. R14 routes clock nets on M4 to
-   M7 with double spacing on the trunks, which gave base a register spread
-   of 196 ps at SS (R10: 354 ps) with port registers -48.5 to +65.1 ps from
-   the mean (rule 50 ps), but blk 461 ps, its root net routed at 4.3 times
-   its HPWL. The port-register trim stops with EST-0104 after its
-   incremental route ends with congestion, and is off. Clock nets routed
-   before the signals (R11 did so once by hand) are the next fix; the
-   stage has no such step yet.
-2. Hold: on global-route parasitics every hold buffer makes the router
-   route its nets again, and the repair did not progress in 70 minutes, so
-   hold is repaired on placement estimates and leaves -117.0 ps at FF on the
-   global route (R14). Detailed routing and its time and memory on the new
-   grid: R08 took 65 to 93 minutes a pass at 12 threads, up to 42.6 GB,
-   with 54,111 markers after the first pass. The global route's capacity
-   is now calibrated so that it converges (R14); whether the router ends
-   clean is not yet measured.
-3. The ECO stage: its route did not finish on R08, and an incremental
-   global route started from stored guides stops with GRT-0228 (R11), so
-   the ECO needs to run where the global router holds its own routes
-   (`signoff/pending`, row eco_route).
-4. Static IR drop, slack, slew, clock slew, DRC and LVS on a routed layout
-   of the new grid and trees (R08's figures stand in `signoff/pending`).
-5. The `blk` revision from detailed routing on.
-6. Size: 94,048 synthesized cells against the plan's 48,000 (the receive
+1. Clock trees that hold on routed wires (R15). On base the routed tree
+   misses sign-off's rules by little: port registers up to 63.5 ps from the
+   mean (rule 50), but 461 clock pins over the 60 ps slew limit at TT (worst
+   342.9 ps) on branch nets that drive registers over up to 85 um. The
+   routed arrivals differ from the tree's estimate by up to 180 ps between
+   neighbouring scan flops, which is what leaves hold short. blk's root
+   clock net is routed round the SRAM band (4.06 times its HPWL) and its
+   registers spread over 309 ps. Probes of the global route (critical
+   nets, CUGR, clock nets alone) and of the tree (smaller leaf clusters;
+   `-balance_levels` is ignored by this OpenROAD) found no cheap fix;
+   clock nets routed before the signals, leaf clusters sized by the slew
+   rule and a clock ECO on the routed database are the next steps
+   (`runs/r15_route_detail.rst`).
+2. Hold and slew on the routed base: hold -61.5 ps at FF and 280 slew
+   misses at SS after the detailed route (R15). The ECO stage now runs in
+   one session on the routed database; its run on R15 is recorded in
+   `runs/r15_route_detail.rst`.
+3. Static IR drop: VSS 3.11% at one row end beside an SRAM column's halo,
+   on the macro band's centre line where the core clock's first buffers
+   sit (R15).
+4. The `blk` revision: its global-route stage stops with GRT-0116 in an
+   incremental route after its second setup repair (R15); detailed
+   routing and sign-off of blk are not run, and no release is tagged.
+5. Size: 94,048 synthesized cells against the plan's 48,000 (the receive
    links and banks are about twice their plan, Microarchitecture document).
 
 ## RTL freeze
