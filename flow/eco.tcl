@@ -4,10 +4,14 @@
 # One round on extracted parasitics, in one session: the repairs are
 # legalized with every other cell locked, inside an incremental global
 # route, and only the nets whose pins they touch lose their wires and are
-# routed again by the detailed router of the same session, which takes the
-# incremental route's guides from memory. R08's ECO routed its repairs in a
-# second session from a checkpoint, whose guides lacked the repaired nets,
-# and that router grew to 43 GB in its guide initialisation.
+# routed again by the detailed router of the same session. The checkpoint
+# 5_3_eco_placed.odb is written before the router starts.
+#
+# The router does not fit this machine yet. On R15 the session was stopped
+# by the system at 49 GB, 20% into the router's first pass; a router
+# started alone from the checkpoint had reached 39 GB by 20% of its first
+# pass after 10 minutes (runs/r15_route_detail.rst). R08's second session
+# had grown to 43 GB in its guide initialisation.
 source flow/late.tcl
 load_routed_stage $build/5_2_route_detail.odb
 set block [ord::get_db_block]

@@ -274,3 +274,73 @@ BUFx12 buffers and delay buffers are placed together; VDD's worst pin is
 at the same place. The grid's M5 straps every 10.8 um (R08: 5.4 um) used
 most of the VDD budget, which the pitch was derived from; the rest is
 this cluster of clock drivers.
+
+ECO on the routed database (base)
+=================================
+
+``make eco`` ran ``flow/eco.tcl`` on the detailed route, in one session:
+extraction read into both corners (setup -47.0 ps, hold -61.5 ps, as
+sign-off read them), repair inside an incremental global route, the
+touched nets' wires removed, and the detailed route of the same session.
+
+::
+
+   [INFO RSZ-0034] Found 60 slew violations.
+   [INFO RSZ-0038] Inserted 65 buffers in 60 nets.
+   [INFO RSZ-0094] Found 37 endpoints with setup violations.
+       final |  0 |  16 |  0 |  0 |  3 | +0.0% |  0.042 | ...
+   [INFO RSZ-0046] Found 3004 endpoints with hold violations.
+       final |  0 | 1735 |  0 | +0.5% |  5.005 |  0.000 | g_rx[3].u_link_rx.g_slot[6].fields[8]_reg/D
+   eco: 1820 new or resized cells legalized, 108095 locked
+   eco: routed wires of 1582 touched nets removed
+
+On the resizer's figures (repaired nets estimated until they are routed)
+the round met setup and hold with the 5 ps hold margin, with 1,735 hold
+buffers, a quarter of what the global route had placed on estimates. The
+incremental global route started in this session from the database's
+guides without the ``GRT-0228`` that R11 met, and ended without
+congestion. The detailed route of the same session did not end: the
+system stopped it for memory (``Out of memory: Killed process ...
+openroad.bin ... anon-rss:48990872kB``) 20% into its first pass, 17 min
+40 s after the stage started. The timer, both corners' extracted
+parasitics and the router together need more than this machine's 47 GB.
+
+A router started alone from the checkpoint that the session had written
+before it (``5_3_eco_placed.odb``, 8 threads, the main route's settings)
+did not run short of guides as R08's had: it reached its first pass in
+about a minute at 4.9 GB. But it grew to 21.6 GB after 4 min 32 s and to
+39.3 GB after 10 min 5 s, at 20% of its first pass, faster than the main
+route had (22.4 GB at 20%), and at that pace the pass would have taken
+about an hour and more memory than was free; it was stopped so that this
+record could land. Both forms keep every routed wire of the block in the
+router's workers, so the ECO's route costs what a full route costs. The
+ECO therefore has no routed result, and sign-off's figures above are those
+of the detailed route without it. Ways to try next: fewer threads for the
+ECO's router, which hold fewer workers' copies at once, and the router's
+own limit on the region it works on.
+
+The project's checks on the final database
+==========================================
+
+``make check_floorplan``, ``make check_clocks`` and ``make check_rails``
+with ``CHECK_ODB`` on R15's final database:
+
+::
+
+   PASS outline, utilization (43.7% at the floorplan, 53.3% placed), keep-out
+        (0 shapes of 109,547 routed nets), pins (2,824 of 2,824), macros,
+        scan (16 chains, 17,033 flops, longest 1,131), layers, vt (SLVT 15.3%)
+   FAIL core_clk port registers reach 66.7 ps from the mean at slow
+        (-40.5/+66.7 ps at SS, -26.1/+29.2 ps at FF; every SRAM 13.6 to
+        63.5 ps ahead of its bank)
+   PASS VDD 953 rails; longest stretch without a via stack 10.8 um (at most 21.6)
+   PASS VSS 953 rails; longest stretch without a via stack 10.8 um (at most 21.6)
+
+The floorplan check's scan item first failed on this database ("chain 0
+broken at g_rx[8].u_link_rx.pin_class_reg"): it read the chains in their
+order of stitching, not in the order along the clock tree that the tree
+stage gives them, and it followed plain buffers but not the hold buffers
+(HB*) in front of scan inputs. It now reads ``scan_chains_ordered.txt``
+for a database given by ``CHECK_ODB`` where that file exists, and follows
+hold buffers too; with that, the item passes as above. ``make scan_shift``
+and ``make reset_sim`` were not run on R15's netlist.

@@ -58,7 +58,8 @@ at the global route, so a clock-tree row gives hold before any repair.
 
 The long stages' wall time and peak memory are given below, from C09 on
 (8 threads unless stated; detailed routes 12). "GRT-0116": the stage
-stopped when an incremental route ended with congestion.
+stopped when an incremental route ended with congestion. "OOM": stopped
+by the system for memory; "+": still growing when stopped.
 
 ====== ========= ===================== ============ ==============
 Run    Revision  Stage                 Wall time    Peak memory
@@ -81,6 +82,8 @@ R15    base      detailed route, 1st   1,959 s      36.7 GB
 R15    base      detailed route, all   9,857 s      42.9 GB
 R15    base      finish, GDS           206 s        4.1 GB
 R15    base      sign-off, -j 8        2,296 s      --
+R15    base      ECO, one session      OOM, 1,059 s 49.0 GB
+R15    base      ECO route, alone      stopped      39.3 GB+
 ====== ========= ===================== ============ ==============
 
 The testbench figures of the RTL are listed below.

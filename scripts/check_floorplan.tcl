@@ -8,7 +8,12 @@ source flow/outline.tcl
 
 set placed [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build/3_1_place_global.odb"}]
 set start  $build/2_1_floorplan.odb
+# After the clock tree the chains follow the tree (scan_order.tcl), and a
+# database from that stage on is checked against that order.
 set chains $build/scan_chains.txt
+if {[info exists ::env(CHECK_ODB)] && [file exists $build/scan_chains_ordered.txt]} {
+    set chains $build/scan_chains_ordered.txt
+}
 set limits signoff/bir_slice.limits.toml
 if {![file exists $placed]} {
     puts "FAIL inputs: $placed is missing"
@@ -380,13 +385,13 @@ proc input_flops {inst {depth 3}} {
     return $found
 }
 
-# A net and the nets that buffers repeat it on
+# A net and the nets that buffers repeat it on, hold buffers (HB*) included
 proc repeated {net} {
     set found [list $net]
     for {set index 0} {$index < [llength $found]} {incr index} {
         foreach iterm [[lindex $found $index] getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && ([string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]])} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL" && $out ni $found} { lappend found $out }
             }

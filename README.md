@@ -38,13 +38,13 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Utilization, blk | about 48% | 46.6% at the floorplan, 51.3% placed | C09 (`make check_floorplan`) | met |
 | Outline | 44% utilization at 1.5:1 on the base netlist of the frozen RTL | die 251.856 x 168.750 um (42,500.7 um2) from 12,887.4 um2 of standard cells in 94,048 cells (`make outline`); R08 and before were built on 250.722 x 167.940 um | synthesis of commit 5cb9c17's RTL with the flow of 7962c64 | set; P07 and P08 are placed on it |
 | SLVT share | <= 28% of cells | 16.0% (base), 19.1% (blk) of placed cells | `make check_floorplan`, C09 | met |
-| Keep-out, pin sides, macro orientation, chains, layers | floorplan targets; the keep-out free of the block's metal on M1 to M7 | all pass on both revisions' placements; routing obstructions on M1 to M7 over the keep-out and a 0.5 um halo, straps and supply pins end at the halo; the check finds cells, pins, straps and routed wires there (it fails R08's final database, whose straps and 105 nets cross it) | `make check_floorplan`, C09 | met (placed; no routed layout on this floorplan yet) |
+| Keep-out, pin sides, macro orientation, chains, layers | floorplan targets; the keep-out free of the block's metal on M1 to M7 | all pass on R15's final database: no shape of the 109,547 routed nets in the keep-out or its halo, 2,824 pins on their sides, 16 chains along the tree (longest 1,131); rails: at most 10.8 um between via stacks (`make check_rails`) | `make check_floorplan`, `make check_rails`, R15 final database | met |
 | Routing overflow at global route | 0 | 0 after 12 extra iterations in 8.5 minutes (M2 66.3%, M3 59.1%, M7 10.5%), 0.4/0.3/0.2/0.1 withheld on M2/M3/M4/M5-M7; blk 0 in 16 minutes | R14 (base d, blk) | met |
 | Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R08 (1,331 shift cycles) | `make scan_shift`, R08 | met |
 | No unknown control output after reset | none | none on the final netlist of R08 (link-ready outputs all 1 at core edge 259 after release) | `make reset_sim`, R08 | met |
 | SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power, full run on R08, c2f4262 | met |
 | Static IR drop | <= 3% per rail | VSS 3.11% (21.8 mV) at 11 pins of one row end beside an SRAM column's halo on the macro band's centre line, where the core clock's first buffers sit; VDD 2.86% at the same place (R08 on the earlier grid: VSS 4.0%, VDD 1.07%) | full sign-off run on R15, flow 5626c16 | missed (VSS by 0.11 points) |
-| Detailed routing, ECO, GDS | no DRC marker | the router ends with no marker after 8 passes (54,066 after the first, 9,337, 7,329, 293, 56, 18, 18, 0) in 2 h 44 min at 12 threads, 42.9 GB peak; sign-off's routing, drc (89 of 442 windows) and lvs pass | R15 (`runs/r15_route_detail.rst`) | met on base |
+| Detailed routing, ECO, GDS | no DRC marker | the router ends with no marker after 8 passes (54,066 after the first, 9,337, 7,329, 293, 56, 18, 18, 0) in 2 h 44 min at 12 threads, 42.9 GB peak; sign-off's routing, drc (89 of 442 windows) and lvs pass; the ECO's route ran out of memory (`eco_route` in `signoff/pending`) | R15 (`runs/r15_route_detail.rst`) | met on base without the ECO; ECO missed |
 | Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | setup -47.0 ps at SS (36 endpoints, TNS -0.53 ns); hold -61.5 ps at FF (1,991 endpoints, TNS -12.8 ns), -56.9 at TT, -45.8 at SS, the same in `shift` (R08: -190.2 / -138.2 ps) | full sign-off run on R15, flow 5626c16 | missed |
 | Slew and capacitance, routed | Liberty's and the SDC's limits | 280 pins over the 320 ps slew limit at SS (87 at TT, 143 at FF; worst 455 ps), no capacitance miss; clock slew at TT up to 342.9 ps at 461 of 17,037 clock pins (60 ps rule) | full sign-off run on R15, flow 5626c16 | missed |
 | Final netlist against the RTL (sign-off rtl) | every output, register and SRAM input equal | every item passes on the final netlist of R15 (54,056 compare points, 6 of them by 20,000 random cycles); equiv and structure pass too | full sign-off run on R15, flow 5626c16 | met |
@@ -115,9 +115,12 @@ Open, in the order they will be worked:
    rule and a clock ECO on the routed database are the next steps
    (`runs/r15_route_detail.rst`).
 2. Hold and slew on the routed base: hold -61.5 ps at FF and 280 slew
-   misses at SS after the detailed route (R15). The ECO stage now runs in
-   one session on the routed database; its run on R15 is recorded in
-   `runs/r15_route_detail.rst`.
+   misses at SS after the detailed route (R15). The ECO's repairs met
+   setup and hold on the resizer's estimate with 1,735 hold buffers, but
+   its detailed route does not fit the machine's 47 GB (stopped by the
+   system at 49 GB in one session; 39.3 GB at 20% of its first pass alone
+   from the checkpoint), so no ECO result is signed off (`eco_route` in
+   `signoff/pending`).
 3. Static IR drop: VSS 3.11% at one row end beside an SRAM column's halo,
    on the macro band's centre line where the core clock's first buffers
    sit (R15).
@@ -154,7 +157,7 @@ the models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make views VARIANT=...` | hand-off views of one revision: GDS, LEF abstract with the keep-out left open, Liberty and SPEF at SS, TT and FF (each corner in a session of its own), netlist, SDC of each mode (Integration Notes) |
 | `make compare_revisions` | compares the final databases of base and blk (die, core, every pin's layer and shape, macros, keep-out) and fails on any difference; `make test_compare_revisions` runs its failing case (one pin moved by a track) |
 | `make image` | picture of the routed block (`reports/final.png`) |
-| `make eco` | the ECO round on the routed database, in one session (`flow/eco.tcl`): repair on extracted parasitics inside an incremental global route, then the detailed route of the touched nets (checkpoint `5_3_eco_placed.odb` between them); `make finish FINISH_INPUT=5_3_eco.odb` takes it on |
+| `make eco` | the ECO round on the routed database, in one session (`flow/eco.tcl`): repair on extracted parasitics inside an incremental global route, then the detailed route of the touched nets (checkpoint `5_3_eco_placed.odb` between them); `make finish FINISH_INPUT=5_3_eco.odb` takes it on Its route did not fit 47 GB on R15 (`eco_route` in `signoff/pending`). |
 | `python3 scripts/structure_allow.py > signoff/structure_allow.toml` | regenerates the structure check's list of header and AHB bits that the interface leaves constant or unread |
 | `make route_detail ROUTE_END_ITER=1` | the detailed route, stopped after the router's second pass (default: 64 passes) |
 | `make check_floorplan`, `make check_clocks`, `make check_rails`, `make scan_shift`, `make reset_sim` | the project's checks of the floorplan (utilization, keep-out free of cells, pins, straps and routed wires, pin sides, macros, chains, layers, SLVT share; `CHECK_ODB` names another database), the clock trees, the power grid's rail via stacks and the final netlist; `make test_check_floorplan`, `test_check_clocks`, `test_check_rails`, `test_scan_shift`, `test_reset_sim` run their failing cases |
