@@ -23,7 +23,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Core clock at SS, after the clock tree | 1.0 ns | base setup WNS +9.5 ps (TNS 0), blk -7.7 ps (TNS -43 ps), on placement estimates; hold is repaired at the global route from C09 on (before repair: base -82.2 ps, blk -102.1 ps at FF) | C09, RTL 5cb9c17, flow 455824f (base's repairs after the scan order: 82f80a5) | met on base, missed by 7.7 ps on blk (estimates) |
 | Clock skew after the tree, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base: registers 387 to 519 ps at SS (131 ps), port registers -40.7 to +83.8 ps from the mean; blk: 407 to 561 ps (155 ps), -66.8 to +87.3 ps; the branch balancing does not converge (more branches beyond its tolerance after each pass) | C09 | missed |
 | Core clock at SS, global route | 1.0 ns | base after repair: setup WNS +9.9 ps (TNS 0), hold at FF -117.0 ps (TNS -38.3 ns) with 7,849 hold buffers placed on estimates; blk: setup -78.5 ps on the resizer's estimate when its stage stopped (GRT-0116 in an incremental route), hold -172.7 ps | R15 (base, blk), RTL 5cb9c17, flow 5626c16 | setup met on base; hold missed; blk missed |
-| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on global-route parasitics: registers 440 to 636 ps at SS (196 ps), port registers -48.5 to +65.1 ps from the mean at SS, -31.2 to +30.6 ps at FF; two SRAMs lead their bank by 81.2 and 81.7 ps (80 ps limit); blk: 450 to 759 ps (309 ps), port registers up to 139.1 ps from the mean, SRAMs of banks 1, 2 and 5 behind their bank ; routed and extracted (sign-off): port registers up to 63.5 ps from the mean at SS, 12 of 2,535 over | R14 (base, repeated exactly in R15); R15 (blk); full sign-off run on R15, flow 5626c16 | missed (base 15 ps over at SS; blk far over) |
+| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on global-route parasitics: registers 440 to 636 ps at SS (196 ps), port registers -48.5 to +65.1 ps from the mean at SS, -31.2 to +30.6 ps at FF; two SRAMs lead their bank by 81.2 and 81.7 ps (80 ps limit); blk: 450 to 759 ps (309 ps), port registers up to 139.1 ps from the mean, SRAMs of banks 1, 2 and 5 behind their bank; routed and extracted (sign-off, base): port registers up to 63.5 ps from the mean at SS, 12 of 2,535 over | R14 (base, repeated exactly in R15); R15 (blk); full sign-off run on R15, flow 5626c16 | missed (base 13.5 ps over at SS after extraction; blk far over) |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | base: every SRAM ahead of its bank; blk: bank 1's two SRAMs 14 and 15 ps behind | C09 | met on base, missed on blk |
 | Lookups per cycle, workload | >= 4.0 | 4.224 on the RTL; 4.22 on the final netlist of R15 (retry share 0.00194) | `make bench`, 8886f85; sign-off gatesim, full sign-off run on R15, flow 5626c16 | met |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
