@@ -23,7 +23,7 @@ define sdc_matched
 	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(1) | grep -v 'STA-1111'
 endef
 
-.PHONY: all synth floorplan pdn scan place_global place cts scan_hold route_global route_detail eco finish gds \
+.PHONY: all synth floorplan pdn scan place_global place cts scan_hold route_global route_detail eco eco_repair finish gds \
         check_clocks test_check_clocks views image ir_sources flow_ci check_ci outline \
         check_floorplan test_check_floorplan check_rails test_check_rails clean_flow FORCE
 .DELETE_ON_ERROR:
@@ -43,6 +43,7 @@ scan_hold:    $(BUILD)/5_0_scan_hold.odb
 route_global: $(BUILD)/5_1_route_global.odb
 route_detail: $(BUILD)/5_2_route_detail.odb
 eco:          $(BUILD)/5_3_eco.odb
+eco_repair:   $(BUILD)/5_3_eco_placed.odb
 finish:       $(BUILD)/6_final.odb
 gds:          $(BUILD)/6_final.gds
 
@@ -113,6 +114,8 @@ $(BUILD)/route_global.stamp: $(BUILD)/5_0_scan_hold.odb FORCE
 $(BUILD)/5_1_route_global.odb: $(BUILD)/route_global.stamp
 	$(OPENROAD) -log $(LOGS)/route_global.log flow/route_global.tcl
 	$(call sdc_matched,$(LOGS)/route_global.log)
+	@! grep -q 'GRT-0115' $(LOGS)/route_global.log || \
+	    echo "route_global: an incremental route left congestion (GRT-0115 in $(LOGS)/route_global.log); the detailed route must end with no marker"
 
 # The router's last iteration; 1 stops after the first pass (late.tcl)
 ROUTE_END_ITER ?= 64
@@ -125,12 +128,19 @@ $(BUILD)/5_2_route_detail.odb: $(BUILD)/route_detail.stamp
 	@mkdir -p build
 	flock build/heavy.lock $(OPENROAD) -log $(LOGS)/route_detail.log flow/route_detail.tcl
 
-# ECO round on the routed database, for the last violations
+# ECO round on the routed database, for the last violations: the repairs,
+# then the detailed route of the touched nets in a session of its own
 $(BUILD)/eco.stamp: $(BUILD)/5_2_route_detail.odb FORCE
-	@STAMP_EXTRA="end_iter=$(ROUTE_END_ITER)" flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/eco.tcl constraints/bir_slice_func.sdc $<
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/eco.tcl constraints/bir_slice_func.sdc $<
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
-	flock build/heavy.lock $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+$(BUILD)/5_3_eco_placed.odb: $(BUILD)/eco.stamp
+	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+
+$(BUILD)/eco_route.stamp: $(BUILD)/5_3_eco_placed.odb FORCE
+	@STAMP_EXTRA="end_iter=$(ROUTE_END_ITER)" flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/eco_route.tcl $<
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco_route.stamp
+	flock build/heavy.lock $(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl
 
 # The final stage takes the detailed route, or the ECO's database once an
 # ECO stage has run (FINISH_INPUT).

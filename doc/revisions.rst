@@ -197,5 +197,36 @@ power, IR drop, router markers      not yet run    not yet run
 
 ``blk``'s trees are the worse by far on routed wires: the root net of the
 core clock and its first repeaters go round congested places, 4 to 6
-times their HPWL, so every register behind them is late. Its detailed
-route and sign-off are not run.
+times their HPWL, so every register behind them is late.
+
+Both revisions have since been routed to the end and signed off once each
+with the same scripts (``base``: R15, flow 5626c16; ``blk``: R16, whose
+flow adds only that an incremental global route may end with congestion).
+Figures from the runs' records and the full sign-off runs:
+
+=================================== ============== ==============
+Item                                ``base`` (R15) ``blk`` (R16)
+=================================== ============== ==============
+global-route stage                  1,117 s        2,408 s
+hold buffers at the global route    7,849          8,863
+detailed route passes, time         8, 2 h 44 min  9, 3 h 32 min
+markers after the first pass        54,066         65,399
+markers at the end                  0              0
+peak memory of the detailed route   42.9 GB        43.6 GB
+wire, vias                          1,296,459 um,  1,395,565 um,
+                                    1,462,295      1,628,214
+setup WNS at SS, extracted (ps)     -47.0          -94.0
+hold WNS at FF, extracted (ps)      -61.5          -114.0
+registers' spread at SS (ps)        196 (global    297.6 (final,
+                                    route)         ``check_clocks``)
+port registers from the mean (ps)   63.5 (sign-    152.0
+                                    off)           (``check_clocks``)
+slew misses at SS                   280            434
+static IR drop, VSS                 3.11%          3.69%
+sign-off                            SIGNOFF FAIL   SIGNOFF FAIL
+=================================== ============== ==============
+
+``blk`` carries 8% more wire in the same outline, and its router needed a
+pass more and 48 minutes longer. Its outline, pins, macros and keep-out
+match ``base``'s exactly on the final databases (``make
+compare_revisions``, R16).

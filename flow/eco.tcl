@@ -1,17 +1,20 @@
 # ============================================================================
 # eco.tcl    timing and slew repair on the routed database
 # ============================================================================
-# One round on extracted parasitics, in one session: the repairs are
-# legalized with every other cell locked, inside an incremental global
-# route, and only the nets whose pins they touch lose their wires and are
-# routed again by the detailed router of the same session. The checkpoint
-# 5_3_eco_placed.odb is written before the router starts.
+# One round on extracted parasitics: the repairs are legalized with every
+# other cell locked, inside an incremental global route, and only the nets
+# whose pins they touch lose their wires. The checkpoint 5_3_eco_placed.odb
+# holds the repaired placement and the incremental route's guides;
+# eco_route.tcl routes it in a session of its own.
 #
-# The router does not fit this machine yet. On R15 the session was stopped
-# by the system at 49 GB, 20% into the router's first pass; a router
-# started alone from the checkpoint had reached 39 GB by 20% of its first
-# pass after 10 minutes (runs/r15_route_detail.rst). R08's second session
-# had grown to 43 GB in its guide initialisation.
+# The detailed router's memory follows the area that its pass has covered,
+# not its thread count: on R15's global route it grew by 133 MB/s on 12
+# threads and by 10 MB/s on one, to 13.6 GB at 10% of the first pass, and
+# jemalloc in place of the system's allocator did not keep it down
+# (runs/r16_blk_route.rst). In the same
+# session as the repairs it was stopped by the system at 49 GB on R15, so
+# the route has a session of its own (eco_route.tcl), where the repairs'
+# memory is free. It is a full detailed route: eco_route.tcl says why.
 source flow/late.tcl
 load_routed_stage $build/5_2_route_detail.odb
 set block [ord::get_db_block]
@@ -95,14 +98,3 @@ dict for {name items} [net_signatures] {
 puts "eco: routed wires of $touched touched nets removed"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 write_db $build/5_3_eco_placed.odb
-
-# ----------------------------------------------------------------------------
-# Detailed route of the touched nets
-# ----------------------------------------------------------------------------
-# Pinned like the main route, so that the round repeats.
-set_thread_count $eco_route_threads
-detailed_route -droute_end_iter $route_end_iter -output_drc $reports/eco_drc.rpt -verbose 1
-write_db $build/5_3_eco.odb
-
-read_extracted_parasitics $build/5_3_eco.spef
-report_stage_timing eco

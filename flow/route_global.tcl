@@ -28,6 +28,37 @@ puts "route_global: [llength $trunk_nets] clock trunk nets, clock nets on $min_c
 # ----------------------------------------------------------------------------
 # Without -allow_congestion the router stops on overflow, so detailed
 # routing never starts on a congested design.
+
+# An incremental route after a repair may end with a little congestion where
+# the repair grew cells into a full region (blk, R15: GRT-0116 after the
+# second setup repair). The router takes it with a warning (GRT-0115), and
+# the detailed router, which must end with no marker, resolves it or shows
+# it. This OpenROAD writes no congestion report for an incremental route
+# (blk, R16), so the amount is not counted here: the stage's log is searched
+# for GRT-0115 after the stage (Makefile), and a report that does appear is
+# summed.
+proc end_incremental_route {name} {
+    global reports
+    set report $reports/route_global_congestion_$name.rpt
+    file delete -force $report
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+    if {![file exists $report]} {
+        puts "route_global: incremental route after $name: no congestion report written"
+        return
+    }
+    set gcells 0
+    set overflow 0
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {overflow:(\d+)} $line -> amount]} {
+            incr gcells
+            incr overflow $amount
+        }
+    }
+    close $handle
+    puts "route_global: incremental route after $name: $gcells congested gcells, overflow $overflow"
+}
+
 pin_access
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/route_global_congestion.rpt \
@@ -70,13 +101,13 @@ set_case_analysis 0 [get_ports test_mode]
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_global_congestion_repair.rpt
+end_incremental_route repair
 
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_global_congestion_timing.rpt
+end_incremental_route timing
 
 # Hold is repaired in functional mode; shift paths have hold buffers of
 # their own (scan_hold.tcl). The repair runs on placement estimates
@@ -95,7 +126,7 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_global_congestion_hold.rpt
+end_incremental_route hold
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 puts "route_global: $hold_endpoints hold endpoints before repair, $hold_buffers hold buffers"
 
@@ -107,7 +138,7 @@ report_stage_timing route_global_after_hold
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_global_congestion_setup.rpt
+end_incremental_route setup
 check_placement -verbose
 
 write_db $build/5_1_route_global.odb

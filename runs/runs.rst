@@ -46,6 +46,9 @@ R14    5cb9c17      blk       global rt   -555.0*   -335,514* -274.7*  0        
 R15    5cb9c17      base      global rt   +9.9      0         -117.0  0          --      12,887 syn   ``r15_route_detail.rst``
 R15    5cb9c17      blk       global rt   -78.5*    -356,706* -172.7*  0         --      13,763 syn   ``r15_route_detail.rst``
 R15    5cb9c17      base      detail rt   -47.0     -535      -61.5   --         0       12,887 syn   ``r15_route_detail.rst``
+R16    5cb9c17      blk       global rt   -82.0     -4,314    -172.7  0 (+)      --      13,763 syn   ``r16_blk_route.rst``
+R16    5cb9c17      blk       detail rt   -94.0     -7,679    -114.0  --         0       13,763 syn   ``r16_blk_route.rst``
+C11    5cb9c17      base      clock tree  +12.5     0         -75.8   --         --      12,887 syn   ``r16_blk_route.rst``
 ====== ============ ========= =========== ========= ========= ======= ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
@@ -58,7 +61,8 @@ at the global route, so a clock-tree row gives hold before any repair.
 
 The long stages' wall time and peak memory are given below, from C09 on
 (8 threads unless stated; detailed routes 12). "GRT-0116": the stage
-stopped when an incremental route ended with congestion. "OOM": stopped
+stopped when an incremental route ended with congestion. "(+)": the last incremental route ended with congestion that the
+router did not count (``GRT-0115``). "OOM": stopped
 by the system for memory; "+": still growing when stopped.
 
 ====== ========= ===================== ============ ==============
@@ -84,6 +88,15 @@ R15    base      finish, GDS           206 s        4.1 GB
 R15    base      sign-off, -j 8        2,296 s      --
 R15    base      ECO, one session      OOM, 1,059 s 49.0 GB
 R15    base      ECO route, alone      stopped      39.3 GB+
+R16    blk       global-route stage    2,408 s      5.1 GB
+R16    blk       detailed route, 1st   2,889 s      36.7 GB
+R16    blk       detailed route, all   12,748 s     43.6 GB
+R16    blk       finish, GDS           244 s        4.4 GB
+R16    blk       sign-off, -j 8        2,439 s      12.5 GB
+R16    base      views, 3 corners      519 s        2.8 GB
+R16    base      ECO route             stopped      25.0 GB+
+C11    base      clock trees (3 thr.)  50 s         2.3 GB
+C11    base      balancing, repair     572 s        2.7 GB
 ====== ========= ===================== ============ ==============
 
 The testbench figures of the RTL are listed below.

@@ -1,0 +1,32 @@
+# ============================================================================
+# eco_route.tcl    detailed route of the ECO's repaired placement
+# ============================================================================
+# Reads the checkpoint of eco.tcl, whose incremental global route left
+# guides for every net in the database. Given those guides, this OpenROAD's
+# detailed router routes every net again, over the wires that are still
+# there: from R15's checkpoint it assigned tracks to all 1.07 million guide
+# wires and had 2,161,927 markers by 30% of its first pass (R16,
+# runs/r16_blk_route.rst). So every signal net loses its wires first, and
+# the router takes the whole block from the guides, like the main route.
+source flow/late.tcl
+load_routed_stage $build/5_3_eco_placed.odb
+
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "eco_route: routed wires of $cleared signal nets removed"
+
+# Pinned like the main route, so that the round repeats
+set_thread_count $route_threads
+detailed_route -droute_end_iter $route_end_iter -output_drc $reports/eco_drc.rpt -verbose 1
+write_db $build/5_3_eco.odb
+
+# Timing of the routed ECO on its own extraction
+read_extracted_parasitics $build/5_3_eco.spef
+report_stage_timing eco

@@ -12,6 +12,8 @@ and `blk` (block back-invalidates), which share one outline and pin placement.
 
 ![Routed base revision, run R15 (detailed route without markers)](runs/img/r15_route_detail.jpg)
 
+![Routed blk revision, run R16 (detailed route without markers)](runs/img/r16_blk_route_detail.jpg)
+
 ## Targets and results
 
 The table gives each target of the specification against the latest
@@ -22,17 +24,17 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | base WNS +5.6 ps, blk +3.3 ps, TNS 0 (frozen RTL, new outline) | P07, P08, RTL 5cb9c17, flow 7962c64 | met |
 | Core clock at SS, after the clock tree | 1.0 ns | base setup WNS +9.5 ps (TNS 0), blk -7.7 ps (TNS -43 ps), on placement estimates; hold is repaired at the global route from C09 on (before repair: base -82.2 ps, blk -102.1 ps at FF) | C09, RTL 5cb9c17, flow 455824f (base's repairs after the scan order: 82f80a5) | met on base, missed by 7.7 ps on blk (estimates) |
 | Clock skew after the tree, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base: registers 387 to 519 ps at SS (131 ps), port registers -40.7 to +83.8 ps from the mean; blk: 407 to 561 ps (155 ps), -66.8 to +87.3 ps; the branch balancing does not converge (more branches beyond its tolerance after each pass) | C09 | missed |
-| Core clock at SS, global route | 1.0 ns | base after repair: setup WNS +9.9 ps (TNS 0), hold at FF -117.0 ps (TNS -38.3 ns) with 7,849 hold buffers placed on estimates; blk: setup -78.5 ps on the resizer's estimate when its stage stopped (GRT-0116 in an incremental route), hold -172.7 ps | R15 (base, blk), RTL 5cb9c17, flow 5626c16 | setup met on base; hold missed; blk missed |
-| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on global-route parasitics: registers 440 to 636 ps at SS (196 ps), port registers -48.5 to +65.1 ps from the mean at SS, -31.2 to +30.6 ps at FF; two SRAMs lead their bank by 81.2 and 81.7 ps (80 ps limit); blk: 450 to 759 ps (309 ps), port registers up to 139.1 ps from the mean, SRAMs of banks 1, 2 and 5 behind their bank; routed and extracted (sign-off, base): port registers up to 63.5 ps from the mean at SS, 12 of 2,535 over | R14 (base, repeated exactly in R15); R15 (blk); full sign-off run on R15, flow 5626c16 | missed (base 13.5 ps over at SS after extraction; blk far over) |
+| Core clock at SS, global route | 1.0 ns | base after repair: setup WNS +9.9 ps (TNS 0), hold at FF -117.0 ps (TNS -38.3 ns) with 7,849 hold buffers placed on estimates; blk after repair: setup -82.0 ps (TNS -4.31 ns), hold -172.7 ps with 8,863 hold buffers, its last incremental route ending with uncounted congestion (GRT-0115) | R15 (base), R16 (blk), RTL 5cb9c17 | setup met on base; hold missed; blk missed |
+| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on global-route parasitics: registers 440 to 636 ps at SS (196 ps), port registers -48.5 to +65.1 ps from the mean at SS, -31.2 to +30.6 ps at FF; two SRAMs lead their bank by 81.2 and 81.7 ps (80 ps limit); blk at the end of its global-route stage: 398.0 to 745.6 ps (347.7 ps), port registers -81.4 to +177.8 ps from the mean, bank 1 and 2's SRAMs 86 to 99 ps behind their bank; routed and extracted (sign-off, base): port registers up to 63.5 ps from the mean at SS, 12 of 2,535 over; probe C11 (repeaters for far registers): worst register clock slew at SS on estimates 56.1 ps instead of 131.4, but registers spread over 509 ps on its global route, not taken | R14 (base, repeated exactly in R15); R16 (blk, C11); full sign-off run on R15, flow 5626c16 | missed (base 13.5 ps over at SS after extraction; blk far over) |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | base: every SRAM ahead of its bank; blk: bank 1's two SRAMs 14 and 15 ps behind | C09 | met on base, missed on blk |
 | Lookups per cycle, workload | >= 4.0 | 4.224 on the RTL; 4.22 on the final netlist of R15 (retry share 0.00194) | `make bench`, 8886f85; sign-off gatesim, full sign-off run on R15, flow 5626c16 | met |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
 | Testbench runs on RTL | all pass | 12 of 12 on base and on blk | `make bench`, 5cb9c17 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 19 of 20 (3 survivors listed by sign-off) | sign-off mutants, 8886f85; passes again in the full sign-off run on R15, flow 5626c16 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | base: 26 of 30, and 19 of 20 (3 survivors listed by sign-off); blk: 21 of 30 (70%, bar 85%), 9 survivors, several in the blk-only split and merge units | base: full sign-off run on R15; blk: full sign-off run on R16 | met on base; missed on blk |
 | Coverage | listed misses | 99.9% of lines, 98.7% of branches | sign-off coverage, 0462524; passes again in the full run at c2f4262 | met (5 points listed in the verification document) |
 | Cells, base | about 48,000 | 94,048 synthesized | P07, 5cb9c17 | missed (sizing kept at 8 banks, see specification section 4) |
 | Cells, blk | about 52,000 | 101,506 synthesized | P08, 5cb9c17 | missed (as base) |
-| Clock trees, blk | as base | see the rows above (C09) | C09 | missed (port registers, bank 1's SRAMs) |
+| Clock trees, blk | as base | final database of R16: registers 366.4 to 664.0 ps at SS (297.6 ps), port registers up to 152.0 ps from the mean, bank 2's SRAMs 66 and 69 ps after their bank (`make check_clocks`) | R16 | missed |
 | SRAM macros | 16 | 16 | P05 | met |
 | Utilization, base | 44% | 43.7% at the floorplan, 48.2% placed | C09 (`make check_floorplan`) | met |
 | Utilization, blk | about 48% | 46.6% at the floorplan, 51.3% placed | C09 (`make check_floorplan`) | met |
@@ -40,16 +42,16 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | SLVT share | <= 28% of cells | 16.0% (base), 19.1% (blk) of placed cells | `make check_floorplan`, C09 | met |
 | Keep-out, pin sides, macro orientation, chains, layers | floorplan targets; the keep-out free of the block's metal on M1 to M7 | all pass on R15's final database: no shape of the 109,547 routed nets in the keep-out or its halo, 2,824 pins on their sides, 16 chains along the tree (longest 1,131); rails: at most 10.8 um between via stacks (`make check_rails`) | `make check_floorplan`, `make check_rails`, R15 final database | met |
 | Routing overflow at global route | 0 | 0 after 12 extra iterations in 8.5 minutes (M2 66.3%, M3 59.1%, M7 10.5%), 0.4/0.3/0.2/0.1 withheld on M2/M3/M4/M5-M7; blk 0 in 16 minutes | R14 (base d, blk) | met |
-| Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R08 (1,331 shift cycles) | `make scan_shift`, R08 | met |
-| No unknown control output after reset | none | none on the final netlist of R08 (link-ready outputs all 1 at core edge 259 after release) | `make reset_sim`, R08 | met |
+| Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R15's base (1,331 shift cycles, 213 s) | `make scan_shift`, R15 base | met |
+| No unknown control output after reset | none | none on the final netlist of R15's base | `make reset_sim`, R15 base | met |
 | SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power, full run on R08, c2f4262 | met |
-| Static IR drop | <= 3% per rail | VSS 3.11% (21.8 mV) at 11 pins of one row end beside an SRAM column's halo on the macro band's centre line, where the core clock's first buffers sit; VDD 2.86% at the same place (R08 on the earlier grid: VSS 4.0%, VDD 1.07%) | full sign-off run on R15, flow 5626c16 | missed (VSS by 0.11 points) |
-| Detailed routing, ECO, GDS | no DRC marker | the router ends with no marker after 8 passes (54,066 after the first, 9,337, 7,329, 293, 56, 18, 18, 0) in 2 h 44 min at 12 threads, 42.9 GB peak; sign-off's routing, drc (89 of 442 windows) and lvs pass; the ECO's route ran out of memory (`eco_route` in `signoff/pending`) | R15 (`runs/r15_route_detail.rst`) | met on base without the ECO; ECO missed |
-| Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | setup -47.0 ps at SS (36 endpoints, TNS -0.53 ns); hold -61.5 ps at FF (1,991 endpoints, TNS -12.8 ns), -56.9 at TT, -45.8 at SS, the same in `shift` (R08: -190.2 / -138.2 ps) | full sign-off run on R15, flow 5626c16 | missed |
-| Slew and capacitance, routed | Liberty's and the SDC's limits | 280 pins over the 320 ps slew limit at SS (87 at TT, 143 at FF; worst 455 ps), no capacitance miss; clock slew at TT up to 342.9 ps at 461 of 17,037 clock pins (60 ps rule) | full sign-off run on R15, flow 5626c16 | missed |
+| Static IR drop | <= 3% per rail | base: VSS 3.11% (21.8 mV) at 11 pins of one row end beside an SRAM column's halo on the macro band's centre line, where the core clock's first buffers and a column of ten BUFx12 branch buffers sit; VDD 2.86% at the same place; blk: VSS 3.69% (25.8 mV) at the core clock's root buffer (119.4, 83.7 um) on that centre line | full sign-off runs on R15 (base) and R16 (blk) | missed |
+| Detailed routing, ECO, GDS | no DRC marker | base: no marker after 8 passes (54,066 after the first) in 2 h 44 min at 12 threads, 42.9 GB; blk: no marker after 9 passes (65,399 after the first) in 3 h 32 min, 43.6 GB; sign-off's routing, drc and lvs pass on both; the ECO's route is not incremental in this router and has not run as the full route that it now is (`eco_route` in `signoff/pending`) | R15 (`runs/r15_route_detail.rst`), R16 (`runs/r16_blk_route.rst`) | met on both revisions without the ECO; ECO missed |
+| Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | base: setup -47.0 ps at SS (36 endpoints, TNS -0.53 ns); hold -61.5 ps at FF (1,991 endpoints, TNS -12.8 ns), -56.9 at TT, -45.8 at SS, the same in `shift`; blk: setup -94.0 ps at SS (411 endpoints, TNS -7.68 ns), hold -114.0 ps at FF (449 endpoints, TNS -14.27 ns), -110.1 at TT, -100.4 at SS, the same in `shift`, and 10 clock pins under the minimum pulse width at SS (-20.6 ps) | full sign-off runs on R15 (base, flow 5626c16) and R16 (blk) | missed |
+| Slew and capacitance, routed | Liberty's and the SDC's limits | base: 280 pins over the 320 ps slew limit at SS (87 at TT, 143 at FF; worst 455 ps), no capacitance miss, clock slew at TT up to 342.9 ps at 461 of 17,037 clock pins (60 ps rule); blk: 434 pins at SS (187 at TT, 205 at FF; worst 580 ps) | full sign-off runs on R15 (base) and R16 (blk) | missed |
 | Final netlist against the RTL (sign-off rtl) | every output, register and SRAM input equal | every item passes on the final netlist of R15 (54,056 compare points, 6 of them by 20,000 random cycles); equiv and structure pass too | full sign-off run on R15, flow 5626c16 | met |
-| Outline and pins of both revisions | identical | `make compare_revisions` on the floorplan checkpoints of C09: REVISIONS MATCH (2,824 pins, 16 macros, one blockage and seven obstructions each); its failing case (one pin moved by a track) fails as it must | C09, CI | met at the floorplan; final databases not yet built |
-| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | one full run of every check, both modes, SS, TT and FF, on R15's routed base: **SIGNOFF FAIL**, 21 checks pass; routing, drc and lvs pass their items but fail on their pending rows, which R08's misses had left and which are now removed; ir, slack, clocks and electrical are open with their figures in `signoff/pending`; blk not run | full sign-off run on R15, flow 5626c16 (`runs/signoff.csv`) | not signed off |
+| Outline and pins of both revisions | identical | `make compare_revisions` on the final databases of R15 (base) and R16 (blk): REVISIONS MATCH (2,826 pins with 2,985 shapes, 16 macros, one blockage and seven obstructions each, 0 differences); its failing case (one pin moved by a track) fails as it must | R16, CI | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | base, one full run on R15: **SIGNOFF FAIL**, 21 checks pass (routing, drc and lvs passed their items but failed on stale pending rows, since removed); ir, slack, clocks and electrical open. blk, one full run on R16 (2,439 s): **SIGNOFF FAIL**, 23 checks pass; mutants failed (now a pending row); ir, slack, clocks and electrical open. Figures in `signoff/pending` and `runs/signoff.csv` | full sign-off runs on R15 (base, flow 5626c16) and R16 (blk, flow of the commit that adds its record) | not signed off |
 
 The design is **not signed off**. `signoff/pending` lists every open item
 with its reason.
@@ -99,36 +101,47 @@ Also closed since the first full pass:
 - The global route converges without overflow in 5 to 8 minutes (R14,
   R15), and setup is met at the global route (+9.9 ps, R15).
 
+- blk is routed to the end as well (R16: no marker after 9 passes, 3 h
+  32 min, 43.6 GB), its final database passes the floorplan, rail, scan
+  shift and reset checks, its views are written, and its outline, pins,
+  macros and keep-out match base's exactly (`make compare_revisions` on
+  both final databases).
+- The scan shift and reset simulations pass on R15's final base netlist,
+  and base's views are written from R15.
+
 Open, in the order they will be worked:
 
-1. Clock trees that hold on routed wires (R15). On base the routed tree
-   misses sign-off's rules by little: port registers up to 63.5 ps from the
-   mean (rule 50), but 461 clock pins over the 60 ps slew limit at TT (worst
-   342.9 ps) on branch nets that drive registers over up to 85 um. The
-   routed arrivals differ from the tree's estimate by up to 180 ps between
-   neighbouring scan flops, which is what leaves hold short. blk's root
-   clock net is routed round the SRAM band (4.06 times its HPWL) and its
-   registers spread over 309 ps. Probes of the global route (critical
-   nets, CUGR, clock nets alone) and of the tree (smaller leaf clusters;
-   `-balance_levels` is ignored by this OpenROAD) found no cheap fix;
-   clock nets routed before the signals, leaf clusters sized by the slew
-   rule and a clock ECO on the routed database are the next steps
-   (`runs/r15_route_detail.rst`).
-2. Hold and slew on the routed base: hold -61.5 ps at FF and 280 slew
-   misses at SS after the detailed route (R15). The ECO's repairs met
-   setup and hold on the resizer's estimate with 1,735 hold buffers, but
-   its detailed route does not fit the machine's 47 GB (stopped by the
-   system at 49 GB in one session; 39.3 GB at 20% of its first pass alone
-   from the checkpoint), so no ECO result is signed off (`eco_route` in
-   `signoff/pending`).
-3. Static IR drop: VSS 3.11% at one row end beside an SRAM column's halo,
-   on the macro band's centre line where the core clock's first buffers
-   sit (R15).
-4. The `blk` revision: its global-route stage stops with GRT-0116 in an
-   incremental route after its second setup repair (R15); detailed
-   routing and sign-off of blk are not run, and no release is tagged.
+1. Clock trees that hold on routed wires (both revisions). On base the
+   routed tree misses sign-off's rules by little: port registers up to
+   63.5 ps from the mean (rule 50) and 461 clock pins over the 60 ps slew
+   limit at TT (worst 342.9 ps). All 55 nets behind those pins drive a
+   clock gate's registers from a BUFx12 branch buffer up to 170 um away
+   (R16). Repeaters for such registers (probe C11) cure the slew on
+   estimates (worst 56.1 ps at SS, from 131.4) but add trunk nets whose
+   global route detours (registers spread over 509 ps), so the upper tree
+   needs a route of its own first; a first probe of clock nets routed
+   before the signals straightened the trunks but the signals' route
+   moved them again (`runs/r16_blk_route.rst`). blk's final tree: port
+   registers up to 152.0 ps from the mean, bank 2's SRAMs behind their
+   bank.
+2. Hold, setup and slew on the routed databases: base hold -61.5 ps and
+   280 slew misses (R15), blk hold -114.0 ps, setup -94.0 ps and 434 slew
+   misses (R16). The ECO's repairs of R15 have no routed result: this
+   router, given an incremental route's guides, lays every net again over
+   the wires left (2,161,927 markers by 30% of its first pass, R16), so
+   the ECO's route now removes every signal wire and routes the block
+   from the guides, a full detailed route of about three hours
+   (`eco_route` in `signoff/pending`).
+3. Static IR drop: base VSS 3.11% at the row ends beside bank 2's SRAMs
+   where a column of clock buffers stands, blk VSS 3.69% at the core
+   clock's root buffer on the macro band's centre line.
+4. blk's mutants: 21 of 30 caught (bar 85%); its survivors need better
+   tests.
 5. Size: 94,048 synthesized cells against the plan's 48,000 (the receive
    links and banks are about twice their plan, Microarchitecture document).
+6. `make signoff` has not run end to end, and no release is tagged: the
+   two detailed routes alone take about 6 h 20 min one after the other,
+   and two side by side ran at about half speed with swap (R16).
 
 ## RTL freeze
 
@@ -154,10 +167,10 @@ the models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make bench` | every testbench run on both revisions |
 | `make place VARIANT=base` | synthesis through detailed placement into `build/flow/base` |
 | `make cts` (clock trees, balancing, scan order, repair), `make scan_hold`, `make route_global` (clock trunks first on M6 and M7, port-register trim, repair including hold), `make route_detail`, `make finish`, `make gds` | the later stages, each from the checkpoint of the one before |
-| `make views VARIANT=...` | hand-off views of one revision: GDS, LEF abstract with the keep-out left open, Liberty and SPEF at SS, TT and FF (each corner in a session of its own), netlist, SDC of each mode (Integration Notes) |
+| `make views VARIANT=...` | hand-off views of one revision: GDS, LEF abstract with the keep-out left open, Liberty and SPEF at SS, TT and FF (each corner in a session of its own), netlist, SDC of each mode (Integration Notes); built from R15's base in 8 min 39 s at 2.8 GB |
 | `make compare_revisions` | compares the final databases of base and blk (die, core, every pin's layer and shape, macros, keep-out) and fails on any difference; `make test_compare_revisions` runs its failing case (one pin moved by a track) |
 | `make image` | picture of the routed block (`reports/final.png`) |
-| `make eco` | the ECO round on the routed database, in one session (`flow/eco.tcl`): repair on extracted parasitics inside an incremental global route, then the detailed route of the touched nets (checkpoint `5_3_eco_placed.odb` between them); `make finish FINISH_INPUT=5_3_eco.odb` takes it on Its route did not fit 47 GB on R15 (`eco_route` in `signoff/pending`). |
+| `make eco_repair`, `make eco` | the ECO round on the routed database in two sessions: `flow/eco.tcl` repairs on extracted parasitics inside an incremental global route (checkpoint `5_3_eco_placed.odb`), `flow/eco_route.tcl` removes every signal wire and routes the block again from the guides, since this router does not keep routed nets beside the guides of an incremental route (R16); `make finish FINISH_INPUT=5_3_eco.odb` takes it on. The ECO's route has not run to its end (`eco_route` in `signoff/pending`) |
 | `python3 scripts/structure_allow.py > signoff/structure_allow.toml` | regenerates the structure check's list of header and AHB bits that the interface leaves constant or unread |
 | `make route_detail ROUTE_END_ITER=1` | the detailed route, stopped after the router's second pass (default: 64 passes) |
 | `make check_floorplan`, `make check_clocks`, `make check_rails`, `make scan_shift`, `make reset_sim` | the project's checks of the floorplan (utilization, keep-out free of cells, pins, straps and routed wires, pin sides, macros, chains, layers, SLVT share; `CHECK_ODB` names another database), the clock trees, the power grid's rail via stacks and the final netlist; `make test_check_floorplan`, `test_check_clocks`, `test_check_rails`, `test_scan_shift`, `test_reset_sim` run their failing cases |
