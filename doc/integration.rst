@@ -235,8 +235,8 @@ less the block's own drop at these feed points.
 ================ =========================================================
 Rail             Block's own drop at the feed points
 ================ =========================================================
-VDD              to be filled from the final run
-VSS              to be filled from the final run
+VDD              base 2.86%, blk 2.77% (full sign-off runs R15 and R16)
+VSS              base 3.11%, blk 3.69%, over the 3% limit (R15, R16)
 ================ =========================================================
 
 Keep-out
