@@ -185,6 +185,9 @@ Layer   Width      Pitch      Use
 ======= ========== ========== =============================================
 M1, M2  0.018 um   0.54 um    rails along the rows
 M5      0.120 um   10.8 um    straps over the standard-cell area
+M5      0.120 um   one pair   channel straps, 3.58 um from an SRAM column
+                              where the first core strap is farther than
+                              5.4 um
 M5      0.120 um   2.7 um     straps over each SRAM, from its M4 supply rails
 M6      0.288 um   5.4 um     straps across the die, block supply pins
 ======= ========== ========== =============================================
@@ -222,6 +225,17 @@ pitch is doubled to 10.8 um rather than kept at 5.4 um. The M6 pitch stays
 at 5.4 um: the feed points sit on the M6 straps, and M6 lies above the
 pin-access layers.
 
+The rails between an SRAM column's halo and the first core strap of its
+channel are fed from one end only, and such a rail drops four times as much
+as one of the same length between two straps. The channels are 23 um wide
+and do not repeat on the 10.8 um pitch, so that end runs from 2 to 11 um.
+Beside bank 2 it was 11 um long and held the clock trees' upper buffers,
+and VSS dropped 3.11% there (R15). Every channel edge whose first core strap
+lies more than half a pitch (5.4 um) from the SRAM grid's halo therefore
+gets a VDD and VSS strap pair of its own, 2.5 um outside the macro's
+placement halo, so that its stacks stay clear of the SRAM pins' M4 wires.
+Five channel edges get one (R17).
+
 Clocks and resets
 =================
 
@@ -241,14 +255,16 @@ buffers                          ``BUFx12_ASAP7_75t_L`` at the root, ``BUFx8``
                                  and ``BUFx12`` (LVT) below it
 wire estimate                    M5 (19 ohm/um), between the leaves' layers
                                  and the trunks'
-routing layers                   trunk nets M6 and M7 with double spacing,
-                                 leaf nets M2 to M7
+routing layers                   clock nets M4 to M7, no spacing rule
 register clusters                20 sinks within 50 um
 clock-gate clusters              8 gates within 60 um
 branch balancing                 passes at 40, 25 and 20 ps, radius 60 to 100 um,
                                  then one at 20 ps within 45 um
 clock repeaters                  ``BUFx8`` at most 40 um apart on every clock
                                  wire that reaches a tree cell from beyond 50 um
+                                 or a register from beyond 40 um
+port-register trim               on the global route, branches beyond 25 ps,
+                                 up to four rounds
 SRAM lead on its bank            30 ps, one ``BUFx8`` for each bank's two SRAMs,
                                  its tap within 50 um or given repeaters
 ================================ ==============================================
@@ -282,21 +298,40 @@ bound the length of their wires: every clock wire that reaches a buffer or
 clock gate from more than 50 um of its driver gets a chain of repeaters,
 after the tree builder and again after the balancing, whose moves hang a
 branch up to 100 um away; a last balancing pass moves branches only within
-the repeaters' reach (``flow/clock_wires.tcl``). Register leaves stay as
-the tree builder clustered them. On placement estimates this took the
-tree's total negative slack from -51.9 to -5.7 ns (C06), but on the global
-route of C07 the registers still spread over 354 ps (R10).
+the repeaters' reach (``flow/clock_wires.tcl``). On placement estimates
+this took the tree's total negative slack from -51.9 to -5.7 ns (C06), but
+on the global route of C07 the registers still spread over 354 ps (R10).
+
+Register leaves get repeaters too. The tree builder drives the registers
+of a clock gate's subtree from branch buffers that stand where its
+branches meet, and every register net that broke the 60 ps clock slew rule
+on R15's routed base was such a net, with registers up to 170 um from
+their buffer. Registers farther than 40 um from their driver are
+clustered within 20 um, and each cluster gets a repeater at its centre
+(C11: worst register clock slew at SS on estimates from 131.4 to 56.1 ps).
 
 The spread came from the global router, not from long wires. Trunk nets
 that cross an SRAM pair were sent round the macro band, up to five times
 their HPWL, because the router rips up clock nets like any other while it
-removes overflow, and M2 to M4 are full in the channels (R11). Trunk nets,
-those that drive only clock buffers and clock gates, are therefore routed
-on M6 and M7, the least used layers, with double spacing (the width tables
-of M4 to M7 allow no width between one and five times the minimum). The
-global-route stage reports each clock net's guide length against its HPWL
+removes overflow, and M2 to M4 are full in the channels (R11). Clock nets
+are routed on M4 to M7, which gave the smallest spread (R14), and without
+a spacing rule. With double spacing on the trunk nets (the width tables
+of M4 to M7 allow no width between one and five times the minimum), each
+trunk needs two tracks, and with the leaf repeaters' extra trunk nets the
+router detoured the root net to 3.36 times its span (C11). Without it the
+trunks ran 1.13 times their HPWL (C12). The global-route stage reports
+each clock net's guide length against its HPWL
 (``scripts/clock_detours.tcl``), and hold is repaired there, on the routed
 clock nets, instead of on the tree's estimates.
+
+Sign-off holds the registers on port paths within 50 ps of the mean, and
+the global route is held to 40 ps, leaving the rest for detailed routing
+and extraction. On the global route's parasitics, the trim
+(``flow/clock_trim.tcl``) moves each branch whose port registers are late
+by more than 25 ps on average to an earlier ungated tree buffer within
+60 um, and delays an early one with buffers. Each round routes the whole
+block again before the next is measured (C12: from +87.3 to +44.3 ps at a
+30 ps tolerance).
 
 A leaf buffer is both a branch that the balancing may move and a tap that
 may take other branches, so within one pass a leaf that has taken a branch

@@ -11,7 +11,9 @@
 # is measured.
 source flow/clock_balance.tcl
 
-set trim_tolerance 30.0
+# A branch's mean within 25 ps leaves its last registers within the 40 ps
+# that the global route is held to (C12: at 30 ps they reached +44.3 ps)
+set trim_tolerance 25.0
 set trim_buffer    BUFx4_ASAP7_75t_L
 set trim_step      18.0   ;# delay of one trim buffer with its wire at SS
 set trim_radius    60.0
@@ -115,16 +117,16 @@ proc trim_taps {} {
     return $taps
 }
 
-# One round, measured on the global route and then routed again. Arrivals
-# are read outside the incremental route, where the timer has none.
+# One round, measured on the global route and then routed again in full.
+# Arrivals are read outside any incremental route, where the timer has none.
 #
-# The resizer's commands check that no net lost its parasitics since the
-# last estimate, and stop with EST-0104 otherwise (C09's first global route:
-# a retap inside the incremental route, followed by insert_buffer). So a
-# round moves late branches first, inside an incremental route of its own,
-# estimates again, and only then inserts the buffers of early branches.
-# insert_buffer routes the nets that it makes itself, since the parasitics
-# come from the global route; the legalization after it is routed again.
+# Incremental routes do not serve here. The resizer's commands stop with
+# EST-0104 when a net lost its parasitics since the last estimate, and an
+# incremental route of a few moved clock nets ended with congestion that
+# left nets unrouted, so insert_buffer stopped (R14). A round therefore
+# moves late branches, estimates every net from placement, inserts the
+# buffers of early branches, legalizes them and routes the whole block
+# again, which takes about two minutes.
 proc trim_round {round} {
     set branches [trim_branches $::trim_tolerance]
     set taps [trim_taps]
@@ -134,7 +136,6 @@ proc trim_round {round} {
     set done {}
     set early {}
 
-    global_route -start_incremental
     foreach branch $branches {
         lassign $branch clock_in deviation x y source_arrival ports
         if {$deviation < 0} {
@@ -160,9 +161,8 @@ proc trim_round {round} {
         dict set done [lindex $best 0] 1
         incr moved
     }
-    global_route -end_incremental -allow_congestion -congestion_report_file $::reports/clock_trim_congestion_${round}_moves.rpt
 
-    estimate_parasitics -global_routing
+    estimate_parasitics -placement
     foreach branch $early {
         lassign $branch clock_in deviation x y source_arrival ports
         set inst [$clock_in getInst]
@@ -171,15 +171,15 @@ proc trim_round {round} {
         for {set index 0} {$index < $count} {incr index} {
             set name "clock_trim_${round}_$::trim_count"
             insert_buffer -buffer_cell $::trim_buffer -load_pins [list [get_pins $pin]] \
-                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -location [list [um $x] [um $y]] \
                 -buffer_name $name -net_name ${name}_net
             incr ::trim_count
             incr buffers
         }
     }
-    global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $::reports/clock_trim_congestion_$round.rpt
+    global_route -congestion_iterations 50 -allow_congestion \
+        -congestion_report_file $::reports/clock_trim_congestion_$round.rpt
     puts [format "clock_trim round %d: mean %.1f ps, %d branches beyond %.0f ps: %d delayed by %d buffers, %d moved earlier, %d without an earlier tap" \
         $round $::trim_mean [llength $branches] $::trim_tolerance [llength $early] $buffers $moved $kept]
     return [expr {[llength $early] + $moved}]
@@ -188,7 +188,7 @@ proc trim_round {round} {
 proc clock_trim {} {
     trim_port_cells
     set ::trim_count 0
-    foreach round {1 2 3} {
+    foreach round {1 2 3 4} {
         if {![trim_round $round]} break
     }
     puts "clock_trim: $::trim_count trim buffers"

@@ -54,9 +54,13 @@ set repair_tns_percent 10
 set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5-M7 0.1}
 
 # Clock trunk nets (those that drive only clock buffers and clock gates)
-# are routed on M4 to M7 (min_clock_layer) with double spacing. The width tables of M4 to
-# M7 allow no width between one and five times the minimum, so the rule
-# widens nothing.
+# are routed on M4 to M7 (min_clock_layer). A double-spacing rule for them
+# (the width tables of M4 to M7 allow no width between one and five times
+# the minimum, so no wider rule exists) is off by default: each trunk then
+# needs two tracks, and with the leaf repeaters' 274 extra trunk nets the
+# global router detoured the root net to 3.36 times its span and spread
+# the registers over 509 ps; without it the same tree routed at 1.13 times
+# HPWL and spread over 196 ps (C12, runs/r17_clock_routes.rst).
 set clock_ndr_spacing {M2 0.039 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 proc clock_trunk_nets {} {
     set nets {}
@@ -77,7 +81,7 @@ proc clock_trunk_nets {} {
 # a run record names the values it used.
 if {[info exists ::env(ROUTE_ADJUSTMENTS)]} { set route_adjustments $::env(ROUTE_ADJUSTMENTS) }
 if {[info exists ::env(MIN_CLOCK_LAYER)]}   { set min_clock_layer $::env(MIN_CLOCK_LAYER) }
-set clock_ndr [expr {[info exists ::env(CLOCK_NDR)] ? $::env(CLOCK_NDR) : 1}]
+set clock_ndr [expr {[info exists ::env(CLOCK_NDR)] ? $::env(CLOCK_NDR) : 0}]
 proc set_route_adjustments {} {
     foreach {layers value} $::route_adjustments {
         set_global_routing_layer_adjustment $layers $value

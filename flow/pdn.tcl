@@ -17,12 +17,50 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_m5_pitch -offset 0.300
+set strap_offset_m5 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_m5_pitch -offset $strap_offset_m5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_m6_pitch -offset 0.513 \
     -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+
+# Channel straps
+# A rail between an SRAM column's halo and the channel's first core strap
+# is fed from one end only. Beside bank 2 that end is 11 um long and holds
+# the clock trees' upper buffers, and VSS dropped 3.11% there (R15). Each
+# channel edge whose first core strap is farther than half a pitch gets a
+# strap pair of its own, channel_strap_inset outside the halo.
+set channel_strap_inset 2.5
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set edges {}
+foreach inst [macros] {
+    set box [$inst getBBox]
+    lappend edges [list [um [$box xMin]] -1] [list [um [$box xMax]] 1]
+}
+set channel_straps {}
+foreach edge [lsort -unique $edges] {
+    lassign $edge x side
+    set facing 0
+    foreach other $edges {
+        if {[lindex $other 1] == -$side && abs([lindex $other 0] - $x) < 0.01} { set facing 1 }
+    }
+    if {$facing} continue
+    set strap_x [expr {$x + $side * ($macro_halo + $channel_strap_inset)}]
+    set grid_edge [expr {$x + $side * 2 * $row_height - $core_x0 - $strap_offset_m5}]
+    set first [expr {$core_x0 + $strap_offset_m5 + $strap_m5_pitch * \
+        ($side > 0 ? ceil($grid_edge / $strap_m5_pitch) : floor($grid_edge / $strap_m5_pitch))}]
+    if {abs($first - $x) <= $strap_m5_pitch / 2} continue
+    if {$strap_x < $core_x0 + 1.0 || $strap_x > [um [$core xMax]] - 1.0} continue
+    lappend channel_straps $strap_x
+}
+foreach strap_x [lsort -real -unique $channel_straps] {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_m5_pitch \
+        -offset [expr {$strap_x - $core_x0}] -number_of_straps 1
+}
+puts "pdn: [llength $channel_straps] channel strap pairs at [lmap x [lsort -real $channel_straps] {format %.3f $x}] um"
 
 # ----------------------------------------------------------------------------
 # SRAM grid

@@ -74,15 +74,13 @@ source scripts/clock_report.tcl
 # ----------------------------------------------------------------------------
 # Port-register branches
 # ----------------------------------------------------------------------------
-# The trim is off unless CLOCK_TRIM=1: on R14's route its incremental
-# route of the moved branches ended with congestion, and the buffers that
-# followed stopped with EST-0104 (runs/r14_route_global.rst). The late port
-# registers therefore stay as routed.
-if {[info exists ::env(CLOCK_TRIM)] && $::env(CLOCK_TRIM)} {
+# CLOCK_TRIM=0 leaves the port registers as routed
+if {![info exists ::env(CLOCK_TRIM)] || $::env(CLOCK_TRIM)} {
     source flow/clock_trim.tcl
     clock_trim
+    clock_detours $reports/route_global_clock_nets_trimmed.rpt
 } else {
-    puts "route_global: clock trim not run (CLOCK_TRIM=1 runs it)"
+    puts "route_global: clock trim not run (CLOCK_TRIM=0)"
 }
 
 # ----------------------------------------------------------------------------
