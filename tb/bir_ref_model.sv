@@ -200,6 +200,7 @@ package bir_ref_model_pkg;
     int        form_serial = 0;
     bit [33:0] form_base [int];
     int        form_lines [int];
+    bir_lookup form_parts [int][$];
     int        max_depth = 4;
     bit [33:0] trace_line = '1;
 
@@ -237,6 +238,7 @@ package bir_ref_model_pkg;
       pend.delete();
       foreach (queue_list[i]) queue_list[i].delete();
       owed.delete();
+      form_parts.delete();
       foreach (route[i]) route[i] = 0;
       slice_id = 0;
       error_status = 0;
@@ -338,6 +340,7 @@ package bir_ref_model_pkg;
           part.lines = look.lines;
         end
         part.set_key = set_key(part.hdr.addr);
+        if (look.form != 0) form_parts[look.form].push_back(part);
         pend[part.set_key].push_back(part);
         queue_list[link * 2 + cls].push_back(part);
       end
@@ -371,6 +374,18 @@ package bir_ref_model_pkg;
         if (!entries.exists(line)) continue;
         e = entries[line];
         if (e.kind == E_SNP && e.form == form && e.id == look.hdr.tag && e.dev == dev) return 0;
+      end
+      return 1;
+    endfunction
+
+    // Every other line of a BIRsp form has retired. A line dropped as
+    // UNEXPECTED_RSP never retires, so its form is never answered.
+    function bit answer_form_retired(bir_lookup look);
+      foreach (form_parts[look.form][i]) begin
+        bir_lookup part;
+        part = form_parts[look.form][i];
+        if (part == look) continue;
+        if (!part.done || part.verdict != V_RETIRE) return 0;
       end
       return 1;
     endfunction
@@ -572,7 +587,8 @@ package bir_ref_model_pkg;
           m.hdr.len = look.hdr.len;
           m.cycle = now;
           retire(line, key, outs);
-          if (look.form == 0 || answer_form_complete(look, e.form, e.dev)) outs.push_back(m);
+          if (look.form == 0 || (answer_form_complete(look, e.form, e.dev) && answer_form_retired(look)))
+            outs.push_back(m);
           return V_RETIRE;
         end
         default: begin

@@ -2345,6 +2345,100 @@ module bir_slice_tb;
     if (seen_times(host, 1, base, bitag) != 1 || seen_times(8 + dev, 0, base, bitag) != 1)
       fail("Blk form with waiters not forwarded and answered exactly once");
   endtask
+
+  // Each bank's registers keep the last lookup while the bank is idle. Bank 7
+  // is left holding a BISnp waiter of the device, and later a retired line of
+  // a form, while the next form works in the other banks. The second form
+  // takes slot 1 of its queue behind a single BISnp.
+  task automatic blk_forms_every_device();
+    for (int dev = 0; dev < 8; dev++) begin
+      int        host;
+      int        ldid;
+      int        len;
+      int        held;
+      bit [33:0] lone;
+      bit [33:0] single;
+      bit [33:0] base [2];
+      bit [11:0] lone_tag;
+      bit [11:0] lone_bitag;
+      bit [11:0] single_bitag;
+      bit [11:0] held_tag;
+      bit [11:0] bitag [2];
+      host = (dev + 3) % 8;
+      ldid = ldid_for(host, dev);
+      len = 1 + dev % 2;
+      held = dev % 4;
+      if (len == 1) held = held % 2;
+      lone = set_line(7, 40 + dev, 2000 + dev, dev, ldid);
+      single = set_line(0, 60 + dev, 2020 + dev, dev, ldid);
+      base[0] = set_line(4, 50 + dev, 2010 + dev, dev, ldid) & ~34'h3;
+      base[1] = set_line(2, 70 + dev, 2030 + dev, dev, ldid) & ~34'h3;
+
+      // waiter in bank 7, then a form of four lines from banks 4 to 7
+      lone_tag = send_req(host, lone, dev);
+      expect_seen(host, 0, OP_GO, lone, lone_tag, "REQ entry in bank 7");
+      lone_bitag = send_snp(dev, lone, ldid);
+      expect_silence(40, "BISnp held in bank 7");
+      wait_credits(8 + dev, 1, 4, "BISnp waiter in bank 7");
+      bitag[0] = send_snp_form(dev, base[0], ldid, 2);
+      expect_seen(host, 1, 4'h0, base[0], bitag[0], "Blk BISnp after a waiter in bank 7");
+      send_cmp(dev, lone, lone_tag);
+      expect_seen(host, 1, 4'h0, lone, lone_bitag, "BISnp promoted in bank 7");
+      answer_snoop(host, lone, lone_bitag);
+      expect_seen(8 + dev, 0, 4'h0, lone, lone_bitag, "BIRsp of the BISnp promoted in bank 7");
+      answer_snoop(host, base[0], bitag[0]);
+      expect_seen(8 + dev, 0, 4'h0, base[0], bitag[0], "Blk BIRsp of four lines ending in bank 7");
+
+      // form with a held line in banks 0 to 3, in slot 1
+      held_tag = send_req(host, base[1] + 34'(held), dev);
+      expect_seen(host, 0, OP_GO, base[1] + 34'(held), held_tag, "REQ entry on a Blk line");
+      single_bitag = send_snp(dev, single, ldid);
+      bitag[1] = send_snp_form(dev, base[1], ldid, len);
+      expect_seen(host, 1, 4'h0, single, single_bitag, "BISnp ahead of a Blk form");
+      expect_silence(60, "Blk BISnp with a held line");
+      send_cmp(dev, base[1] + 34'(held), held_tag);
+      expect_seen(host, 1, 4'h0, base[1], bitag[1], "Blk BISnp after its held line was promoted", 300);
+      answer_snoop(host, single, single_bitag);
+      answer_snoop(host, base[1], bitag[1]);
+      expect_seen(8 + dev, 0, 4'h0, base[1], bitag[1], "Blk BIRsp after a held line");
+      wait_quiet($sformatf("Blk forms of device %0d", dev));
+      for (int k = 0; k < 2; k++)
+        if (seen_times(host, 1, base[k], bitag[k]) != 1 || seen_times(8 + dev, 0, base[k], bitag[k]) != 1)
+          fail($sformatf("Blk form %0d of device %0d not forwarded and answered exactly once", k, dev));
+    end
+  endtask
+
+  // A Blk BIRsp of two lines, one of which matches no entry. The other line
+  // retires, but the form is answered only when every line has retired.
+  // Mostly the line in the lower bank is missing, so that the failure comes
+  // first, in every pair of banks of every host link.
+  task automatic blk_answer_unmatched();
+    for (int host = 0; host < 8; host++) begin
+      for (int pair = 0; pair < 5; pair++) begin
+        int        dev;
+        int        ldid;
+        int        low_bank;
+        bit [33:0] base;
+        bit [33:0] missing;
+        bit [33:0] matched;
+        bit [11:0] bitag;
+        dev = (host + 2) % 8;
+        ldid = ldid_for(host, dev);
+        low_bank = 2 * (pair % 4);
+        base = set_line(low_bank, 80 + host, 2040 + 5 * host + pair, dev, ldid) & ~34'h1;
+        missing = base;
+        if ((line_bank(base, model.num_banks) == low_bank) == (pair == 4)) missing = base + 1;
+        matched = (missing == base) ? base + 1 : base;
+        bitag = send_snp(dev, matched, ldid);
+        expect_seen(host, 1, 4'h0, matched, bitag, "BISnp answered by a Blk BIRsp");
+        send_rsp(host, base, bitag, ldid, dev, 4'h0, 2'd1);
+        expect_error("Blk BIRsp with an unmatched line", UNEXPECTED_RSP, host);
+        if (seen_times(8 + dev, 0, base, bitag) != 0 || seen_times(8 + dev, 0, matched, bitag) != 0)
+          fail($sformatf("Blk BIRsp of host %0d forwarded with line %h unmatched", host, missing));
+      end
+    end
+    reg_write(REG_ERROR_STATUS, 32'h1FF);
+  endtask
 `endif
 
   // ==========================================================================
@@ -2603,6 +2697,10 @@ module bir_slice_tb;
     blk_forms();
     check_counters("Blk forms", 4);
     check_errors("Blk forms", 0);
+    blk_forms_every_device();
+    blk_answer_unmatched();
+    check_counters("Blk forms on every link", 4);
+    check_errors("Blk forms on every link", 0);
 `endif
   endtask
 
@@ -3533,6 +3631,28 @@ module bir_slice_tb;
       model.route[entry] = value;
       reg_expect(REG_LINK_ENABLE, 32'h0000_FFFF, "LINK_ENABLE kept through a fabric reset");
       reg_expect(REG_CONTROL, 32'h0, "CONTROL kept through a fabric reset");
+      wait_cycles(100);
+    end
+
+    // A write offered at the first or second edge breaks the master rule. The
+    // slave is still held by its synchronizer then, so the write must not land.
+    for (int early = 1; early <= 2; early++) begin
+      ahb_t      offered [$];
+      int        entry;
+      bit [31:0] value;
+      entry = 16 * early + 14;
+      @(posedge ahb_hclk);
+      #0.2;
+      ahb_hresetn = 1'b0;
+      repeat (5) @(posedge ahb_hclk);
+      #0.2;
+      ahb_hresetn = 1'b1;
+      repeat (early - 1) @(negedge ahb_hclk);
+      offered.push_back(xfer(1, REG_ROUTE + 16'(4 * entry), model.route[entry] ^ 32'h8000_0001));
+      ahb_do(offered);
+      reg_read(REG_ROUTE + 16'(4 * entry), value);
+      if (value != model.route[entry])
+        fail($sformatf("write at edge %0d after ahb_hresetn rose landed: ROUTE[%0d] reads %h", early, entry, value));
       wait_cycles(100);
     end
 
