@@ -99,8 +99,9 @@ In ``blk`` the model splits a Blk form into one lookup for each line, as
 the link does. A line that allocates, or whose waiter is promoted, holds its
 SNP entry with a mark of its form. The Blk BISnp is owed by the verdict that
 leaves every line of the form holding its entry, and the Blk BIRsp by the
-verdict that retires the last line. A Blk header that leaves is explained by
-the lookups of all its lines, in any order.
+verdict that retires the last line. A line of a Blk BIRsp that ends as
+``UNEXPECTED_RSP`` never retires, so its form owes no BIRsp. A Blk header
+that leaves is explained by the lookups of all its lines, in any order.
 
 Verdicts that show at no port are a CMP that retires an entry without a
 waiter, a BISnp that becomes a waiter, a line of a Blk form that is not the
@@ -180,7 +181,8 @@ Run              What it does and checks                                        
                  and UNEXPECTED_CMP with a free way and a full set, mismatched tag,
                  device and kind leaving the entry unchanged, REQ held on an SNP entry
                  and BISnp held on a REQ entry; both ways of a set and the set-full
-                 retry in every bank; in ``blk``, the Blk cases of section 6
+                 retry in every bank; in ``blk``, the Blk cases of section 6, on
+                 every host and device link
 ``errors``       all nine error kinds with ERROR_STATUS, ERROR_INFO and ERROR_COUNT:
                  bad opcodes on every class, reserved and Blk lengths, misrouted lines
                  with SLICE_ID 0 and 2, an invalid route, a route mismatch whose BISnp
@@ -221,8 +223,9 @@ Run              What it does and checks                                        
                  at edges 1 to 6 after the fall and after the rise of ``core_rst_n``
 ``fabric_reset`` six fabric resets in mid-traffic, each cutting a register transfer in  R3
                  its handshake; the cut write lands whole or not at all; a read or a
-                 write at exactly the third edge after ``ahb_hresetn`` rises; core
-                 registers, counters and traffic undisturbed
+                 write at exactly the third edge after ``ahb_hresetn`` rises; two more
+                 resets with a write at the first and at the second edge, which must
+                 not land; core registers, counters and traffic undisturbed
 ``ordering``     same-line order on one link for REQ and SNP; cases 1 and 2; a BIRsp    S2, S4
                  passing a retried REQ on the same host link; one line from two links
                  and REQ against SNP in one cycle; cases 7 and 9; in every bank, a CMP
@@ -311,7 +314,25 @@ waiters at the BIRsp  REQs held on lines 0 to 2 of the form and a BISnp held on 
                       reaches the device
 unaligned forms       BAD_LENGTH for both lengths on BISnp and BIRsp, in both revisions
                       (``errors`` and ``ordering``)
+every device link     a 4-line form in banks 4 to 7 while bank 7 holds a BISnp of the device
+                      as waiter, forwarded at once; then a 2-line or 4-line form in slot 1
+                      behind a single-line BISnp, with one line on a REQ entry, while bank 7
+                      last retired a line of the first form; nothing until the CMP that
+                      promotes the held line, then one BISnp Blk; each form answered once
+unmatched BIRsp line  on every host link, a 2-line BIRsp Blk whose one line has an SNP entry
+                      with its BITag and whose other line has none, in every pair of banks
+                      with the unmatched line in the lower bank and once in the upper bank;
+                      ``UNEXPECTED_RSP`` on the host link and no BIRsp at the device
 ===================== ==========================================================================
+
+The stimulus of the last two rows uses the Microarchitecture document
+(sections 4.1, 13.1 and 13.3) to reach logic that only some slots, links and
+banks hold. A header takes the lowest free slot of its class, a form works on
+one line at a time in ascending bank order, and a bank's waiter report and
+promotion notice name a device link. Bank 7 is left idle after a lookup whose
+report or notice names the device, while the next form works in other banks,
+so that a report or notice that reached a link without a lookup would stop or
+advance that form. The checks come from the Interface alone.
 
 The bench does not check that a Blk header leaves in the cycle range of the
 last line's verdict, because the ports do not show that verdict.
@@ -381,37 +402,35 @@ Bench runs
 
 The runs were built with Verilator from the design description of each
 revision (``make bench-base`` and ``make bench-blk``) and run with
-``+period_ns=1.0``. Every ``base`` run passes. The ``base`` runs also passed
-with ``+verilator+seed+1`` and all-ones initial values, which is how the
+``+period_ns=1.0``. Every run of both revisions passes. The ``base`` runs also
+passed with ``+verilator+seed+1`` and all-ones initial values, which is how the
 mutant check runs them, and ``backpressure`` passed with seeds 1 to 10 and
-zero, all-ones and random initial values. The wall time of each run, one
-after the other on a loaded machine, is listed below.
+zero, all-ones and random initial values. In ``blk``, ``verdicts`` and
+``fabric_reset`` passed with seeds 1 to 4 and zero, all-ones and random
+initial values. The wall time of each run in the sign-off bench check
+(``signoff run signoff/bir_slice.toml --only design,bench``), one after the
+other on a loaded machine, is listed below.
 
 ================ ============= ============= =========================================
 Run              ``base``      ``blk``       Note
 ================ ============= ============= =========================================
-``workload``     pass, 1.7 s   pass, 2.9 s   448 Blk BISnps in ``blk``
-``latency``      pass, 1.7 s   pass, 2.1 s
-``verdicts``     pass, 0.6 s   pass, 0.9 s
-``errors``       pass, 1.8 s   pass, 2.8 s
-``credits``      pass, 0.4 s   pass, 0.8 s
-``backpressure`` pass, 4.7 s   pass, 1.7 s   the race case adds about 0.3 s, the
-                                             fairness cases about 3.5 s
-``routing``      pass, 0.8 s   pass, 0.7 s
-``registers``    pass, 2.5 s   pass, 3.1 s
-``core_reset``   pass, 1.0 s   pass, 1.2 s
-``fabric_reset`` pass, 0.7 s   pass, 0.8 s
-``ordering``     pass, 1.1 s   pass, 1.1 s
-``stress``       pass, 2.7 s   pass, 3.2 s
+``workload``     pass, 1.1 s   pass, 1.4 s   491 Blk BISnps in ``blk``
+``latency``      pass, 1.2 s   pass, 1.7 s
+``verdicts``     pass, 0.4 s   pass, 1.3 s   the Blk cases on every link add about
+                                             0.7 s
+``errors``       pass, 2.0 s   pass, 2.3 s
+``credits``      pass, 0.4 s   pass, 0.5 s
+``backpressure`` pass, 2.5 s   pass, 3.0 s   the fairness cases take most of it
+``routing``      pass, 0.4 s   pass, 0.5 s
+``registers``    pass, 1.9 s   pass, 2.2 s
+``core_reset``   pass, 0.8 s   pass, 0.8 s
+``fabric_reset`` pass, 0.7 s   pass, 0.5 s
+``ordering``     pass, 0.9 s   pass, 1.0 s
+``stress``       pass, 1.3 s   pass, 1.5 s
 ================ ============= ============= =========================================
 
-The twelve ``base`` runs take 20 s together. The ``blk`` column was measured
-before the fairness cases were added, on a development version of the Blk
-RTL, which splits and merges the forms, built with the file list of its own
-design description. On the RTL as it stands in the repository, which has no
-Blk forms yet, ``make bench-blk`` passes ten runs. ``verdicts`` fails at its
-first Blk case (no Blk BISnp is forwarded) and ``workload`` fails at its
-drain with 648 headers owed.
+The twelve runs take 12.3 s together in ``base`` and 16.5 s in ``blk``, which
+the sign-off rule limits to 40 s.
 
 Mutants
 -------
@@ -496,6 +515,58 @@ SRAM enable held on in bank 6, way 1        extra reads in idle cycles, which no
 No survivor of the fourth run changes a result that the Interface specifies
 at the ports.
 
+A fifth run, on the bench with the early writes of ``fabric_reset`` and the
+Blk cases on every link, also caught the bypassed fabric reset synchronizer,
+which took the write at the first edge after ``ahb_hresetn`` rose (section
+10). It gave 27 of 30 over all modules and 19 of 20 in control logic.
+
+The ``blk`` revision draws its own mutants, because its RTL holds the two Blk
+units. Its full sign-off run (R16) caught 21 of 30 over all modules, below the
+bar of 26, and 19 of 20 in control logic. Of its nine survivors over all
+modules, four were those of ``base`` above, one was in the request gate of a
+form slot, and four lay in the Blk units, each in one slot, link or bank that
+no Blk case reached. The cases of section 6 answer these four, and the early
+writes of ``fabric_reset`` the fabric reset synchronizer. The table gives the
+run and the check that failed.
+
+=============================================== ======================================================================
+Survivor                                        Caught by
+=============================================== ======================================================================
+promotion notice ignored after one cycle by     ``verdicts``: the form with a held line on device link 2 is never
+slot 1 of device link 2                         forwarded after the CMP that promotes the line
+failure of a BIRsp line in banks 0 to 3 lost    ``verdicts``: a Blk BIRsp of host 5 whose line in bank 0 or 2 was
+by slot 0 of host link 5                        unmatched reached the device
+report of bank 7 taken by device link 1 while   ``verdicts``: the form of four lines after a waiter in bank 7 waits
+the bank is idle                                for a promotion and is never forwarded
+promotion notice of bank 7 raised while the     ``verdicts``: the held form of device link 0 is forwarded before
+bank is idle                                    the CMP of its held line
+fabric reset synchronizer bypassed              ``fabric_reset``: the write at the first edge lands
+=============================================== ======================================================================
+
+A run of the mutant check alone on this bench (``signoff run
+signoff/bir_slice.toml -D variant=blk --only mutants``) caught all five,
+which gives 26 of 30 over all modules and 19 of 20 in control logic. The
+check then failed only on its row in ``signoff/pending``, under which nothing
+fails any more. Its survivors and the reasons are listed below.
+
+=========================================== ================================================================
+Survivor                                    Reason
+=========================================== ================================================================
+request of a form slot that is not the      a form slot asks for a host credit only while it owns the link,
+owner (device link 5, slot 1)               and keeps ownership until it ends, so a form slot with a reserved
+                                            credit is always the owner and the forced gate changes nothing
+request of a slot that is not pending       as in ``base``, a grant that the link leaves empty, which costs
+(device link 1)                             read slots only
+reset value of one reservation flag         as in ``base``
+(device link 1)
+preference of bank 6 (device link 4)        as in ``base``
+SRAM enable held on in bank 6, way 1        as in ``base``
+=========================================== ================================================================
+
+No survivor of ``blk`` changes a result that the Interface specifies at the
+ports. The Interface gives no fairness between links and no rate for a
+single bank, so the two survivors that cost read slots have no check.
+
 Coverage
 --------
 
@@ -549,6 +620,15 @@ free.
   ``backpressure`` return them late.
 * A host answers a Blk BISnp with one Blk BIRsp that echoes the form's line
   address, BITag, LD-ID and ``len`` (partner rule 6).
+* A Blk BIRsp is forwarded when every line has retired (Interface, section
+  4.7). A line that ends in ``UNEXPECTED_RSP`` does not retire, so a form with
+  such a line sends no BIRsp to the device, while its other lines retire as
+  usual.
+* The master must not start a transfer before the third edge after
+  ``ahb_hresetn`` rises. Until then the slave is held by its reset
+  synchronizer, and no port may take a transfer while the logic behind it is
+  in reset, so a write offered at the first or second edge must not land.
+  The bus response to it is not judged.
 * Partner rule 2 lets a host withhold BISnp credits until the slice accepts
   its BIRsp. The blocking host of the bench takes acceptance as the return of
   the BIRsp's RSP credit, which is the latest point.
@@ -570,6 +650,5 @@ Not covered
 
 The cycle in which a Blk header leaves is not checked (section 6), nor is
 the first answer of each bank in the fairness cases (section 7). No test
-sends a Blk form whose lines meet a route mismatch or an unexpected BIRsp,
-because the Interface does not give the outcome of such a form beyond the
-error of each line.
+sends a Blk BISnp whose lines meet a route mismatch, because the Interface
+does not give the outcome of such a form beyond the error of each line.
