@@ -30,7 +30,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Lookups per cycle, workload | >= 4.0 | 4.224 on the RTL; 4.22 on the final netlist of R15 (retry share 0.00194) | `make bench`, 8886f85; sign-off gatesim, full sign-off run on R15, flow 5626c16 | met |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
 | Testbench runs on RTL | all pass | 12 of 12 on base and on blk | `make bench`, 5cb9c17 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | base: 26 of 30, and 19 of 20 in the full run; 27 of 30 and 19 of 20 with the current bench. blk: 21 of 30 in the full run; 26 of 30 and 19 of 20 with the current bench, whose four survivors change nothing that the interface specifies at the ports | full sign-off runs on R15 (base) and R16 (blk); the mutant check alone on the bench of 45b36da | met on base; met on blk in the mutant check alone, which still fails on its stale pending row |
+| Mutants | 26 of 30, and 14 of 20 in control logic | base: 26 of 30 and 19 of 20 in the full run on R15; 27 of 30 and 19 of 20 with the current bench. blk: 21 of 30 in the full run on R16; 26 of 30 and 19 of 20 with the current bench (its four survivors change nothing that the interface specifies at the ports, verification document) | full sign-off runs on R15 (base) and R16 (blk); `signoff run --only mutants` on the bench of 48bad39 (blk passes) | met on both |
 | Coverage | listed misses | 99.9% of lines, 98.7% of branches | sign-off coverage, 0462524; passes again in the full run at c2f4262 | met (5 points listed in the verification document) |
 | Cells, base | about 48,000 | 94,048 synthesized | P07, 5cb9c17 | missed (sizing kept at 8 banks, see specification section 4) |
 | Cells, blk | about 52,000 | 101,506 synthesized | P08, 5cb9c17 | missed (as base) |
@@ -135,13 +135,9 @@ Open, in the order they will be worked:
 3. Static IR drop: base VSS 3.11% at the row ends beside bank 2's SRAMs
    where a column of clock buffers stands, blk VSS 3.69% at the core
    clock's root buffer on the macro band's centre line.
-4. blk's mutants: 26 of 30 caught with the Blk cases on every link, in a
-   run of the mutant check alone (21 of 30 in the full run on R16). The row
-   `bir_slice-blk:mutants` in `signoff/pending` covers no miss any more, and
-   the check fails on that row until it is removed.
-5. Size: 94,048 synthesized cells against the plan's 48,000 (the receive
+4. Size: 94,048 synthesized cells against the plan's 48,000 (the receive
    links and banks are about twice their plan, Microarchitecture document).
-6. `make signoff` has not run end to end, and no release is tagged: the
+5. `make signoff` has not run end to end, and no release is tagged: the
    two detailed routes alone take about 6 h 20 min one after the other,
    and two side by side ran at about half speed with swap (R16).
 
