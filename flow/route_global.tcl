@@ -128,6 +128,21 @@ end_incremental_route hold
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 puts "route_global: $hold_endpoints hold endpoints before repair, $hold_buffers hold buffers"
 
+# Design repair once more. The hold buffers and the setup repair come after
+# the first one and leave slew misses that sign-off then reads: R15 ended
+# the stage with output20335/A at 406.9 ps against the 320 ps limit, and
+# sign-off read 403.2 ps there.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+global_route -start_incremental
+detailed_placement
+end_incremental_route design_after_hold
+
 # Setup once more on global-route parasitics. The hold buffers were placed
 # against estimated arrivals and cost setup on the routed clocks: R14 went
 # from +7.5 ps after its setup repair to -69.2 ps after the hold repair.

@@ -76,3 +76,66 @@ and allows a fourth round.
 
 Not measured here: clock slew on global-route parasitics (the clock
 report gives arrivals only), and the probes' hold repair.
+
+R17: base from the power grid
+=============================
+
+R17 rebuilds base from the power grid (synthesis and floorplan unchanged)
+with the flow of the commit that adds this section: register leaves with
+repeaters, no spacing rule on the trunks, the trim at 25 ps in up to four
+rounds, channel straps, and the design repaired once more after the hold
+repair. The power grid got five channel strap pairs (x = 61.156, 101.756,
+158.196, 214.636 and 230.476 um). The tree stage added 409 repeaters after
+the tree builder and 145 after the balancing, whose four passes moved 19,
+49, 91 and 110 branches. After the tree, on estimates: setup +10.8 ps,
+hold -62.5 ps at FF, registers 364.1 to 546.0 ps at SS, port registers
+-26.5/+47.6 ps.
+
+The global route had no overflow (M2 62.3%, M3 53.3%), the trunks ran 1.10
+times their HPWL, and the trim moved 15 branches and delayed 6 with one
+buffer each in four rounds. On the global route's parasitics:
+
+=================================== ============ ============ ============
+Figure (global route, SS unless     R15          R17, first   R17, after
+stated)                                          route        trim
+=================================== ============ ============ ============
+Registers (ps)                      440 to 636   373.0 to     383.1 to
+                                                 555.4        556.1
+Registers' spread (ps)              196          182.4        173.0
+Port registers from the mean (ps)   -48.5/+65.1  -28.2/+42.0  -26.4/+26.9
+SRAM lead on its bank (ps)          two over 80  --           23.3 to 52.8
+Setup WNS before repair (ps)        -416.2       --           -28.5
+Hold WNS at FF before repair (ps)   -128.8       --           -58.0
+Hold endpoints before repair        1,710        --           1,626
+Hold buffers                        7,849        --           6,220
+Setup WNS, end of stage (ps)        +9.9         --           +10.0
+Hold WNS at FF, end of stage (ps)   -117.0       --           +1.8
+Slew misses, end of stage           33 or more   --           0
+=================================== ============ ============ ============
+
+The port registers are within the 40 ps held at the global route, every
+SRAM leads its bank, and hold is met at the end of the stage on the global
+route's parasitics for the first time. The hold repair still runs on
+placement estimates, where it found 4,214 endpoints against the 1,626 of
+the global route, and placed 6,220 buffers: 1,675 chains end at the D pins
+of the receive links' registers (port input paths), 1,872 at inputs of
+gates between registers, 647 at scan inputs (bank 319, receive 261,
+transmit 67) and a few dozen at SRAM data and address pins. That is still
+thousands, not the hundreds that a tree without local skew should need:
+repair on the global route's parasitics was too slow in R14, and the
+excess is left to the ECO.
+
+The stage took about 26 minutes and the rebuild from the power grid 52 min
+45 s at 4.8 GB peak (8 threads).
+
+The ECO's full route on R15, stopped
+====================================
+
+The ECO's route (``flow/eco_route.tcl``: every signal wire removed, the
+block routed from the guides of R15's ECO checkpoint, 1,735 hold and 65
+slew buffers) ran for the first time, on 12 threads. Its first pass ended
+after 35 min 33 s with 56,215 markers (R15's main route: 54,066), at
+35.6 GB. It was stopped after 1 h 27 min (43.6 GB peak), in its second
+pass, to give the machine to R17's detailed route, whose global route
+already met setup and hold. The ECO has therefore still no routed result,
+and R17 will need its own.

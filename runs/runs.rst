@@ -49,6 +49,9 @@ R15    5cb9c17      base      detail rt   -47.0     -535      -61.5   --        
 R16    5cb9c17      blk       global rt   -82.0     -4,314    -172.7  0 (+)      --      13,763 syn   ``r16_blk_route.rst``
 R16    5cb9c17      blk       detail rt   -94.0     -7,679    -114.0  --         0       13,763 syn   ``r16_blk_route.rst``
 C11    5cb9c17      base      clock tree  +12.5     0         -75.8   --         --      12,887 syn   ``r16_blk_route.rst``
+C12    5cb9c17      base      global rt   -177.9    -20,047   -71.1   0          --      12,887 syn   ``r17_clock_routes.rst``
+R17    5cb9c17      base      clock tree  +10.8     0         -62.5   --         --      12,887 syn   ``r17_clock_routes.rst``
+R17    5cb9c17      base      global rt   +10.0     0         +1.8    0          --      12,887 syn   ``r17_clock_routes.rst``
 ====== ============ ========= =========== ========= ========= ======= ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
@@ -57,7 +60,8 @@ and the flow scripts are those of the commit that adds the run's record.
 Hold is at FF. "syn" marks the standard-cell area of synthesis. "*" marks
 the router's markers after its first pass, in a route that did not finish,
 and the last timing of a stage that was stopped. From C09 on, hold is repaired
-at the global route, so a clock-tree row gives hold before any repair.
+at the global route, so a clock-tree row gives hold before any repair. C12, a probe of the global route without repair, gives
+setup and hold before repair too.
 
 The long stages' wall time and peak memory are given below, from C09 on
 (8 threads unless stated; detailed routes 12). "GRT-0116": the stage
@@ -65,39 +69,43 @@ stopped when an incremental route ended with congestion. "(+)": the last increme
 router did not count (``GRT-0115``). "OOM": stopped
 by the system for memory; "+": still growing when stopped.
 
-====== ========= ===================== ============ ==============
-Run    Revision  Stage                 Wall time    Peak memory
-====== ========= ===================== ============ ==============
-C09    base      clock trees           122 s        2.3 GB
-C09    base      balancing, repair     1,541 s      2.7 GB
-C09    blk       clock trees           118 s        2.4 GB
-C09    blk       balancing, repair     1,811 s      2.8 GB
-R12    blk       global route          > 4.6 h      4.1 GB so far
-R13    base      global route          > 4.1 h      3.8 GB so far
-R14    base      global route (first)  508 s (d)    4.2 GB
-R14    base      global-route stage    2,037 s (x)    4.7 GB
-R14    blk       global route (first)  960 s        4.7 GB
-R14    blk       global-route stage    stopped, 3 h   4.7 GB
-R15    base      global route (first)  313 s          --
-R15    base      global-route stage    1,117 s        --
-R15    blk       global route (first)  498 s          --
-R15    blk       global-route stage    GRT-0116     --
-R15    base      detailed route, 1st   1,959 s      36.7 GB
-R15    base      detailed route, all   9,857 s      42.9 GB
-R15    base      finish, GDS           206 s        4.1 GB
-R15    base      sign-off, -j 8        2,296 s      --
-R15    base      ECO, one session      OOM, 1,059 s 49.0 GB
-R15    base      ECO route, alone      stopped      39.3 GB+
-R16    blk       global-route stage    2,408 s      5.1 GB
-R16    blk       detailed route, 1st   2,889 s      36.7 GB
-R16    blk       detailed route, all   12,748 s     43.6 GB
-R16    blk       finish, GDS           244 s        4.4 GB
-R16    blk       sign-off, -j 8        2,439 s      12.5 GB
-R16    base      views, 3 corners      519 s        2.8 GB
-R16    base      ECO route             stopped      25.0 GB+
-C11    base      clock trees (3 thr.)  50 s         2.3 GB
-C11    base      balancing, repair     572 s        2.7 GB
-====== ========= ===================== ============ ==============
+====== ======== ==================== ======================== =============
+Run    Revision Stage                Wall time                Peak memory
+====== ======== ==================== ======================== =============
+C09    base     clock trees          122 s                    2.3 GB
+C09    base     balancing, repair    1,541 s                  2.7 GB
+C09    blk      clock trees          118 s                    2.4 GB
+C09    blk      balancing, repair    1,811 s                  2.8 GB
+R12    blk      global route         > 4.6 h                  4.1 GB so far
+R13    base     global route         > 4.1 h                  3.8 GB so far
+R14    base     global route (first) 508 s (d)                4.2 GB
+R14    base     global-route stage   2,037 s (x)              4.7 GB
+R14    blk      global route (first) 960 s                    4.7 GB
+R14    blk      global-route stage   stopped, 3 h             4.7 GB
+R15    base     global route (first) 313 s                    --
+R15    base     global-route stage   1,117 s                  --
+R15    blk      global route (first) 498 s                    --
+R15    blk      global-route stage   GRT-0116                 --
+R15    base     detailed route, 1st  1,959 s                  36.7 GB
+R15    base     detailed route, all  9,857 s                  42.9 GB
+R15    base     finish, GDS          206 s                    4.1 GB
+R15    base     sign-off, -j 8       2,296 s                  --
+R15    base     ECO, one session     OOM, 1,059 s 49.0 GB
+R15    base     ECO route, alone     stopped                  39.3 GB+
+R16    blk      global-route stage   2,408 s                  5.1 GB
+R16    blk      detailed route, 1st  2,889 s                  36.7 GB
+R16    blk      detailed route, all  12,748 s                 43.6 GB
+R16    blk      finish, GDS          244 s                    4.4 GB
+R16    blk      sign-off, -j 8       2,439 s                  12.5 GB
+R16    base     views, 3 corners     519 s                    2.8 GB
+R16    base     ECO route            stopped                  25.0 GB+
+C11    base     clock trees (3 thr.) 50 s                     2.3 GB
+C11    base     balancing, repair    572 s                    2.7 GB
+C12    base     global route, trim   633 s (3 threads)        4.6 GB
+R15    base     ECO route (full)     stopped after 5,229 s    43.6 GB
+R17    base     power grid to global 3,165 s                  4.8 GB
+R17    base     global-route stage   about 1,560 s            --
+====== ======== ==================== ======================== =============
 
 The testbench figures of the RTL are listed below.
 
