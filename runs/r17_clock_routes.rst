@@ -128,6 +128,28 @@ excess is left to the ECO.
 The stage took about 26 minutes and the rebuild from the power grid 52 min
 45 s at 4.8 GB peak (8 threads).
 
+Static drop, probe
+==================
+
+Before the detailed route, OpenROAD's own drop analysis was run on R15's
+final database and on R17's global route with one method (every M6 strap
+a source, activity 0.2 on every net, SS power; ``analyze_power_grid
+-source_type STRAPS``). It is not sign-off's analysis, whose sources are
+the chip's feed points, but it finds R15's worst VSS drop where sign-off
+found it:
+
+=========== ======================================== ========================================
+Rail        R15, final database                      R17, global route
+=========== ======================================== ========================================
+VSS         18.8 mV (2.98%) at (99.95, 83.70) um     12.7 mV (2.01%) at (119.50, 83.16) um
+VDD         23.3 mV (3.70%) at (99.95, 83.43) um     9.7 mV (1.53%) at (119.50, 82.89) um
+=========== ======================================== ========================================
+
+R15's worst place is the column of clock buffers beside bank 2. The
+channel strap at x = 101.756 um took those rails out of the worst place. R15's database carries its fill, its routes and 1,629
+more hold buffers than R17's, so the figures show where the drop moved,
+not a final value; sign-off's ir check on R17's final database decides.
+
 The ECO's full route on R15, stopped
 ====================================
 
