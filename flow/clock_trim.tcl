@@ -117,6 +117,32 @@ proc trim_taps {} {
     return $taps
 }
 
+# Clock buffers that a move left without loads go, up their chain. The
+# detailed router stops on a driver pin that no guide reaches (DRT-0222 on
+# four repeaters after R17's trim).
+proc trim_drop_unloaded {} {
+    set block [ord::get_db_block]
+    set dropped 0
+    while 1 {
+        set unloaded {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                lappend unloaded [list $inst $net]
+            }
+        }
+        if {![llength $unloaded]} break
+        foreach entry $unloaded {
+            lassign $entry inst net
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr dropped
+        }
+    }
+    return $dropped
+}
+
 # One round, measured on the global route and then routed again in full.
 # Arrivals are read outside any incremental route, where the timer has none.
 #
@@ -162,6 +188,7 @@ proc trim_round {round} {
         incr moved
     }
 
+    set dropped [trim_drop_unloaded]
     estimate_parasitics -placement
     foreach branch $early {
         lassign $branch clock_in deviation x y source_arrival ports
@@ -180,8 +207,8 @@ proc trim_round {round} {
     detailed_placement
     global_route -congestion_iterations 50 -allow_congestion \
         -congestion_report_file $::reports/clock_trim_congestion_$round.rpt
-    puts [format "clock_trim round %d: mean %.1f ps, %d branches beyond %.0f ps: %d delayed by %d buffers, %d moved earlier, %d without an earlier tap" \
-        $round $::trim_mean [llength $branches] $::trim_tolerance [llength $early] $buffers $moved $kept]
+    puts [format "clock_trim round %d: mean %.1f ps, %d branches beyond %.0f ps: %d delayed by %d buffers, %d moved earlier, %d without an earlier tap, %d unloaded buffers removed" \
+        $round $::trim_mean [llength $branches] $::trim_tolerance [llength $early] $buffers $moved $kept $dropped]
     return [expr {[llength $early] + $moved}]
 }
 

@@ -128,6 +128,17 @@ excess is left to the ECO.
 The stage took about 26 minutes and the rebuild from the power grid 52 min
 45 s at 4.8 GB peak (8 threads).
 
+The first detailed route stopped at once with ``DRT-0222`` (a pin that
+no guide reaches) on the outputs of four clock repeaters. The trim had
+moved the only branch that each of them drove, and a net of one pin gets
+no guide. The trim now removes clock buffers left without loads, up their
+chain, in every round (``trim_drop_unloaded`` in ``flow/clock_trim.tcl``).
+R17's checkpoint was mended the same way, by that procedure in a session of
+its own, which removed the four buffers and left setup at +10.0 ps and hold
+at +1.8 ps. R17's later stages therefore run from that mended checkpoint
+by hand: ``make`` would route the stage again under the changed script, so
+it does not repeat R17 exactly.
+
 Static drop, probe
 ==================
 
