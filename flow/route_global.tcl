@@ -59,6 +59,16 @@ proc end_incremental_route {name} {
     puts "route_global: incremental route after $name: $gcells congested gcells, overflow $overflow"
 }
 
+# Design repair with scan_en and test_mode free, so that the shift paths'
+# slew and capacitance are repaired too
+proc repair_design_both_modes {} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
 pin_access
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/route_global_congestion.rpt \
@@ -91,11 +101,7 @@ report_stage_timing route_global_before_repair
 set clock_report_file $reports/route_global_before_repair_clocks.rpt
 source scripts/clock_report.tcl
 
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+repair_design_both_modes
 
 global_route -start_incremental
 detailed_placement
@@ -133,11 +139,7 @@ puts "route_global: $hold_endpoints hold endpoints before repair, $hold_buffers 
 # the stage with output20335/A at 406.9 ps against the 320 ps limit, and
 # sign-off read 403.2 ps there.
 estimate_parasitics -global_routing
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+repair_design_both_modes
 
 global_route -start_incremental
 detailed_placement
