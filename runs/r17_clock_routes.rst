@@ -139,6 +139,41 @@ at +1.8 ps. R17's later stages therefore run from that mended checkpoint
 by hand: ``make`` would route the stage again under the changed script, so
 it does not repeat R17 exactly.
 
+R17: blk on the same flow
+=========================
+
+blk was rebuilt from the power grid on the same scripts (with the trim's
+removal of unloaded buffers, which took one buffer in its first round), to
+its global route; it is not routed further in R17. The tree stage added
+455 and 179 repeaters, and the balancing's four passes moved 10, 75, 92 and
+141 branches. After the tree, on estimates: setup -46.0 ps, hold -130.6 ps
+at FF, port registers -61.1/+119.9 ps. The trim moved 42 branches and
+delayed 21 with 47 buffers in four rounds; 9 late branches had no earlier
+tap within 60 um in its last round.
+
+=================================== ================ ================
+Figure (global route, SS)           R16, end of      R17, end of
+                                    stage            stage
+=================================== ================ ================
+Registers (ps)                      398.0 to 745.6   413.8 to 658.4
+Registers' spread (ps)              347.7            244.6
+Port registers from the mean (ps)   -81.4/+177.8     -30.5/+41.3
+SRAM lead on its bank (ps)          banks 1 and 2    24.0 to 53.8
+                                    86 to 99 behind
+Setup WNS (ps)                      -82.0            -91.9
+Hold WNS at FF (ps)                 -172.7           -57.4
+Hold buffers                        8,863            8,465
+Clock nets over 3x HPWL, end        --               15
+=================================== ================ ================
+
+The port registers and SRAMs now meet what the global route is held to,
+and hold is much closer, but setup is not met. The worst path runs inside
+receive link 14, from a header register clocked at 507.8 ps to a request
+register clocked at 444.4 ps: 63 ps of local skew between registers of one
+link, on a tree whose registers spread over 244.6 ps after the trim's delay
+buffers (199.0 ps before them). The stage took about 65 minutes of the
+1 h 41 min rebuild at 5.2 GB peak.
+
 Static drop, probe
 ==================
 

@@ -52,6 +52,8 @@ C11    5cb9c17      base      clock tree  +12.5     0         -75.8   --        
 C12    5cb9c17      base      global rt   -177.9    -20,047   -71.1   0          --      12,887 syn   ``r17_clock_routes.rst``
 R17    5cb9c17      base      clock tree  +10.8     0         -62.5   --         --      12,887 syn   ``r17_clock_routes.rst``
 R17    5cb9c17      base      global rt   +10.0     0         +1.8    0          --      12,887 syn   ``r17_clock_routes.rst``
+R17    5cb9c17      blk       clock tree  -46.0     -1,342    -130.6  --         --      13,763 syn   ``r17_clock_routes.rst``
+R17    5cb9c17      blk       global rt   -91.9     -1,025    -57.4   0          --      13,763 syn   ``r17_clock_routes.rst``
 ====== ============ ========= =========== ========= ========= ======= ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
@@ -105,6 +107,7 @@ C12    base     global route, trim   633 s (3 threads)        4.6 GB
 R15    base     ECO route (full)     stopped after 5,229 s    43.6 GB
 R17    base     power grid to global 3,165 s                  4.8 GB
 R17    base     global-route stage   about 1,560 s            --
+R17    blk      power grid to global 6,065 s                  5.2 GB
 ====== ======== ==================== ======================== =============
 
 The testbench figures of the RTL are listed below.

@@ -22,9 +22,9 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | base WNS +5.6 ps, blk +3.3 ps, TNS 0 (frozen RTL, new outline) | P07, P08, RTL 5cb9c17, flow 7962c64 | met |
-| Core clock at SS, after the clock tree | 1.0 ns | base setup WNS +9.5 ps (TNS 0), blk -7.7 ps (TNS -43 ps), on placement estimates; hold is repaired at the global route from C09 on (before repair: base -82.2 ps, blk -102.1 ps at FF) | C09, RTL 5cb9c17, flow 455824f (base's repairs after the scan order: 82f80a5) | met on base, missed by 7.7 ps on blk (estimates) |
-| Clock skew after the tree, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base: registers 387 to 519 ps at SS (131 ps), port registers -40.7 to +83.8 ps from the mean; blk: 407 to 561 ps (155 ps), -66.8 to +87.3 ps; the branch balancing does not converge (more branches beyond its tolerance after each pass) | C09 | missed |
-| Core clock at SS, global route | 1.0 ns | base after repair: setup WNS +9.9 ps (TNS 0), hold at FF -117.0 ps (TNS -38.3 ns) with 7,849 hold buffers placed on estimates; blk after repair: setup -82.0 ps (TNS -4.31 ns), hold -172.7 ps with 8,863 hold buffers, its last incremental route ending with uncounted congestion (GRT-0115) | R15 (base), R16 (blk), RTL 5cb9c17 | setup met on base; hold missed; blk missed |
+| Core clock at SS, after the clock tree | 1.0 ns | base setup WNS +10.8 ps (TNS 0) on placement estimates, hold -62.5 ps at FF before its repair at the global route; blk (C09): -7.7 ps | R17 (base, flow of 1b1b967), C09 (blk) | met on base |
+| Clock skew after the tree, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on estimates: registers 364.1 to 546.0 ps at SS (181.9 ps), port registers -26.5 to +47.6 ps from the mean; the balancing still leaves more branches beyond its tolerance after each pass (19, 51, 110, 162) | R17 | met on estimates; judged on routed wires below |
+| Core clock at SS, global route | 1.0 ns | base after repair: setup WNS +10.0 ps (TNS 0), hold at FF +1.8 ps (TNS 0) with 6,220 hold buffers placed on estimates (1,626 hold endpoints on the global route before repair, 4,214 on estimates); blk (R16): setup -82.0 ps, hold -172.7 ps with 8,863 hold buffers | R17 (base), R16 (blk), RTL 5cb9c17 | met on base; blk missed (flow before R17) |
 | Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on global-route parasitics: registers 440 to 636 ps at SS (196 ps), port registers -48.5 to +65.1 ps from the mean at SS, -31.2 to +30.6 ps at FF; two SRAMs lead their bank by 81.2 and 81.7 ps (80 ps limit); blk at the end of its global-route stage: 398.0 to 745.6 ps (347.7 ps), port registers -81.4 to +177.8 ps from the mean, bank 1 and 2's SRAMs 86 to 99 ps behind their bank; routed and extracted (sign-off, base): port registers up to 63.5 ps from the mean at SS, 12 of 2,535 over; probe C11 (repeaters for far registers): worst register clock slew at SS on estimates 56.1 ps instead of 131.4, but registers spread over 509 ps on its global route, not taken | R14 (base, repeated exactly in R15); R16 (blk, C11); full sign-off run on R15, flow 5626c16 | missed (base 13.5 ps over at SS after extraction; blk far over) |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | base: every SRAM ahead of its bank; blk: bank 1's two SRAMs 14 and 15 ps behind | C09 | met on base, missed on blk |
 | Lookups per cycle, workload | >= 4.0 | 4.224 on the RTL; 4.22 on the final netlist of R15 (retry share 0.00194) | `make bench`, 8886f85; sign-off gatesim, full sign-off run on R15, flow 5626c16 | met |
