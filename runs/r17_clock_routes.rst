@@ -139,6 +139,62 @@ at +1.8 ps. R17's later stages therefore run from that mended checkpoint
 by hand: ``make`` would route the stage again under the changed script, so
 it does not repeat R17 exactly.
 
+R17: detailed route and sign-off of base
+========================================
+
+The detailed route (12 threads) ended with no marker after 8 passes in
+1 h 47 min at 42.4 GB peak, against R15's 2 h 44 min. Its passes left
+45,227, 7,810, 6,067, 267, 37, 41, 31 and 0 markers; the first took
+20.6 minutes. Finish and GDS took 189 s (4.0 GB), and the full sign-off
+run 2,461 s at 11.3 GB (``-j 8``)::
+
+   SIGNOFF FAIL bir_slice-base (not signed off): 24 passed; failed: ir, clocks;
+   open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+ir and clocks failed only on their pending rows: every item that measures
+passed, and sign-off asked for the rows to be removed. The rows now name
+blk alone, and ``signoff run --only ir`` with them passed (736 s); the
+clocks check was run alone the same way (see the run table).
+
+=================================== ======================= =======================
+Figure (sign-off, extracted)        R15                     R17
+=================================== ======================= =======================
+Setup WNS at SS, func               -47.0 ps (36 endpoints) -45.6 ps (124 endpoints,
+                                                            TNS -1.345 ns)
+Hold WNS at FF / TT / SS            -61.5 / -56.9 / -45.8   +4.6 / +15.2 / +21.4 ps
+                                    ps
+Port registers from the mean, SS    63.5 ps (12 over)       33.5 ps (0 over)
+Clock slew at TT, worst             342.9 ps (461 pins      59.4 ps (0 of 17,037
+                                    over)                   over)
+Slew misses SS / TT / FF            280 / 87 / 143          81 / 0 / 16
+Static drop VSS                     3.11%                   2.33% (16.3 mV)
+Static drop VDD                     2.86%                   1.72% (12.0 mV)
+Standard-cell area                  15,755 um2              15,605 um2
+Router markers, passes, time        0, 8, 2 h 44 min        0, 8, 1 h 47 min
+=================================== ======================= =======================
+
+Hold is met in both modes at every corner, the clocks check passes every
+item (port registers within 33.5 ps at SS, 25.3 at TT and 20.4 at FF) and
+the drop is within 3% on both rails. What remains is setup at SS and slew.
+Of the 124 setup misses, 50 end at a bank's result registers, 28 at the
+SRAM ways' inputs, 20 at receive-link request registers and 17 in the
+transmit queues. The worst runs from ``g_bank[5]``'s lookup register,
+clocked at 532.9 ps, to its result register ``stored[40]``, clocked at
+328.1 ps, 204.8 ps earlier with the timer's on-chip variation. The banks'
+gated result branches are among the tree's earliest registers (359.0 ps at
+SS is the earliest of all, the mean 436.7 ps), so the paths into them
+lose what the tree's spread gives away. The slew misses are scan
+inputs behind hold buffers at SS (worst 374.7 ps) and scan enables at FF
+(329.7 ps). Both are for the ECO, whose repairs were started on R17's
+routed database at the end of the session, and for a balancing that
+holds the result branches on routed wires.
+
+The project's checks on R17's final database: ``check_floorplan``
+(placed utilization 52.8%), ``check_clocks`` and ``check_rails`` pass, and
+``make compare_revisions`` against blk's R16 database gives REVISIONS
+MATCH. The hand-off views are still those of R15.
+
 R17: blk on the same flow
 =========================
 

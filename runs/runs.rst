@@ -52,6 +52,7 @@ C11    5cb9c17      base      clock tree  +12.5     0         -75.8   --        
 C12    5cb9c17      base      global rt   -177.9    -20,047   -71.1   0          --      12,887 syn   ``r17_clock_routes.rst``
 R17    5cb9c17      base      clock tree  +10.8     0         -62.5   --         --      12,887 syn   ``r17_clock_routes.rst``
 R17    5cb9c17      base      global rt   +10.0     0         +1.8    0          --      12,887 syn   ``r17_clock_routes.rst``
+R17    5cb9c17      base      detail rt   -45.6     -1,345    +4.6    --         0       12,887 syn   ``r17_clock_routes.rst``
 R17    5cb9c17      blk       clock tree  -46.0     -1,342    -130.6  --         --      13,763 syn   ``r17_clock_routes.rst``
 R17    5cb9c17      blk       global rt   -91.9     -1,025    -57.4   0          --      13,763 syn   ``r17_clock_routes.rst``
 ====== ============ ========= =========== ========= ========= ======= ========== ======= ============ ===========================
@@ -108,6 +109,11 @@ R15    base     ECO route (full)     stopped after 5,229 s    43.6 GB
 R17    base     power grid to global 3,165 s                  4.8 GB
 R17    base     global-route stage   about 1,560 s            --
 R17    blk      power grid to global 6,065 s                  5.2 GB
+R17    base     detailed route, 1st  1,234 s                  --
+R17    base     detailed route, all  6,439 s                  42.4 GB
+R17    base     finish, GDS          189 s                    4.0 GB
+R17    base     sign-off, -j 8       2,461 s                  11.3 GB
+R17    base     sign-off ir alone    736 s                    --
 ====== ======== ==================== ======================== =============
 
 The testbench figures of the RTL are listed below.

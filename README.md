@@ -10,7 +10,7 @@ device, over 16 credit-based 80-bit header links, 8 hazard banks of two
 fabric clock. It is built flat in ASAP7 at 1.0 GHz in two revisions, `base`
 and `blk` (block back-invalidates), which share one outline and pin placement.
 
-![Routed base revision, run R15 (detailed route without markers)](runs/img/r15_route_detail.jpg)
+![Routed base revision, run R17 (detailed route without markers)](runs/img/r17_route_detail.jpg)
 
 ![Routed blk revision, run R16 (detailed route without markers)](runs/img/r16_blk_route_detail.jpg)
 
@@ -25,8 +25,8 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Core clock at SS, after the clock tree | 1.0 ns | base setup WNS +10.8 ps (TNS 0) on placement estimates, hold -62.5 ps at FF before its repair at the global route; blk (C09): -7.7 ps | R17 (base, flow of 1b1b967), C09 (blk) | met on base |
 | Clock skew after the tree, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on estimates: registers 364.1 to 546.0 ps at SS (181.9 ps), port registers -26.5 to +47.6 ps from the mean; the balancing still leaves more branches beyond its tolerance after each pass (19, 51, 110, 162) | R17 | met on estimates; judged on routed wires below |
 | Core clock at SS, global route | 1.0 ns | base after repair: setup WNS +10.0 ps (TNS 0), hold at FF +1.8 ps (TNS 0) with 6,220 hold buffers placed on estimates (1,626 hold endpoints on the global route before repair, 4,214 on estimates); blk (R16): setup -82.0 ps, hold -172.7 ps with 8,863 hold buffers | R17 (base), R16 (blk), RTL 5cb9c17 | met on base; blk missed (flow before R17) |
-| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on global-route parasitics: registers 440 to 636 ps at SS (196 ps), port registers -48.5 to +65.1 ps from the mean at SS, -31.2 to +30.6 ps at FF; two SRAMs lead their bank by 81.2 and 81.7 ps (80 ps limit); blk at the end of its global-route stage: 398.0 to 745.6 ps (347.7 ps), port registers -81.4 to +177.8 ps from the mean, bank 1 and 2's SRAMs 86 to 99 ps behind their bank; routed and extracted (sign-off, base): port registers up to 63.5 ps from the mean at SS, 12 of 2,535 over; probe C11 (repeaters for far registers): worst register clock slew at SS on estimates 56.1 ps instead of 131.4, but registers spread over 509 ps on its global route, not taken | R14 (base, repeated exactly in R15); R16 (blk, C11); full sign-off run on R15, flow 5626c16 | missed (base 13.5 ps over at SS after extraction; blk far over) |
-| SRAM clock on its bank's branch, early | lead on the bank's registers | base: every SRAM ahead of its bank; blk: bank 1's two SRAMs 14 and 15 ps behind | C09 | met on base, missed on blk |
+| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps); 40 ps on the global route | base, routed and extracted (sign-off): port registers within 33.5 ps of the mean at SS (0 of 2,540 over), 25.3 at TT, 20.4 at FF; registers 359.0 to 541.1 ps at SS (182.1 ps); on the global route after the trim: -26.4 to +26.9 ps. blk, global route on the same flow: -30.5 to +41.3 ps; blk's routed tree (R16, flow before R17): up to 145.5 ps | R17 (base, sign-off and `make check_clocks`), R17 (blk, global route), R16 (blk, sign-off) | met on base; blk not yet routed on this flow |
+| SRAM clock on its bank's branch, early | lead on the bank's registers | base: every SRAM ahead of its bank, by 7.1 to 48.3 ps on the final database; blk on R17's global route: 24.0 to 53.8 ps ahead | R17 (`make check_clocks`, global route) | met on base; blk met at the global route |
 | Lookups per cycle, workload | >= 4.0 | 4.224 on the RTL; 4.22 on the final netlist of R15 (retry share 0.00194) | `make bench`, 8886f85; sign-off gatesim, full sign-off run on R15, flow 5626c16 | met |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
 | Testbench runs on RTL | all pass | 12 of 12 on base and on blk | `make bench`, 5cb9c17 | met |
@@ -40,18 +40,18 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Utilization, blk | about 48% | 46.6% at the floorplan, 51.3% placed | C09 (`make check_floorplan`) | met |
 | Outline | 44% utilization at 1.5:1 on the base netlist of the frozen RTL | die 251.856 x 168.750 um (42,500.7 um2) from 12,887.4 um2 of standard cells in 94,048 cells (`make outline`); R08 and before were built on 250.722 x 167.940 um | synthesis of commit 5cb9c17's RTL with the flow of 7962c64 | set; P07 and P08 are placed on it |
 | SLVT share | <= 28% of cells | 16.0% (base), 19.1% (blk) of placed cells | `make check_floorplan`, C09 | met |
-| Keep-out, pin sides, macro orientation, chains, layers | floorplan targets; the keep-out free of the block's metal on M1 to M7 | all pass on R15's final database: no shape of the 109,547 routed nets in the keep-out or its halo, 2,824 pins on their sides, 16 chains along the tree (longest 1,131); rails: at most 10.8 um between via stacks (`make check_rails`) | `make check_floorplan`, `make check_rails`, R15 final database | met |
-| Routing overflow at global route | 0 | 0 after 12 extra iterations in 8.5 minutes (M2 66.3%, M3 59.1%, M7 10.5%), 0.4/0.3/0.2/0.1 withheld on M2/M3/M4/M5-M7; blk 0 in 16 minutes | R14 (base d, blk) | met |
+| Keep-out, pin sides, macro orientation, chains, layers | floorplan targets; the keep-out free of the block's metal on M1 to M7 | all pass on R17's final database: no shape of the 107,868 routed nets in the keep-out or its halo, 2,824 pins on their sides, 16 chains (longest 1,131), placed utilization 52.8%; rails: at most 10.8 um between via stacks (`make check_rails`) | `make check_floorplan`, `make check_rails`, R17 final database | met |
+| Routing overflow at global route | 0 | base 0 (M2 62.3%, M3 53.3%), blk 0 (M2 65.5%), with 0.4/0.3/0.2/0.1 withheld on M2/M3/M4/M5-M7 | R17 | met |
 | Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R15's base (1,331 shift cycles, 213 s) | `make scan_shift`, R15 base | met |
 | No unknown control output after reset | none | none on the final netlist of R15's base | `make reset_sim`, R15 base | met |
 | SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power, full run on R08, c2f4262 | met |
-| Static IR drop | <= 3% per rail | base: VSS 3.11% (21.8 mV) at 11 pins of one row end beside an SRAM column's halo on the macro band's centre line, where the core clock's first buffers and a column of ten BUFx12 branch buffers sit; VDD 2.86% at the same place; blk: VSS 3.69% (25.8 mV) at the core clock's root buffer (119.4, 83.7 um) on that centre line | full sign-off runs on R15 (base) and R16 (blk) | missed |
-| Detailed routing, ECO, GDS | no DRC marker | base: no marker after 8 passes (54,066 after the first) in 2 h 44 min at 12 threads, 42.9 GB; blk: no marker after 9 passes (65,399 after the first) in 3 h 32 min, 43.6 GB; sign-off's routing, drc and lvs pass on both; the ECO's route is not incremental in this router and has not run as the full route that it now is (`eco_route` in `signoff/pending`) | R15 (`runs/r15_route_detail.rst`), R16 (`runs/r16_blk_route.rst`) | met on both revisions without the ECO; ECO missed |
-| Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | base: setup -47.0 ps at SS (36 endpoints, TNS -0.53 ns); hold -61.5 ps at FF (1,991 endpoints, TNS -12.8 ns), -56.9 at TT, -45.8 at SS, the same in `shift`; blk: setup -94.0 ps at SS (411 endpoints, TNS -7.68 ns), hold -114.0 ps at FF (449 endpoints, TNS -14.27 ns), -110.1 at TT, -100.4 at SS, the same in `shift`, and 10 clock pins under the minimum pulse width at SS (-20.6 ps) | full sign-off runs on R15 (base, flow 5626c16) and R16 (blk) | missed |
-| Slew and capacitance, routed | Liberty's and the SDC's limits | base: 280 pins over the 320 ps slew limit at SS (87 at TT, 143 at FF; worst 455 ps), no capacitance miss, clock slew at TT up to 342.9 ps at 461 of 17,037 clock pins (60 ps rule); blk: 434 pins at SS (187 at TT, 205 at FF; worst 580 ps) | full sign-off runs on R15 (base) and R16 (blk) | missed |
-| Final netlist against the RTL (sign-off rtl) | every output, register and SRAM input equal | every item passes on the final netlist of R15 (54,056 compare points, 6 of them by 20,000 random cycles); equiv and structure pass too | full sign-off run on R15, flow 5626c16 | met |
-| Outline and pins of both revisions | identical | `make compare_revisions` on the final databases of R15 (base) and R16 (blk): REVISIONS MATCH (2,826 pins with 2,985 shapes, 16 macros, one blockage and seven obstructions each, 0 differences); its failing case (one pin moved by a track) fails as it must | R16, CI | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | base, one full run on R15: **SIGNOFF FAIL**, 21 checks pass (routing, drc and lvs passed their items but failed on stale pending rows, since removed); ir, slack, clocks and electrical open. blk, one full run on R16 (2,439 s): **SIGNOFF FAIL**, 23 checks pass; mutants failed (now a pending row); ir, slack, clocks and electrical open. Figures in `signoff/pending` and `runs/signoff.csv` | full sign-off runs on R15 (base, flow 5626c16) and R16 (blk, flow of the commit that adds its record) | not signed off |
+| Static IR drop | <= 3% per rail | base: VSS 2.33% (16.3 mV at a leaf clock buffer, 119.6, 102.6 um), VDD 1.72% (12.0 mV), on the grid with channel straps; blk (R16, grid before the straps): VSS 3.69% | full sign-off run on R17 (base; its ir items pass, and `signoff run --only ir` passes after the pending row was narrowed to blk), R16 (blk) | met on base; blk not yet routed on the new grid |
+| Detailed routing, ECO, GDS | no DRC marker | base: no marker after 8 passes (45,227 after the first) in 1 h 47 min at 12 threads, 42.4 GB (R15: 2 h 44 min); blk (R16): no marker after 9 passes in 3 h 32 min, 43.6 GB; sign-off's routing, drc and lvs pass on both; no ECO has a routed result (the ECO's full route ran 1 h 27 min on R15's repairs and was stopped for R17, `eco_route` in `signoff/pending`) | R17 (`runs/r17_clock_routes.rst`), R16 (`runs/r16_blk_route.rst`) | met on both revisions without an ECO; ECO missed |
+| Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | base: setup -45.6 ps at SS in func (124 endpoints, TNS -1.345 ns), +170.3 ps at TT, +231.2 ps at FF; hold met in both modes at every corner (+4.6 ps at FF, +15.2 at TT, +21.4 at SS); blk (R16, flow before R17): setup -94.0 ps, hold -114.0 ps at FF | full sign-off runs on R17 (base) and R16 (blk) | hold met on base; setup missed by 45.6 ps; blk missed |
+| Slew and capacitance, routed | Liberty's and the SDC's limits | base: 81 pins over the 320 ps slew limit at SS (worst 374.7 ps at a receive link's scan input), none at TT, 16 at FF (329.7 ps at scan enables), the same in both modes; no capacitance miss; clock slew at TT 59.4 ps at worst (60 ps rule, 0 of 17,037 clock pins over); blk (R16): 434 pins at SS | full sign-off runs on R17 (base) and R16 (blk) | clock slew met on base; data slew missed |
+| Final netlist against the RTL (sign-off rtl) | every output, register and SRAM input equal | every item passes on the final netlist of R17; equiv, structure and gatesim pass too | full sign-off run on R17 | met |
+| Outline and pins of both revisions | identical | `make compare_revisions` on the final databases of R17 (base) and R16 (blk): REVISIONS MATCH (2,826 pins with 2,985 shapes, 16 macros, one blockage and seven obstructions each, 0 differences); its failing case (one pin moved by a track) fails as it must | R17, CI | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | base, full run on R17 (2,461 s, 11.3 GB): **SIGNOFF FAIL**, 24 checks pass; ir and clocks failed only on their pending rows, since narrowed to blk (their items all pass, and `--only ir` then passes); open: slack (setup at SS) and electrical (data slew). blk, full run on R16: **SIGNOFF FAIL** on the flow before R17; its mutant check now passes alone (`--only mutants`). Figures in `signoff/pending` and `runs/signoff.csv` | full sign-off runs on R17 (base, flow of 1b1b967 with its global-route checkpoint mended as `runs/r17_clock_routes.rst` says) and R16 (blk) | not signed off |
 
 The design is **not signed off**. `signoff/pending` lists every open item
 with its reason.
@@ -109,37 +109,39 @@ Also closed since the first full pass:
 - The scan shift and reset simulations pass on R15's final base netlist,
   and base's views are written from R15.
 
+- Base's clock trees hold on routed wires (R17): register leaves with
+  repeaters, trunks without a spacing rule, and the port-register trim on
+  the global route, with every round routed in full. Sign-off's clocks
+  check passes every item, hold is met in both modes at every corner, and
+  the static drop is within 3% on both rails with the channel straps. The
+  detailed route ends with no marker in 1 h 47 min.
+- blk's mutant check passes with the Blk bench cases (26 of 30, 19 of 20).
+
 Open, in the order they will be worked:
 
-1. Clock trees that hold on routed wires (both revisions). On base the
-   routed tree misses sign-off's rules by little: port registers up to
-   63.5 ps from the mean (rule 50) and 461 clock pins over the 60 ps slew
-   limit at TT (worst 342.9 ps). All 55 nets behind those pins drive a
-   clock gate's registers from a BUFx12 branch buffer up to 170 um away
-   (R16). Repeaters for such registers (probe C11) cure the slew on
-   estimates (worst 56.1 ps at SS, from 131.4) but add trunk nets whose
-   global route detours (registers spread over 509 ps), so the upper tree
-   needs a route of its own first; a first probe of clock nets routed
-   before the signals straightened the trunks but the signals' route
-   moved them again (`runs/r16_blk_route.rst`). blk's final tree: port
-   registers up to 152.0 ps from the mean, bank 2's SRAMs behind their
-   bank.
-2. Hold, setup and slew on the routed databases: base hold -61.5 ps and
-   280 slew misses (R15), blk hold -114.0 ps, setup -94.0 ps and 434 slew
-   misses (R16). The ECO's repairs of R15 have no routed result: this
-   router, given an incremental route's guides, lays every net again over
-   the wires left (2,161,927 markers by 30% of its first pass, R16), so
-   the ECO's route now removes every signal wire and routes the block
-   from the guides, a full detailed route of about three hours
-   (`eco_route` in `signoff/pending`).
-3. Static IR drop: base VSS 3.11% at the row ends beside bank 2's SRAMs
-   where a column of clock buffers stands, blk VSS 3.69% at the core
-   clock's root buffer on the macro band's centre line.
-4. Size: 94,048 synthesized cells against the plan's 48,000 (the receive
+1. Setup at SS on base: -45.6 ps at 124 endpoints (TNS -1.345 ns), most at
+   the banks' result registers, whose gated branches are among the
+   tree's earliest (R17). The ECO (repairs on extracted parasitics, then
+   a full route of about two hours) has no routed result yet, and the
+   balancing still works on placement estimates.
+2. Data slew on base: 81 pins over 320 ps at SS (scan inputs behind hold
+   buffers, worst 374.7 ps) and 16 at FF (scan enables), for the same ECO.
+3. blk on R17's flow: built to its global route only (port registers
+   -30.5/+41.3 ps, every SRAM ahead, setup -91.9 ps from local skew inside
+   a receive link, hold -57.4 ps). Its routed database and sign-off are
+   still R16's.
+4. Hold buffers: 6,220 on base and 8,465 on blk, placed by a hold repair
+   on placement estimates that sees 4,214 endpoints where the global
+   route has 1,626. A repair on the global route's parasitics, outside
+   any incremental route, had not ended after 55 minutes and was stopped
+   (R17 probe).
+5. Size: 94,048 synthesized cells against the plan's 48,000 (the receive
    links and banks are about twice their plan, Microarchitecture document).
-5. `make signoff` has not run end to end, and no release is tagged: the
-   two detailed routes alone take about 6 h 20 min one after the other,
-   and two side by side ran at about half speed with swap (R16).
+6. `make signoff` has not run end to end, and no release is tagged: on
+   R17's flow base took 53 minutes to its global route and 1 h 47 min to
+   route, blk 1 h 41 min to its global route and 3 h 32 min to route on
+   the flow before it, so the two detailed routes alone take over five
+   hours one after the other.
 
 ## RTL freeze
 
@@ -164,7 +166,7 @@ the models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make ci` | sign-off lock, design, bench, mutants and coverage; flow through global placement; early sign-off on the placed database; floorplan and rail checks and the failing cases of both and of the revision comparison; hash proofs. The steps run side by side, each into `build/ci/STEP.log`, and the log of a failed step is printed at the end |
 | `make bench` | every testbench run on both revisions |
 | `make place VARIANT=base` | synthesis through detailed placement into `build/flow/base` |
-| `make cts` (clock trees, balancing, scan order, repair), `make scan_hold`, `make route_global` (clock trunks first on M6 and M7, port-register trim, repair including hold), `make route_detail`, `make finish`, `make gds` | the later stages, each from the checkpoint of the one before |
+| `make cts` (clock trees with leaf repeaters, balancing, scan order, repair), `make scan_hold`, `make route_global` (clock nets on M4 to M7, port-register trim with a full route each round, repair including hold, then the design again), `make route_detail`, `make finish`, `make gds` | the later stages, each from the checkpoint of the one before |
 | `make views VARIANT=...` | hand-off views of one revision: GDS, LEF abstract with the keep-out left open, Liberty and SPEF at SS, TT and FF (each corner in a session of its own), netlist, SDC of each mode (Integration Notes); built from R15's base in 8 min 39 s at 2.8 GB |
 | `make compare_revisions` | compares the final databases of base and blk (die, core, every pin's layer and shape, macros, keep-out) and fails on any difference; `make test_compare_revisions` runs its failing case (one pin moved by a track) |
 | `make image` | picture of the routed block (`reports/final.png`) |
