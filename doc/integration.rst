@@ -232,11 +232,15 @@ The specification's limit of 3% static drop per rail covers the chip grid
 and the block together, because their drops add. The chip's share is 3%
 less the block's own drop at these feed points.
 
+Base's figures are on the grid with channel straps (Floorplan document,
+power grid), and blk's on the grid before them. The hand-off views built so
+far come from R15 (base) and R16 (blk).
+
 ================ =========================================================
 Rail             Block's own drop at the feed points
 ================ =========================================================
-VDD              base 2.86%, blk 2.77% (full sign-off runs R15 and R16)
-VSS              base 3.11%, blk 3.69%, over the 3% limit (R15, R16)
+VDD              base 1.72% (full sign-off run R17), blk 2.77% (R16)
+VSS              base 2.33% (R17), blk 3.69%, over the 3% limit (R16)
 ================ =========================================================
 
 Keep-out

@@ -252,6 +252,20 @@ channel strap at x = 101.756 um took those rails out of the worst place. R15's d
 more hold buffers than R17's, so the figures show where the drop moved,
 not a final value; sign-off's ir check on R17's final database decides.
 
+Hold repair on the global route's parasitics, probe
+===================================================
+
+The global-route stage repairs hold on placement estimates, where R17 saw
+4,214 endpoints against the 1,626 of the global route's parasitics. A
+probe ran the stage from R17's checkpoint with the hold repair on the
+global route's parasitics outside any incremental route, to be followed
+by one full route (``hg``, 3 threads, beside the detailed route). Its
+setup and design repairs ran as in R17, but the hold repair had not ended
+after about 55 minutes and was stopped. Outside an incremental route it
+is no faster than R14's was inside one; where its time went was not
+traced. Its trim also differed from R17's, since it already removed an
+unloaded buffer in its third round.
+
 The ECO's full route on R15, stopped
 ====================================
 

@@ -27,11 +27,11 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Core clock at SS, global route | 1.0 ns | base after repair: setup WNS +10.0 ps (TNS 0), hold at FF +1.8 ps (TNS 0) with 6,220 hold buffers placed on estimates (1,626 hold endpoints on the global route before repair, 4,214 on estimates); blk (R16): setup -82.0 ps, hold -172.7 ps with 8,863 hold buffers | R17 (base), R16 (blk), RTL 5cb9c17 | met on base; blk missed (flow before R17) |
 | Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps); 40 ps on the global route | base, routed and extracted (sign-off): port registers within 33.5 ps of the mean at SS (0 of 2,540 over), 25.3 at TT, 20.4 at FF; registers 359.0 to 541.1 ps at SS (182.1 ps); on the global route after the trim: -26.4 to +26.9 ps. blk, global route on the same flow: -30.5 to +41.3 ps; blk's routed tree (R16, flow before R17): up to 145.5 ps | R17 (base, sign-off and `make check_clocks`), R17 (blk, global route), R16 (blk, sign-off) | met on base; blk not yet routed on this flow |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | base: every SRAM ahead of its bank, by 7.1 to 48.3 ps on the final database; blk on R17's global route: 24.0 to 53.8 ps ahead | R17 (`make check_clocks`, global route) | met on base; blk met at the global route |
-| Lookups per cycle, workload | >= 4.0 | 4.224 on the RTL; 4.22 on the final netlist of R15 (retry share 0.00194) | `make bench`, 8886f85; sign-off gatesim, full sign-off run on R15, flow 5626c16 | met |
+| Lookups per cycle, workload | >= 4.0 | 4.224 on the RTL; 4.22 on the final netlist of R17 (retry share 0.00194) | `make bench`, 8886f85; sign-off gatesim, full sign-off run on R17 | met |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
 | Testbench runs on RTL | all pass | 12 of 12 on base and on blk | `make bench`, 5cb9c17 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | base: 26 of 30 and 19 of 20 in the full run on R15; 27 of 30 and 19 of 20 with the current bench. blk: 21 of 30 in the full run on R16; 26 of 30 and 19 of 20 with the current bench (its four survivors change nothing that the interface specifies at the ports, verification document) | full sign-off runs on R15 (base) and R16 (blk); `signoff run --only mutants` on the bench of 48bad39 (blk passes) | met on both |
-| Coverage | listed misses | 99.9% of lines, 98.7% of branches | sign-off coverage, 0462524; passes again in the full run at c2f4262 | met (5 points listed in the verification document) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | base: 27 of 30 and 19 of 20 in the full run on R17; blk: 26 of 30 and 19 of 20 with the current bench (21 of 30 in the full run on R16, before the Blk cases); its four survivors change nothing that the interface specifies at the ports (verification document) | full sign-off run on R17 (base); `signoff run --only mutants` on the bench of 48bad39 (blk) | met on both |
+| Coverage | listed misses | 99.9% of lines, 98.7% of branches | full sign-off run on R17 | met (5 points listed in the verification document) |
 | Cells, base | about 48,000 | 94,048 synthesized | P07, 5cb9c17 | missed (sizing kept at 8 banks, see specification section 4) |
 | Cells, blk | about 52,000 | 101,506 synthesized | P08, 5cb9c17 | missed (as base) |
 | Clock trees, blk | as base | final database of R16: registers 366.4 to 664.0 ps at SS (297.6 ps), port registers up to 152.0 ps from the mean, bank 2's SRAMs 66 and 69 ps after their bank (`make check_clocks`) | R16 | missed |
@@ -42,8 +42,8 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | SLVT share | <= 28% of cells | 16.0% (base), 19.1% (blk) of placed cells | `make check_floorplan`, C09 | met |
 | Keep-out, pin sides, macro orientation, chains, layers | floorplan targets; the keep-out free of the block's metal on M1 to M7 | all pass on R17's final database: no shape of the 107,868 routed nets in the keep-out or its halo, 2,824 pins on their sides, 16 chains (longest 1,131), placed utilization 52.8%; rails: at most 10.8 um between via stacks (`make check_rails`) | `make check_floorplan`, `make check_rails`, R17 final database | met |
 | Routing overflow at global route | 0 | base 0 (M2 62.3%, M3 53.3%), blk 0 (M2 65.5%), with 0.4/0.3/0.2/0.1 withheld on M2/M3/M4/M5-M7 | R17 | met |
-| Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R15's base (1,331 shift cycles, 213 s) | `make scan_shift`, R15 base | met |
-| No unknown control output after reset | none | none on the final netlist of R15's base | `make reset_sim`, R15 base | met |
+| Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R17's base (1,331 shift cycles, 267 s) | `make scan_shift`, R17 base | met |
+| No unknown control output after reset | none | none on the final netlist of R17's base | `make reset_sim`, R17 base | met |
 | SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power, full run on R08, c2f4262 | met |
 | Static IR drop | <= 3% per rail | base: VSS 2.33% (16.3 mV at a leaf clock buffer, 119.6, 102.6 um), VDD 1.72% (12.0 mV), on the grid with channel straps; blk (R16, grid before the straps): VSS 3.69% | full sign-off run on R17 (base; its ir items pass, and `signoff run --only ir` passes after the pending row was narrowed to blk), R16 (blk) | met on base; blk not yet routed on the new grid |
 | Detailed routing, ECO, GDS | no DRC marker | base: no marker after 8 passes (45,227 after the first) in 1 h 47 min at 12 threads, 42.4 GB (R15: 2 h 44 min); blk (R16): no marker after 9 passes in 3 h 32 min, 43.6 GB; sign-off's routing, drc and lvs pass on both; no ECO has a routed result (the ECO's full route ran 1 h 27 min on R15's repairs and was stopped for R17, `eco_route` in `signoff/pending`) | R17 (`runs/r17_clock_routes.rst`), R16 (`runs/r16_blk_route.rst`) | met on both revisions without an ECO; ECO missed |
@@ -106,8 +106,8 @@ Also closed since the first full pass:
   shift and reset checks, its views are written, and its outline, pins,
   macros and keep-out match base's exactly (`make compare_revisions` on
   both final databases).
-- The scan shift and reset simulations pass on R15's final base netlist,
-  and base's views are written from R15.
+- The scan shift and reset simulations pass on R17's final base netlist.
+  Base's hand-off views are still those written from R15.
 
 - Base's clock trees hold on routed wires (R17): register leaves with
   repeaters, trunks without a spacing rule, and the port-register trim on
