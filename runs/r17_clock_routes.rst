@@ -154,8 +154,8 @@ run 2,461 s at 11.3 GB (``-j 8``)::
 
 ir and clocks failed only on their pending rows: every item that measures
 passed, and sign-off asked for the rows to be removed. The rows now name
-blk alone, and ``signoff run --only ir`` with them passed (736 s); the
-clocks check was run alone the same way (see the run table).
+blk alone, and with them ``signoff run --only ir`` passed (736 s) and
+``signoff run --only clocks`` passed its 16 items (2,166 s).
 
 =================================== ======================= =======================
 Figure (sign-off, extracted)        R15                     R17

@@ -93,7 +93,7 @@ R15    base     detailed route, 1st  1,959 s                  36.7 GB
 R15    base     detailed route, all  9,857 s                  42.9 GB
 R15    base     finish, GDS          206 s                    4.1 GB
 R15    base     sign-off, -j 8       2,296 s                  --
-R15    base     ECO, one session     OOM, 1,059 s 49.0 GB
+R15    base     ECO, one session     OOM, 1,059 s             49.0 GB
 R15    base     ECO route, alone     stopped                  39.3 GB+
 R16    blk      global-route stage   2,408 s                  5.1 GB
 R16    blk      detailed route, 1st  2,889 s                  36.7 GB
@@ -113,7 +113,8 @@ R17    base     detailed route, 1st  1,234 s                  --
 R17    base     detailed route, all  6,439 s                  42.4 GB
 R17    base     finish, GDS          189 s                    4.0 GB
 R17    base     sign-off, -j 8       2,461 s                  11.3 GB
-R17    base     sign-off ir alone    736 s                    --
+R17    base     ir check alone       736 s                    --
+R17    base     clocks check alone   2,166 s                  --
 ====== ======== ==================== ======================== =============
 
 The testbench figures of the RTL are listed below.

@@ -51,7 +51,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Slew and capacitance, routed | Liberty's and the SDC's limits | base: 81 pins over the 320 ps slew limit at SS (worst 374.7 ps at a receive link's scan input), none at TT, 16 at FF (329.7 ps at scan enables), the same in both modes; no capacitance miss; clock slew at TT 59.4 ps at worst (60 ps rule, 0 of 17,037 clock pins over); blk (R16): 434 pins at SS | full sign-off runs on R17 (base) and R16 (blk) | clock slew met on base; data slew missed |
 | Final netlist against the RTL (sign-off rtl) | every output, register and SRAM input equal | every item passes on the final netlist of R17; equiv, structure and gatesim pass too | full sign-off run on R17 | met |
 | Outline and pins of both revisions | identical | `make compare_revisions` on the final databases of R17 (base) and R16 (blk): REVISIONS MATCH (2,826 pins with 2,985 shapes, 16 macros, one blockage and seven obstructions each, 0 differences); its failing case (one pin moved by a track) fails as it must | R17, CI | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | base, full run on R17 (2,461 s, 11.3 GB): **SIGNOFF FAIL**, 24 checks pass; ir and clocks failed only on their pending rows, since narrowed to blk (their items all pass, and `--only ir` then passes); open: slack (setup at SS) and electrical (data slew). blk, full run on R16: **SIGNOFF FAIL** on the flow before R17; its mutant check now passes alone (`--only mutants`). Figures in `signoff/pending` and `runs/signoff.csv` | full sign-off runs on R17 (base, flow of 1b1b967 with its global-route checkpoint mended as `runs/r17_clock_routes.rst` says) and R16 (blk) | not signed off |
+| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | base, full run on R17 (2,461 s, 11.3 GB): **SIGNOFF FAIL**, 24 checks pass; ir and clocks failed only on their pending rows, since narrowed to blk (their items all pass; `--only ir` and `--only clocks` then pass); open: slack (setup at SS) and electrical (data slew). blk, full run on R16: **SIGNOFF FAIL** on the flow before R17; its mutant check now passes alone (`--only mutants`). Figures in `signoff/pending` and `runs/signoff.csv` | full sign-off runs on R17 (base, flow of 1b1b967 with its global-route checkpoint mended as `runs/r17_clock_routes.rst` says) and R16 (blk) | not signed off |
 
 The design is **not signed off**. `signoff/pending` lists every open item
 with its reason.
