@@ -36,10 +36,10 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Cells, blk | about 52,000 | 101,506 synthesized | P08, 5cb9c17 | missed (as base) |
 | Clock trees, blk | as base | final database of R16: registers 366.4 to 664.0 ps at SS (297.6 ps), port registers up to 152.0 ps from the mean, bank 2's SRAMs 66 and 69 ps after their bank (`make check_clocks`) | R16 | missed |
 | SRAM macros | 16 | 16 | P05 | met |
-| Utilization, base | 44% | 43.7% at the floorplan, 48.2% placed | C09 (`make check_floorplan`) | met |
+| Utilization, base | 44% | 43.7% at the floorplan, 52.8% on the final database (repeaters, repair and hold buffers) | R17 (`make check_floorplan`) | met at the floorplan |
 | Utilization, blk | about 48% | 46.6% at the floorplan, 51.3% placed | C09 (`make check_floorplan`) | met |
 | Outline | 44% utilization at 1.5:1 on the base netlist of the frozen RTL | die 251.856 x 168.750 um (42,500.7 um2) from 12,887.4 um2 of standard cells in 94,048 cells (`make outline`); R08 and before were built on 250.722 x 167.940 um | synthesis of commit 5cb9c17's RTL with the flow of 7962c64 | set; P07 and P08 are placed on it |
-| SLVT share | <= 28% of cells | 16.0% (base), 19.1% (blk) of placed cells | `make check_floorplan`, C09 | met |
+| SLVT share | <= 28% of cells | base: 14.9% of the 278,405 cells of R17's final database (fill included); blk: 19.1% of placed cells (C09) | `make check_floorplan`, R17 and C09 | met |
 | Keep-out, pin sides, macro orientation, chains, layers | floorplan targets; the keep-out free of the block's metal on M1 to M7 | all pass on R17's final database: no shape of the 107,868 routed nets in the keep-out or its halo, 2,824 pins on their sides, 16 chains (longest 1,131), placed utilization 52.8%; rails: at most 10.8 um between via stacks (`make check_rails`) | `make check_floorplan`, `make check_rails`, R17 final database | met |
 | Routing overflow at global route | 0 | base 0 (M2 62.3%, M3 53.3%), blk 0 (M2 65.5%), with 0.4/0.3/0.2/0.1 withheld on M2/M3/M4/M5-M7 | R17 | met |
 | Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R17's base (1,331 shift cycles, 267 s) | `make scan_shift`, R17 base | met |
