@@ -186,9 +186,14 @@ gated result branches are among the tree's earliest registers (359.0 ps at
 SS is the earliest of all, the mean 436.7 ps), so the paths into them
 lose what the tree's spread gives away. The slew misses are scan
 inputs behind hold buffers at SS (worst 374.7 ps) and scan enables at FF
-(329.7 ps). Both are for the ECO, whose repairs were started on R17's
-routed database at the end of the session, and for a balancing that
-holds the result branches on routed wires.
+(329.7 ps). Both are for the ECO and for a balancing that holds the result
+branches on routed wires. The ECO's repairs (``flow/eco.tcl``) ran on
+R17's routed database in 4 min 46 s at 4.9 GB: on the extracted
+parasitics they found 25 slew misses (31 buffers) and the 124 setup
+endpoints, and left setup at +0.7 ps on the resizer's estimate with 60
+resized cells (48 of them a change of Vt only) and 2 clones, and no hold
+miss. Only 67 nets lost their wires, but the ECO's route, a full detailed
+route from the guides, has not run on it.
 
 The project's checks on R17's final database: ``check_floorplan``
 (placed utilization 52.8%), ``check_clocks`` and ``check_rails`` pass, and

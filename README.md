@@ -121,8 +121,10 @@ Open, in the order they will be worked:
 
 1. Setup at SS on base: -45.6 ps at 124 endpoints (TNS -1.345 ns), most at
    the banks' result registers, whose gated branches are among the
-   tree's earliest (R17). The ECO (repairs on extracted parasitics, then
-   a full route of about two hours) has no routed result yet, and the
+   tree's earliest (R17). The ECO's repairs on R17's routed database meet
+   setup on the resizer's estimate (+0.7 ps) with 60 resized cells, 2
+   clones and 31 slew buffers, touching 67 nets, but its route (a full
+   detailed route from the guides, about two hours) has not run, and the
    balancing still works on placement estimates.
 2. Data slew on base: 81 pins over 320 ps at SS (scan inputs behind hold
    buffers, worst 374.7 ps) and 16 at FF (scan enables), for the same ECO.
