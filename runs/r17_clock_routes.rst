@@ -271,6 +271,19 @@ is no faster than R14's was inside one; where its time went was not
 traced. Its trim also differed from R17's, since it already removed an
 unloaded buffer in its third round.
 
+ECO route with guides on the touched nets only, probe
+=====================================================
+
+A probe routed R17's ECO checkpoint with the guides of every net that
+still had its wires removed, so that only the 245 nets without wires (the
+67 touched by the repairs and the new ones) kept theirs (7,004 guides, 4
+threads). The router took the database without an error (no
+``DRT-0222``), read only those guides and ran pin access over the whole
+block. After 57 minutes, at about 47 GB resident, it had not reported the
+end of its first pass, and it was stopped at the end of the session.
+Whether such a route leaves the other nets' wires in place is therefore
+not known yet.
+
 The ECO's full route on R15, stopped
 ====================================
 

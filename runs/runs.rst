@@ -115,6 +115,8 @@ R17    base     finish, GDS          189 s                    4.0 GB
 R17    base     sign-off, -j 8       2,461 s                  11.3 GB
 R17    base     ir check alone       736 s                    --
 R17    base     clocks check alone   2,166 s                  --
+R17    base     ECO repairs          286 s                    4.9 GB
+R17    base     ECO route, probe     stopped after 57 min     47 GB+
 ====== ======== ==================== ======================== =============
 
 The testbench figures of the RTL are listed below.
