@@ -23,7 +23,7 @@ define sdc_matched
 	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(1) | grep -v 'STA-1111'
 endef
 
-.PHONY: all synth floorplan pdn scan place_global place cts scan_hold route_global route_detail eco eco_repair eco_vt test_eco_vt finish gds \
+.PHONY: all synth floorplan pdn scan place_global place cts scan_hold route_global route_detail eco eco_repair eco_vt test_eco_vt eco_split test_eco_split finish gds \
         check_clocks test_check_clocks views image ir_sources flow_ci check_ci outline \
         check_floorplan test_check_floorplan check_rails test_check_rails clean_flow FORCE
 .DELETE_ON_ERROR:
@@ -45,6 +45,7 @@ route_detail: $(BUILD)/5_2_route_detail.odb
 eco:          $(BUILD)/5_3_eco.odb
 eco_repair:   $(BUILD)/5_3_eco_placed.odb
 eco_vt:       $(BUILD)/5_4_eco_vt.odb
+eco_split:    $(BUILD)/5_5_eco_split.odb
 finish:       $(BUILD)/6_final.odb
 gds:          $(BUILD)/6_final.gds
 
@@ -132,21 +133,54 @@ $(BUILD)/5_2_route_detail.odb: $(BUILD)/route_detail.stamp
 # ECO round on the routed database, for the last violations: the repairs,
 # then the detailed route of the touched nets in a session of its own
 $(BUILD)/eco.stamp: $(BUILD)/5_2_route_detail.odb FORCE
-	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/eco.tcl constraints/bir_slice_func.sdc $<
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/eco_common.tcl flow/eco.tcl constraints/bir_slice_func.sdc $<
 
 $(BUILD)/5_3_eco_placed.odb: $(BUILD)/eco.stamp
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 
 $(BUILD)/eco_route.stamp: $(BUILD)/5_3_eco_placed.odb FORCE
-	@STAMP_EXTRA="end_iter=$(ROUTE_END_ITER)" flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/eco_route.tcl $<
+	@STAMP_EXTRA="end_iter=$(ROUTE_END_ITER)" flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/eco_common.tcl flow/eco_route.tcl $<
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco_route.stamp
 	flock build/heavy.lock $(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl
 
-# The last setup misses of the routed ECO, by threshold-voltage swaps that
-# leave every wire in place
-$(BUILD)/eco_vt.stamp: $(BUILD)/5_3_eco.odb FORCE
-	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl constraints/bir_slice_func.sdc $<
+# Slew misses of the detailed route: one buffer a net, placed, then the
+# block routed again from its guides (eco_split.tcl and eco_split_apply.tcl
+# say why). ECO_SPLIT_INPUT=5_3_eco.odb starts from the routed ECO of
+# eco.tcl and eco_route.tcl instead, which routes the block in full as well
+# (R18: setup -21.9 ps after it); ECO_SPLIT_ROUTE=incremental keeps the
+# other nets' wires.
+ECO_SPLIT_INPUT ?= 5_2_route_detail.odb
+ECO_SPLIT_ROUTE ?= full
+export ECO_SPLIT_INPUT ECO_SPLIT_ROUTE
+$(BUILD)/eco_split.stamp: $(BUILD)/$(ECO_SPLIT_INPUT) FORCE
+	@STAMP_EXTRA="end_iter=$(ROUTE_END_ITER) route=$(ECO_SPLIT_ROUTE)" flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl \
+	    flow/eco_common.tcl flow/eco_split.tcl flow/eco_split_apply.tcl constraints/bir_slice_func.sdc $<
+
+$(BUILD)/5_5_eco_split.odb: $(BUILD)/eco_split.stamp
+	$(OPENROAD) -log $(LOGS)/eco_split.log flow/eco_split.tcl
+	flock build/heavy.lock $(OPENROAD) -log $(LOGS)/eco_split_apply.log flow/eco_split_apply.tcl
+
+# The stage's own check fails on an edit whose load pins are not on the net
+# that it names (tests/cases/eco_split_wrong_net.txt)
+test_eco_split: $(BUILD)/$(ECO_SPLIT_INPUT)
+	@rm -rf $(BUILD)/test_eco_split && mkdir -p $(BUILD)/test_eco_split/reports
+	@ln -s $(abspath $(BUILD)/$(ECO_SPLIT_INPUT)) $(BUILD)/test_eco_split/$(ECO_SPLIT_INPUT)
+	@cp tests/cases/eco_split_wrong_net.txt $(BUILD)/test_eco_split/5_5_eco_split_edits.txt
+	@if FLOW_BUILD=$(BUILD)/test_eco_split \
+	    $(OPENROAD) -log $(BUILD)/test_eco_split/eco_split_apply.log flow/eco_split_apply.tcl; then \
+	    echo "eco_split_apply took an edit on the wrong net"; exit 1; \
+	else \
+	    grep -q 'is not on' $(BUILD)/test_eco_split/eco_split_apply.log && \
+	    echo "eco_split_apply stopped an edit on the wrong net, as it must"; \
+	fi
+
+# The last setup and slew misses after that route, by threshold-voltage
+# swaps that leave every wire in place
+ECO_VT_INPUT ?= 5_5_eco_split.odb
+export ECO_VT_INPUT
+$(BUILD)/eco_vt.stamp: $(BUILD)/$(ECO_VT_INPUT) FORCE
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/eco_common.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl constraints/bir_slice_func.sdc $<
 
 $(BUILD)/5_4_eco_vt.odb: $(BUILD)/eco_vt.stamp
 	$(OPENROAD) -log $(LOGS)/eco_vt.log flow/eco_vt.tcl
@@ -154,9 +188,9 @@ $(BUILD)/5_4_eco_vt.odb: $(BUILD)/eco_vt.stamp
 
 # The stage's own check fails when the repair may do more than swap: with
 # sizing up as its move it must stop on the first cell of another family
-test_eco_vt: $(BUILD)/5_3_eco.odb
+test_eco_vt: $(BUILD)/$(ECO_VT_INPUT)
 	@rm -rf $(BUILD)/test_eco_vt && mkdir -p $(BUILD)/test_eco_vt
-	@ln -s $(abspath $(BUILD)/5_3_eco.odb) $(BUILD)/test_eco_vt/5_3_eco.odb
+	@ln -s $(abspath $(BUILD)/$(ECO_VT_INPUT)) $(BUILD)/test_eco_vt/$(ECO_VT_INPUT)
 	@if ECO_VT_SWAP=sizeup FLOW_BUILD=$(BUILD)/test_eco_vt \
 	    $(OPENROAD) -log $(BUILD)/test_eco_vt/eco_vt.log flow/eco_vt.tcl; then \
 	    echo "eco_vt passed a repair that sized cells up"; exit 1; \

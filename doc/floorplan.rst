@@ -428,9 +428,10 @@ Stage            Script                     Checkpoint and content
 scan hold        ``flow/scan_hold.tcl``     ``5_0_scan_hold.odb``, hold buffers at shift inputs
 global route     ``flow/route_global.tcl``  ``5_1_route_global.odb``, no overflow, setup repair
 detailed route   ``flow/route_detail.tcl``  ``5_2_route_detail.odb``, DRC report of the router
-ECO repairs      ``flow/eco.tcl``           ``5_3_eco_placed.odb``, slew, setup and hold on extraction
-ECO route        ``flow/eco_route.tcl``     ``5_3_eco.odb``, the block routed again from the guides
+slew ECO         ``flow/eco_split.tcl``     ``5_5_eco_split.odb``, a buffer on each slew miss, routed again
 Vt-swap ECO      ``flow/eco_vt.tcl``        ``5_4_eco_vt.odb``, slew and setup by Vt swaps, wires kept
+ECO repairs      ``flow/eco.tcl``           ``5_3_eco_placed.odb`` (optional), slew, setup and hold
+ECO route        ``flow/eco_route.tcl``     ``5_3_eco.odb`` (optional), the repairs routed
 finish           ``flow/finish.tcl``        ``6_final.odb``, fill, netlist, SPEF, final timing
 GDS              ``flow/gds.sh``            ``6_final.gds``, streamed by KLayout
 ================ ========================== ====================================================
@@ -439,18 +440,25 @@ Global routing stops on overflow, so detailed routing starts only on a
 design that fits. It withholds 0.50 of M2's capacity, 0.40 of M3's and 0.20
 above, which moves wires off the layers where the cells' pins are reached
 (run R03). The detailed router runs to at most 64 iterations on 12
-threads. The ECO repairs estimate from placement only the nets that they
-change, over the extraction of the rest, and remove the routed wires of
-every net whose pins they change or move; the ECO route then routes the
-whole block again from the guides (R18: 1 h 42 min, 42.2 GB), since this
-router does not take the remaining wires as routed. The Vt-swap ECO swaps
-the drivers of slew misses and the cells of setup paths under a 5 ps
-margin to their SLVT variant, which has the same size, pins and routing
-shapes in this library, so no wire changes; it undoes a swap that leaves a
-hold miss and fails on any other change. It never starts the global
-router, whose incremental route took the wires of 95 nets in R18. Run
-alone on a detailed route (``ECO_VT_INPUT=5_2_route_detail.odb``), it
-closed R17's setup from -45.6 to +5.4 ps with 528 swaps (R19). ASAP7's technology LEF has no
+threads. Two ECO stages follow it. The slew ECO buffers each net with a
+pin within 2.5% of the 320 ps slew limit on the flow's extraction: the
+loads farther from the driver than half of the farthest one move to a new
+buffer halfway between the driver and their centroid, legalized with every
+other cell locked; the block is then routed again from its guides (R22).
+Routing only the changed nets, with the other nets' wires kept and their
+guides removed, left 1,378 markers (1,370 of them M1 and M2 spacing) after the router's
+second pass on R20's database (R21), so the full route is the default. The
+Vt-swap ECO then swaps the drivers of slew misses and the cells of setup
+paths under a 5 ps margin to their SLVT variant, which has the same size,
+pins and routing shapes in this library, so no wire changes; it undoes a
+swap that leaves a hold miss and fails on any other change. It never
+starts the global router, whose incremental route took the wires of 95
+nets in R18. Run alone on a detailed route, it closed R17's setup from
+-45.6 to +5.4 ps with 528 swaps (R19). The older ECO repairs (slew, setup
+and hold by the resizer on the extraction, ``flow/eco.tcl``) and their
+full route (``flow/eco_route.tcl``, R18: 1 h 42 min, 42.2 GB, setup
+-21.9 ps after it) remain as an optional input of the slew ECO
+(``ECO_SPLIT_INPUT=5_3_eco.odb``). ASAP7's technology LEF has no
 antenna rules, so no antenna repair runs and ``check_antennas`` has nothing to judge. The SRAMs have no layout
 of their own and stream as empty cells. Fill uses the FILLER and DECAP cells
 of the LVT library.

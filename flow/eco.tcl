@@ -16,6 +16,7 @@
 # the route has a session of its own (eco_route.tcl), where the repairs'
 # memory is free. It is a full detailed route: eco_route.tcl says why.
 source flow/late.tcl
+source flow/eco_common.tcl
 # ECO_INPUT names a routed ECO database for a further round
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route_detail.odb"}]
 load_routed_stage $build/$eco_input
@@ -49,22 +50,6 @@ set eco_setup_margin 10
 set eco_hold_margin  5
 set eco_electrical_margin 10
 
-# Pins and places of every signal net, to find the nets that the repair
-# touches. Their routed wires are removed, since the router keeps the wires
-# of a net whose pins have moved.
-proc net_signatures {} {
-    set signatures {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set items {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
-        }
-        dict set signatures [$net getName] [lsort $items]
-    }
-    return $signatures
-}
 proc cell_masters {} {
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {

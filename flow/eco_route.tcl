@@ -9,10 +9,14 @@
 # runs/r16_blk_route.rst). So every signal net loses its wires first, and
 # the router takes the whole block from the guides, like the main route.
 source flow/late.tcl
+source flow/eco_common.tcl
 load_routed_stage $build/5_3_eco_placed.odb
 
-# Without a net that lost its wires (an ECO of swaps alone), the routed
-# wires all stand, and the database is taken as it is
+# Every net keeps its wires only after an ECO of in-place swaps. Its
+# checkpoint was written after an extraction, which rewrites wire ends and
+# vias (R19), so it cannot be taken as routed: the stage stops, and such an
+# ECO belongs in the Vt-swap stage (eco_vt.tcl), which writes no database
+# after its extraction.
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -20,23 +24,12 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 if {!$unrouted} {
-    puts "eco_route: every signal net has its wires; no route needed"
-    write_db $build/5_3_eco.odb
-    read_extracted_parasitics $build/5_3_eco.spef
-    report_stage_timing eco
-    return
+    puts "eco_route: every signal net has its wires; the checkpoint was written after an extraction and is not taken as routed"
+    exit 1
 }
 puts "eco_route: $unrouted signal nets without wires"
 
-set cleared 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-    }
-}
+set cleared [remove_signal_wires]
 puts "eco_route: routed wires of $cleared signal nets removed"
 
 # Pinned like the main route, so that the round repeats

@@ -15,7 +15,8 @@
 # still over the slew limit in the flow's view, all behind SLVT drivers
 # (R18). Those need a buffer or a larger cell, that is the ECO route.
 source flow/late.tcl
-set eco_vt_input [expr {[info exists ::env(ECO_VT_INPUT)] ? $::env(ECO_VT_INPUT) : "5_3_eco.odb"}]
+source flow/eco_common.tcl
+set eco_vt_input [expr {[info exists ::env(ECO_VT_INPUT)] ? $::env(ECO_VT_INPUT) : "5_5_eco_split.odb"}]
 # Loaded without routing layers, so that the global router never starts:
 # inside an incremental global route the swaps cost 95 nets their routed
 # wires (R18, sign-off's routing check: 95 opens), and outside one the
@@ -47,16 +48,6 @@ set nets_before [llength [$block getNets]]
 # its cell, if it has one and is not SLVT already, and keeps it if no hold
 # path through it then misses. Sign-off's slew limit is the library's
 # (320 ps); the flow's timer has the SS and FF corners.
-proc slew_violators {} {
-    with_output_to_variable text { report_check_types -max_slew -violators }
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-            dict set pins $name 1
-        }
-    }
-    return [dict keys $pins]
-}
 proc fastest_variant {master} {
     if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> family vt]} { return "" }
     set cell [get_lib_cells -quiet */${family}_ASAP7_75t_SL]

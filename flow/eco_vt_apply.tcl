@@ -7,7 +7,7 @@
 # another threshold voltage) and find its instance at the master that the
 # list names; otherwise the stage fails.
 source flow/late.tcl
-set eco_vt_input [expr {[info exists ::env(ECO_VT_INPUT)] ? $::env(ECO_VT_INPUT) : "5_3_eco.odb"}]
+set eco_vt_input [expr {[info exists ::env(ECO_VT_INPUT)] ? $::env(ECO_VT_INPUT) : "5_5_eco_split.odb"}]
 read_db $build/$eco_vt_input
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,0 +1,149 @@
+# ============================================================================
+# eco_split.tcl    slew repair by load splitting on the routed database
+# ============================================================================
+# The slew misses of the detailed route, each mended by a buffer. A swap to
+# SLVT cannot mend them all: R20's last twelve had SLVT drivers, and the
+# output slew of a large buffer hardly follows its input slew (swapping the
+# five BUFx24 stages ahead of the scan enables' last repeater to SLVT took
+# 0.02 ps off their 326.4 ps at FF). Each net over the margin gets one
+# buffer: the loads farther from the driver than half of the farthest one
+# move to it, and it stands halfway between the driver and their centroid,
+# so that a long wire to a few far loads (a scan hop) and a wide fan of
+# loads (a scan enable) are both cut in two. The Vt-swap stage (eco_vt.tcl)
+# follows and takes the setup misses of the new route.
+#
+# This session reads the extraction and decides; it writes no database,
+# since a database written after an extraction in the same session loses
+# wire ends and vias (R19). eco_split_apply.tcl makes the same insertions on
+# the routed database in a session of its own, and routes them.
+source flow/late.tcl
+source flow/eco_common.tcl
+set eco_split_input [expr {[info exists ::env(ECO_SPLIT_INPUT)] ? $::env(ECO_SPLIT_INPUT) : "5_2_route_detail.odb"}]
+load_late_stage $build/$eco_split_input
+set ::clock_tree_built 1
+read_sdc constraints/bir_slice_func.sdc
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Both modes: scan_en and test_mode free, so that the scan enables and the
+# shift paths have slews (the misses of R20 are the same in both modes)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Placement estimates first, so that the nets that the insertions make are
+# estimated; the SPEF then replaces every routed net's estimate
+estimate_parasitics -placement
+read_extracted_parasitics $build/5_5_eco_split_before.spef
+
+# The library's limit is 320 ps. The flow's extraction and sign-off's
+# differ by a few ps (R20: the same 12 pins over the limit in both), and
+# the new nets are estimated from placement until they are routed, so pins
+# are repaired from 2.5% under it. At 5% under it R20 had 157 pins over,
+# against the 12 that sign-off finds over the limit itself.
+set eco_split_library_slew 320.0
+set eco_split_margin 0.025
+set eco_split_slew [expr {$eco_split_library_slew * (1.0 - $eco_split_margin)}]
+
+# Pin places from the database, in microns
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+proc sta_pin_name {iterm} {
+    return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+set violators [slew_violators $eco_split_slew]
+puts "eco_split: [llength $violators] pins over [format %.0f $eco_split_slew] ps before"
+set nets {}
+foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    dict lappend nets [get_full_name $net] $name
+}
+
+set edits {}
+set index 0
+dict for {net_name pins} $nets {
+    set net [sta::sta_to_db_net [get_nets $net_name]]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] < 1} {
+        puts "eco_split: net $net_name has no cell driver or no load; left as it is"
+        continue
+    }
+    lassign [iterm_xy $driver] xd yd
+    set distances {}
+    set far 0.0
+    foreach iterm $loads {
+        lassign [iterm_xy $iterm] x y
+        set distance [expr {abs($x - $xd) + abs($y - $yd)}]
+        dict set distances $iterm $distance
+        if {$distance > $far} { set far $distance }
+    }
+    set moved {}
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $loads {
+        if {[dict get $distances $iterm] > 0.5 * $far} {
+            lappend moved $iterm
+            lassign [iterm_xy $iterm] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+    }
+    set count [llength $moved]
+    set x [expr {($xd + $sx / $count) / 2.0}]
+    set y [expr {($yd + $sy / $count) / 2.0}]
+    set master [expr {$count <= 8 ? "BUFx4f_ASAP7_75t_SL" : ($count <= 24 ? "BUFx12f_ASAP7_75t_SL" : "BUFx24_ASAP7_75t_SL")}]
+    # Base names: the resizer appends a number to each
+    set buffer "eco_split_${index}_buf"
+    set new_net "eco_split_${index}_net"
+    incr index
+    set load_pins [lmap iterm $moved { sta_pin_name $iterm }]
+    puts [format "eco_split: %s (%d loads, %.1f um to the farthest): %s at (%.2f, %.2f) takes %d loads" \
+        $net_name [llength $loads] $far $master $x $y $count]
+    insert_buffer -buffer_cell $master -load_pins [get_pins $load_pins] -location [list $x $y] \
+        -buffer_name $buffer -net_name $new_net
+    set made [get_full_name [get_cells ${buffer}*]]
+    puts "eco_split:   inserted $made"
+    lappend edits [list $buffer $master $x $y $net_name $load_pins $made]
+}
+
+# The insertions as this session's timer sees them: new nets estimated from
+# placement, the rest extracted
+set left [slew_violators $eco_split_library_slew]
+set left_margin [slew_violators $eco_split_slew]
+puts "eco_split: [llength $edits] buffers; [llength $left_margin] pins over [format %.0f $eco_split_slew] ps and [llength $left] over [format %.0f $eco_split_library_slew] ps after"
+set_max_transition $eco_split_library_slew [current_design]
+foreach edit $edits {
+    lassign $edit buffer master x y net_name load_pins made
+    foreach pin [list $made/A [lindex $load_pins 0]] {
+        set sta_pin [get_pins $pin]
+        puts [format "eco_split:   %s slew %.1f ps" $pin \
+            [expr {max([get_property $sta_pin slew_max_rise], [get_property $sta_pin slew_max_fall])}]]
+    }
+}
+# Timing in functional mode, as the other stages report it
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_stage_timing eco_split_estimate
+
+set handle [open $build/5_5_eco_split_edits.txt w]
+puts $handle "# eco_split.tcl: buffer master x_um y_um net load_pins, written from [file tail $eco_split_input]"
+foreach edit $edits { puts $handle [lrange $edit 0 5] }
+close $handle
+if {[llength $left]} {
+    puts "eco_split: pins still over the library's limit in this session's estimate: [lrange $left 0 9]"
+}

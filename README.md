@@ -174,7 +174,7 @@ the models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make views VARIANT=...` | hand-off views of one revision: GDS, LEF abstract with the keep-out left open, Liberty and SPEF at SS, TT and FF (each corner in a session of its own), netlist, SDC of each mode (Integration Notes); built from R20's base in 10 min 8 s at 2.7 GB (its stages run by hand, since R20 is R17's route) |
 | `make compare_revisions` | compares the final databases of base and blk (die, core, every pin's layer and shape, macros, keep-out) and fails on any difference; `make test_compare_revisions` runs its failing case (one pin moved by a track) |
 | `make image` | picture of the routed block (`reports/final.png`) |
-| `make eco_repair`, `make eco`, `make eco_vt` | the ECO stages on the routed database: `flow/eco.tcl` repairs on the extraction, with placement estimates for the nets that it changes (`5_3_eco_placed.odb`; `ECO_INPUT` names a routed ECO database for another round); `flow/eco_route.tcl` routes the block again from the guides, since this router does not keep routed nets beside an incremental route's guides; `flow/eco_vt.tcl` swaps slew drivers and setup-path cells to their SLVT variant, which leaves every wire valid, and writes the swaps, which `flow/eco_vt_apply.tcl` makes on the router's database (`5_4_eco_vt.odb`, the default input of `make finish`; `ECO_VT_INPUT=5_2_route_detail.odb` takes the detailed route without the routed ECO). `make test_eco_vt` is the failing case of the Vt stage's own check (a swap to a larger cell must stop it) |
+| `make eco_split`, `make eco_vt`, `make eco_repair`, `make eco` | the ECO stages on the routed database, in this order after `make route_detail`: `flow/eco_split.tcl` finds the nets with a pin within 2.5% of the slew limit on the extraction and decides one buffer for each, and `flow/eco_split_apply.tcl` inserts them, legalizes them with every other cell locked and routes the block again from its guides (`5_5_eco_split.odb`; `ECO_SPLIT_ROUTE=incremental` routes only the changed nets, which left router markers in R21); `flow/eco_vt.tcl` then swaps slew drivers and setup-path cells to their SLVT variant, which leaves every wire valid, and writes the swaps, which `flow/eco_vt_apply.tcl` makes on the router's database (`5_4_eco_vt.odb`, the default input of `make finish`). `flow/eco.tcl` and `flow/eco_route.tcl` (resizer repairs on the extraction, then a full route, `5_3_eco.odb`) are optional: `ECO_SPLIT_INPUT=5_3_eco.odb` starts the slew ECO from them. `make test_eco_vt` and `make test_eco_split` are the failing cases of the two stages' own checks (a swap to a larger cell, an edit whose load pin is on another net) |
 | `python3 scripts/structure_allow.py > signoff/structure_allow.toml` | regenerates the structure check's list of header and AHB bits that the interface leaves constant or unread |
 | `make route_detail ROUTE_END_ITER=1` | the detailed route, stopped after the router's second pass (default: 64 passes) |
 | `make check_floorplan`, `make check_clocks`, `make check_rails`, `make scan_shift`, `make reset_sim` | the project's checks of the floorplan (utilization, keep-out free of cells, pins, straps and routed wires, pin sides, macros, chains, layers, SLVT share; `CHECK_ODB` names another database), the clock trees, the power grid's rail via stacks and the final netlist; `make test_check_floorplan`, `test_check_clocks`, `test_check_rails`, `test_scan_shift`, `test_reset_sim` run their failing cases |
