@@ -440,11 +440,13 @@ Global routing stops on overflow, so detailed routing starts only on a
 design that fits. It withholds 0.50 of M2's capacity, 0.40 of M3's and 0.20
 above, which moves wires off the layers where the cells' pins are reached
 (run R03). The detailed router runs to at most 64 iterations on 12
-threads. Two ECO stages follow it. The slew ECO buffers each net with a
-pin within 2.5% of the 320 ps slew limit on the flow's extraction: the
+threads. Two ECO stages follow it. The slew ECO buffers each net whose
+worst load slew on the flow's extraction is over 220 ps with 16 loads or
+more, or over 285 ps with fewer: the full route that follows moved those
+slews by up to +90.4 and +35.3 ps in R22, against the 320 ps limit. The
 loads farther from the driver than half of the farthest one move to a new
 buffer halfway between the driver and their centroid, legalized with every
-other cell locked; the block is then routed again from its guides (R22).
+other cell locked; the block is then routed again from its guides.
 Routing only the changed nets, with the other nets' wires kept and their
 guides removed, left 1,378 markers (1,370 of them M1 and M2 spacing) after the router's
 second pass on R20's database (R21), so the full route is the default. The

@@ -35,15 +35,22 @@ unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 read_extracted_parasitics $build/5_5_eco_split_before.spef
 
-# The library's limit is 320 ps. The flow's extraction and sign-off's
-# differ by a few ps (R20: the same 12 pins over the limit in both), and
-# the new nets are estimated from placement until they are routed, so pins
-# are repaired from 2.5% under it. At 5% under it R20 had 157 pins over,
-# against the 12 that sign-off finds over the limit itself.
+# The library's limit is 320 ps. The block is routed again after the
+# insertions, and that route moves every net's slew. From R22's first round
+# (buffers on pins within 2.5% of the limit, then the full route) to its
+# route's extraction, the worst load slew of each net moved by up to
+# +90.4 ps on nets of 16 loads or more (the scan-enable repeater nets, 50
+# to 95 loads: one went from 252.7 to 343.1 ps) and by up to +35.3 ps on
+# the others. So a net of 16 loads or more is split from 220 ps, and any
+# other net from 285 ps.
 set eco_split_library_slew 320.0
-set eco_split_margin 0.025
-set eco_split_slew [expr {$eco_split_library_slew * (1.0 - $eco_split_margin)}]
+set eco_split_wide_fanout 16
+set eco_split_wide_slew 220.0
+set eco_split_slew 285.0
 
+proc net_loads {net} {
+    return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+}
 # Pin places from the database, in microns
 proc iterm_xy {iterm} {
     lassign [$iterm getAvgXY] ok x y
@@ -59,16 +66,21 @@ proc sta_pin_name {iterm} {
     return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
 
-set violators [slew_violators $eco_split_slew]
-puts "eco_split: [llength $violators] pins over [format %.0f $eco_split_slew] ps before"
+set narrow [slew_violators $eco_split_slew]
+set wide [slew_violators $eco_split_wide_slew]
+puts "eco_split: [llength $narrow] pins over [format %.0f $eco_split_slew] ps and [llength $wide] over [format %.0f $eco_split_wide_slew] ps before"
 set nets {}
-foreach name $violators {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} continue
-    dict lappend nets [get_full_name $net] $name
+foreach {list all_nets} [list $narrow 1 $wide 0] {
+    foreach name $list {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        if {!$all_nets && [net_loads $net] < $eco_split_wide_fanout} continue
+        dict lappend nets [get_full_name $net] $name
+    }
 }
+puts "eco_split: [dict size $nets] nets to split"
 
 set edits {}
 set index 0
@@ -125,7 +137,12 @@ dict for {net_name pins} $nets {
 # placement, the rest extracted
 set left [slew_violators $eco_split_library_slew]
 set left_margin [slew_violators $eco_split_slew]
-puts "eco_split: [llength $edits] buffers; [llength $left_margin] pins over [format %.0f $eco_split_slew] ps and [llength $left] over [format %.0f $eco_split_library_slew] ps after"
+set left_wide 0
+foreach name [slew_violators $eco_split_wide_slew] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {[llength $net] && [net_loads $net] >= $eco_split_wide_fanout} { incr left_wide }
+}
+puts "eco_split: [llength $edits] buffers; after them [llength $left] pins over [format %.0f $eco_split_library_slew] ps, [llength $left_margin] over [format %.0f $eco_split_slew] ps, $left_wide on nets of $eco_split_wide_fanout loads or more over [format %.0f $eco_split_wide_slew] ps"
 set_max_transition $eco_split_library_slew [current_design]
 foreach edit $edits {
     lassign $edit buffer master x y net_name load_pins made

@@ -19,6 +19,7 @@
 # The stage fails if a net is left without wires or the router ends with
 # markers.
 source flow/late.tcl
+source flow/eco_common.tcl
 set eco_split_input [expr {[info exists ::env(ECO_SPLIT_INPUT)] ? $::env(ECO_SPLIT_INPUT) : "5_2_route_detail.odb"}]
 set eco_split_route [expr {[info exists ::env(ECO_SPLIT_ROUTE)] ? $::env(ECO_SPLIT_ROUTE) : "full"}]
 if {$eco_split_route ni {full incremental}} {
@@ -30,19 +31,6 @@ set block [ord::get_db_block]
 set_route_adjustments
 set_dont_use $dont_use
 
-proc net_signatures {} {
-    set signatures {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set items {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
-        }
-        dict set signatures [$net getName] [lsort $items]
-    }
-    return $signatures
-}
 set signatures_before [net_signatures]
 set placed_before {}
 foreach inst [$block getInsts] {
@@ -117,15 +105,7 @@ if {$eco_split_route eq "incremental"} {
         exit 1
     }
 } else {
-    set cleared 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-        }
-    }
+    set cleared [remove_signal_wires]
     puts "eco_split_apply: routed wires of $cleared more signal nets removed; the block is routed again from its guides"
 }
 

@@ -95,3 +95,58 @@ output port buffers, a clock gate's enable, three data nets of 7 to 14
 loads), 0 pins over 312 ps afterwards on the stage's view, setup -45.6 ps
 (as before) and hold +5.8 ps on that view. Legalizing moved the new cells
 17.4 um at most (64.5 um in all). 60 nets had changed pins.
+
+The route (12 threads) ended with no marker after 8 passes (45,146,
+8,092, 6,239, 277, 40, 21, 21, 0) in 1 h 32 min 37 s of routing, 1 h 34 min
+13 s for the stage, at 43.4 GB. On its extraction setup was -40.3 ps and
+hold +5.3 ps; the Vt-swap ECO then swapped 2 slew drivers and 457 cells of
+setup paths (4 min 39 s, 5.1 GB): setup +5.5 ps, hold +5.3 ps on the
+flow's view.
+
+But 55 pins were over the slew limit after the route, all of them scan
+enables or the input of a scan-enable repeater (``wire21457/A``): receive
+link 7's ``pin_header`` registers up to 343.1 ps, and the others (receive
+link 6, transmit links 6 and 7, bank 0's result registers) from 320.4 to
+337.0 ps, in the flow's view at SS and FF. The route had moved the worst load slew of each net, between
+R17's route and R22's (827 nets over 200 ps in both):
+
+======================== ====== ================== ==============
+Nets                     Count  Largest increase   Mean change
+======================== ====== ================== ==============
+16 loads or more         287    +90.4 ps           +0.3 ps
+fewer than 16 loads      540    +35.3 ps           -1.9 ps
+======================== ====== ================== ==============
+
+The largest was a scan-enable net of 91 loads, from 252.7 to 343.1 ps. A
+margin of 2.5% cannot cover that; the repeater nets of the scan enable (50
+to 95 loads, a BUFx24 each) sit at 250 to 330 ps on R17's route, and
+whichever of them the new route lengthens goes over. R22 was not signed
+off: its finish stage, run by hand without ``FINISH_INPUT``, took the
+detailed route (``5_2_route_detail.odb``) instead of the ECO's database,
+and that sign-off run was stopped.
+
+R23: thresholds from R22's drift
+================================
+
+``eco_split.tcl`` now splits every net of 16 loads or more whose worst
+load slew is over 220 ps (320 ps less the 90.4 ps drift, rounded down),
+and every other net over 285 ps (320 less 35.3). On R17's route that is
+183 nets of 16 loads or more and 61 others, 244 buffers (0 pins over
+220 and 285 ps respectively on the stage's view; setup -44.7 ps and hold
++5.8 ps on it).
+
+blk: the global route on the current flow
+=========================================
+
+blk's global-route stage ran on the committed flow (``make VARIANT=blk
+route_global``, 8 threads, 56 min 55 s, 5.9 GB) from its R17 clock trees.
+It gave the figures of probe R18p exactly: 1,550 hold endpoints before
+repair and 9,277 hold buffers, then setup -13.4 ps (TNS -87.8 ps) and hold
++12.3 ps, no overflow. Port registers are within -30.5/+41.3 ps of the
+mean at SS and -19.5/+26.8 ps at FF (limit 50 ps), and every SRAM is
+clocked 24.0 to 53.7 ps ahead of its bank. 15 clock nets are routed over
+three times their HPWL (up to 4.37 times, 164 um for 38 um), against none
+on base: they cross the macro pair of banks 3 and 4, where M6 alone
+carries horizontal wires (R18 record). Its detailed route has not run:
+one detailed route at a time fits in the machine's memory, and the
+slew ECO of base took the machine.

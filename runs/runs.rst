@@ -60,6 +60,10 @@ R18    5cb9c17      base      ECO Vt swap +5.4*     0*        +6.1*   --        
 R18p   5cb9c17      blk       global rt   -13.4     -88       +12.3   0          --      13,763 syn   ``r18_eco.rst``
 R19    5cb9c17      base      ECO Vt swap +5.4      0         +5.8    --         25,830  12,887 syn   ``r18_eco.rst``
 R20    5cb9c17      base      ECO Vt swap +5.4      0         +4.6    --         0       12,887 syn   ``r18_eco.rst``
+R21    5cb9c17      base      ECO route   --        --        --      --         1,378*  12,887 syn   ``r21_eco_split.rst``
+R22    5cb9c17      base      ECO route   -40.3     -1,326    +5.3    --         0       12,887 syn   ``r21_eco_split.rst``
+R22    5cb9c17      base      ECO Vt swap +5.5      0         +5.3    --         --      12,887 syn   ``r21_eco_split.rst``
+R22    5cb9c17      blk       global rt   -13.4     -88       +12.3   0          --      13,763 syn   ``r21_eco_split.rst``
 ====== ============ ========= =========== ========= ========= ======= ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
@@ -67,7 +71,8 @@ be repeated from the repository. From P05 on, the commit is that of the RTL,
 and the flow scripts are those of the commit that adds the run's record.
 Hold is at FF. "syn" marks the standard-cell area of synthesis. "*" marks
 the router's markers after its first pass, in a route that did not finish,
-and the last timing of a stage that was stopped. In R18's Vt-swap row it marks
+and the last timing of a stage that was stopped (R21: the router's markers
+after its second pass, when it was stopped). In R18's Vt-swap row it marks
 the stage's own figures on a database whose swaps had cost 95 nets their
 wires (95 opens at sign-off). R19's DRC figure is the count of the sign-off
 deck's V1 enclosure markers on a database written after an extraction. From C09 on, hold is repaired
@@ -133,6 +138,11 @@ R18p   blk      global-route stage   3,196 s                  6.0 GB
 R19    base     Vt-swap ECO          276 s                    5.1 GB
 R20    base     sign-off, -j 10      2,265 s                  13.3 GB
 R20    base     views, 3 corners     608 s                    2.7 GB
+R21    base     slew ECO route, inc. stopped after 2,304 s       45.0 GB
+R22    base     slew ECO decisions   168 s                    3.9 GB
+R22    base     slew ECO route, full 5,653 s                  43.4 GB
+R22    base     Vt-swap ECO          279 s                    5.1 GB
+R22    blk      global-route stage   3,415 s                  5.9 GB
 ====== ======== ==================== ======================== =============
 
 The testbench figures of the RTL are listed below.

@@ -46,9 +46,9 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | No unknown control output after reset | none | none on the final netlist of R17's base | `make reset_sim`, R17 base | met |
 | SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power, full run on R08, c2f4262 | met |
 | Static IR drop | <= 3% per rail | base: VSS 2.33% (16.3 mV at a leaf clock buffer, 119.6, 102.6 um), VDD 1.72% (12.0 mV), on the grid with channel straps; blk (R16, grid before the straps): VSS 3.69% | full sign-off run on R17 (base; its ir items pass, and `signoff run --only ir` passes after the pending row was narrowed to blk), R16 (blk) | met on base; blk not yet routed on the new grid |
-| Detailed routing, ECO, GDS | no DRC marker | base: R17's route (no marker after 8 passes, 45,227 after the first, 1 h 47 min at 12 threads, 42.4 GB) with the Vt-swap ECO, which changes no wire; sign-off's routing, drc and lvs pass on R20. The routed ECO (R18: the block routed again from the guides, no marker after 8 passes in 1 h 42 min, 42.2 GB) came back at setup -21.9 ps and is not in the hand-off. blk (R16): no marker after 9 passes in 3 h 32 min, 43.6 GB | R20, R18 (`runs/r18_eco.rst`), R17, R16 | met on both revisions |
+| Detailed routing, ECO, GDS | no DRC marker | base: R17's route (no marker after 8 passes, 45,227 after the first, 1 h 47 min at 12 threads, 42.4 GB) with the Vt-swap ECO, which changes no wire; sign-off's routing, drc and lvs pass on R20. The routed ECO (R18: the block routed again from the guides, no marker after 8 passes in 1 h 42 min, 42.2 GB) came back at setup -21.9 ps and is not in the hand-off. The slew ECO's full route (R22: 30 buffers on R17's route, no marker after 8 passes in 1 h 34 min, 43.4 GB); routing only its changed nets (R21) kept 1,378 markers after two passes and was stopped. blk (R16): no marker after 9 passes in 3 h 32 min, 43.6 GB | R20, R22 and R21 (`runs/r21_eco_split.rst`), R18 (`runs/r18_eco.rst`), R17, R16 | met on both revisions (R21 stopped) |
 | Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | base: setup +5.4 ps at SS, +174.8 at TT, +244.9 at FF; hold +4.6 ps at FF, +15.2 at TT, +14.0 at SS, met in both modes (R17's route with 528 cells swapped to SLVT, no wire changed; R17 alone: setup -45.6 ps); blk (R16, flow before R17): setup -94.0 ps, hold -114.0 ps at FF | full sign-off run on R20 (base, flow of c464ab6), R16 (blk) | met on base; blk missed |
-| Slew and capacitance, routed | Liberty's and the SDC's limits | base: 1 pin over the 320 ps slew limit at SS (326.6 ps, a scan input of receive link 3), none at TT, 11 at FF (326.4 ps, scan enables of receive link 13 and transmit link 11), the same in both modes, all behind SLVT drivers; no capacitance miss; clock slew at TT 59.4 ps at worst (60 ps rule, 0 of 17,037 clock pins over); blk (R16): 434 pins at SS | full sign-off run on R20 (base), R16 (blk) | clock slew met on base; data slew missed by 6.6 ps at 12 pins |
+| Slew and capacitance, routed | Liberty's and the SDC's limits | base: 1 pin over the 320 ps slew limit at SS (326.6 ps, a scan input of receive link 3), none at TT, 11 at FF (326.4 ps, scan enables of receive link 13 and transmit link 11), the same in both modes, all behind SLVT drivers; no capacitance miss; clock slew at TT 59.4 ps at worst (60 ps rule, 0 of 17,037 clock pins over). R22 (a buffer on each of 30 nets within 2.5% of the limit, then a full route): 55 scan-enable pins over the limit in the flow's view, up to 343.1 ps, since the route moved slews on nets of 16 loads or more by up to +90.4 ps; R23, with thresholds from that drift (244 buffers), is routing. blk (R16): 434 pins at SS | full sign-off run on R20 (base); the flow's extraction (R22); R16 (blk) | clock slew met on base; data slew missed by 6.6 ps at 12 pins |
 | Final netlist against the RTL (sign-off rtl) | every output, register and SRAM input equal | every item passes on the final netlist of R17; equiv, structure and gatesim pass too | full sign-off run on R17 | met |
 | Outline and pins of both revisions | identical | `make compare_revisions` on the final databases of R17 (base) and R16 (blk): REVISIONS MATCH (2,826 pins with 2,985 shapes, 16 macros, one blockage and seven obstructions each, 0 differences); its failing case (one pin moved by a track) fails as it must | R17, CI | met |
 | Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | base, full run on R20 (2,265 s, 13.3 GB, `-j 10`): **SIGNOFF OPEN**, 27 checks pass, open: electrical (12 slew pins, `signoff/pending`). R18 (routed ECO with the swaps of an incremental global route): SIGNOFF FAIL on 95 opens. blk, full run on R16: **SIGNOFF FAIL** on the flow before R17. Figures in `signoff/pending` and `runs/signoff.csv` | full sign-off runs on R20 (base) and R16 (blk) | not signed off |
@@ -124,15 +124,22 @@ Also closed since the first full pass:
 
 Open, in the order they will be worked:
 
-1. Data slew on base: 1 pin over 320 ps at SS (326.6 ps, a scan input) and
-   11 at FF (326.4 ps at worst, scan enables of receive link 13 and
-   transmit link 11), behind SLVT drivers, so they need a buffer and a
-   routed ECO (R20). R18's routed ECO (1 h 42 min) left those scan enables
-   at 413 ps and came back at setup -21.9 ps; its design repair now runs
-   with scan_en free, which has not yet been routed.
+1. Data slew on base: R20's sign-off has 1 pin over 320 ps at SS (326.6
+   ps, a scan input) and 11 at FF (326.4 ps at worst, scan enables of
+   receive link 13 and transmit link 11), behind SLVT drivers. The slew
+   ECO (`make eco_split`) buffers such nets and routes the block again:
+   R22 buffered 30 nets within 2.5% of the limit and came back with 55
+   other scan-enable pins over it (up to 343.1 ps), because the full
+   route moves the slews of the scan enables' repeater nets (50 to 95
+   loads, 250 to 330 ps on R17's route) by up to +90.4 ps. R23 splits
+   every net of 16 loads or more from 220 ps and the others from 285 ps
+   (244 buffers) and is routing. Routing only the changed nets (R21)
+   kept 1,378 router markers. The scan enables' repeaters are built at
+   the global route with 50 to 95 loads each; a tree with fewer loads per
+   repeater there would leave the ECO less to do.
 2. blk on R17's flow with the hold repair on the global route: built to
-   its global route only (probe R18p: setup -13.4 ps, hold +12.3 ps, 9,277
-   hold buffers). Its clock repeater nets across the macro pair of banks 3
+   its global route only (R22, the committed stage, with the figures of
+   probe R18p: setup -13.4 ps, hold +12.3 ps, 9,277 hold buffers). Its clock repeater nets across the macro pair of banks 3
    and 4 detour up to 4.3 times their HPWL where M6 alone carries the
    horizontal wires (`runs/r18_eco.rst`). Its routed database and sign-off
    are still R16's.
@@ -174,7 +181,7 @@ the models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make views VARIANT=...` | hand-off views of one revision: GDS, LEF abstract with the keep-out left open, Liberty and SPEF at SS, TT and FF (each corner in a session of its own), netlist, SDC of each mode (Integration Notes); built from R20's base in 10 min 8 s at 2.7 GB (its stages run by hand, since R20 is R17's route) |
 | `make compare_revisions` | compares the final databases of base and blk (die, core, every pin's layer and shape, macros, keep-out) and fails on any difference; `make test_compare_revisions` runs its failing case (one pin moved by a track) |
 | `make image` | picture of the routed block (`reports/final.png`) |
-| `make eco_split`, `make eco_vt`, `make eco_repair`, `make eco` | the ECO stages on the routed database, in this order after `make route_detail`: `flow/eco_split.tcl` finds the nets with a pin within 2.5% of the slew limit on the extraction and decides one buffer for each, and `flow/eco_split_apply.tcl` inserts them, legalizes them with every other cell locked and routes the block again from its guides (`5_5_eco_split.odb`; `ECO_SPLIT_ROUTE=incremental` routes only the changed nets, which left router markers in R21); `flow/eco_vt.tcl` then swaps slew drivers and setup-path cells to their SLVT variant, which leaves every wire valid, and writes the swaps, which `flow/eco_vt_apply.tcl` makes on the router's database (`5_4_eco_vt.odb`, the default input of `make finish`). `flow/eco.tcl` and `flow/eco_route.tcl` (resizer repairs on the extraction, then a full route, `5_3_eco.odb`) are optional: `ECO_SPLIT_INPUT=5_3_eco.odb` starts the slew ECO from them. `make test_eco_vt` and `make test_eco_split` are the failing cases of the two stages' own checks (a swap to a larger cell, an edit whose load pin is on another net) |
+| `make eco_split`, `make eco_vt`, `make eco_repair`, `make eco` | the ECO stages on the routed database, in this order after `make route_detail`: `flow/eco_split.tcl` finds the nets whose worst load slew on the extraction is over 220 ps with 16 loads or more, or over 285 ps with fewer (the drift of R22's full route), and decides one buffer for each, and `flow/eco_split_apply.tcl` inserts them, legalizes them with every other cell locked and routes the block again from its guides (`5_5_eco_split.odb`; `ECO_SPLIT_ROUTE=incremental` routes only the changed nets, which left router markers in R21); `flow/eco_vt.tcl` then swaps slew drivers and setup-path cells to their SLVT variant, which leaves every wire valid, and writes the swaps, which `flow/eco_vt_apply.tcl` makes on the router's database (`5_4_eco_vt.odb`, the default input of `make finish`). `flow/eco.tcl` and `flow/eco_route.tcl` (resizer repairs on the extraction, then a full route, `5_3_eco.odb`) are optional: `ECO_SPLIT_INPUT=5_3_eco.odb` starts the slew ECO from them. `make test_eco_vt` and `make test_eco_split` are the failing cases of the two stages' own checks (a swap to a larger cell, an edit whose load pin is on another net) |
 | `python3 scripts/structure_allow.py > signoff/structure_allow.toml` | regenerates the structure check's list of header and AHB bits that the interface leaves constant or unread |
 | `make route_detail ROUTE_END_ITER=1` | the detailed route, stopped after the router's second pass (default: 64 passes) |
 | `make check_floorplan`, `make check_clocks`, `make check_rails`, `make scan_shift`, `make reset_sim` | the project's checks of the floorplan (utilization, keep-out free of cells, pins, straps and routed wires, pin sides, macros, chains, layers, SLVT share; `CHECK_ODB` names another database), the clock trees, the power grid's rail via stacks and the final netlist; `make test_check_floorplan`, `test_check_clocks`, `test_check_rails`, `test_scan_shift`, `test_reset_sim` run their failing cases |
