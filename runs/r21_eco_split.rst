@@ -131,9 +131,24 @@ R23: thresholds from R22's drift
 ``eco_split.tcl`` now splits every net of 16 loads or more whose worst
 load slew is over 220 ps (320 ps less the 90.4 ps drift, rounded down),
 and every other net over 285 ps (320 less 35.3). On R17's route that is
-183 nets of 16 loads or more and 61 others, 244 buffers (0 pins over
-220 and 285 ps respectively on the stage's view; setup -44.7 ps and hold
-+5.8 ps on it).
+183 nets of 16 loads or more and 61 others, 244 buffers (65 BUFx4f, 45
+BUFx12f, 134 BUFx24; 0 pins over 220 and 285 ps respectively on the
+stage's view, setup -44.7 ps and hold +5.8 ps on it; 3 min 17 s, 3.9 GB).
+Legalizing moved the new cells 18.7 um at most (661.5 um in all), and 488
+nets had changed pins.
+
+The full route (12 threads) ended with no marker after 8 passes (45,724,
+7,708, 6,391, 303, 39, 40, 30, 0) in 1 h 45 min 15 s at 43.2 GB. On its
+extraction setup was -43.6 ps (TNS -1,190.1 ps) and hold +4.5 ps. The
+Vt-swap ECO swapped 1 slew driver and 467 cells of setup paths (4 min
+47 s, 5.1 GB): setup +5.7 ps, hold +4.5 ps and no pin over the slew limit
+on the flow's view, the same in the final stage's report (4 min 13 s,
+4.0 GB; GDS 17 s).
+
+.. image:: img/r23_final.jpg
+   :width: 900
+
+R23's final database of base.
 
 blk: the global route on the current flow
 =========================================
@@ -150,3 +165,28 @@ on base: they cross the macro pair of banks 3 and 4, where M6 alone
 carries horizontal wires (R18 record). Its detailed route has not run:
 one detailed route at a time fits in the machine's memory, and the
 slew ECO of base took the machine.
+
+R23: sign-off
+=============
+
+The full sign-off run on R23's final database (``-j 10``, 43 min 48 s,
+11.4 GB) passed every check but one: electrical failed only on its
+pending row, since nothing failed under it any more (every slew and
+capacitance item passes in both modes at SS, TT and FF). The row was
+removed and the run started again from the same database.
+
+======================== ========================================== ==========
+Item                     R23, extracted                              Limit
+======================== ========================================== ==========
+setup, SS / TT / FF      +5.7 / +163.5 / +224.7 ps (func)            >= 0
+hold, SS / TT / FF       +22.2 / +14.9 / +2.4 ps (func and shift)    >= 0
+data slew, worst         313.9 ps at SS (a scan input of bank 0),    320 ps
+                         294.7 ps at FF, 280.8 ps at TT
+clock slew at TT         59.98 ps, 0 of 17,037 clock pins over       60 ps
+port registers, SS       33.3 ps from the mean, 0 of 2,540 over      50 ps
+IR drop                  VSS 2.31%, VDD 1.79%                        3%
+routing, drc, lvs        pass (0 opens of 108,496 signal nets)       --
+======================== ========================================== ==========
+
+Hold at FF (+2.4 ps, an input port to receive link 11) and clock slew at
+TT (59.98 ps) pass with little to spare; R20 had +4.6 ps and 59.4 ps.

@@ -64,6 +64,8 @@ R21    5cb9c17      base      ECO route   --        --        --      --        
 R22    5cb9c17      base      ECO route   -40.3     -1,326    +5.3    --         0       12,887 syn   ``r21_eco_split.rst``
 R22    5cb9c17      base      ECO Vt swap +5.5      0         +5.3    --         --      12,887 syn   ``r21_eco_split.rst``
 R22    5cb9c17      blk       global rt   -13.4     -88       +12.3   0          --      13,763 syn   ``r21_eco_split.rst``
+R23    5cb9c17      base      ECO route   -43.6     -1,190    +4.5    --         0       12,887 syn   ``r21_eco_split.rst``
+R23    5cb9c17      base      ECO Vt swap +5.7      0         +2.4    --         0       12,887 syn   ``r21_eco_split.rst``
 ====== ============ ========= =========== ========= ========= ======= ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
@@ -143,6 +145,11 @@ R22    base     slew ECO decisions   168 s                    3.9 GB
 R22    base     slew ECO route, full 5,653 s                  43.4 GB
 R22    base     Vt-swap ECO          279 s                    5.1 GB
 R22    blk      global-route stage   3,415 s                  5.9 GB
+R23    base     slew ECO decisions   197 s                    3.9 GB
+R23    base     slew ECO route, full 6,315 s                  43.2 GB
+R23    base     Vt-swap ECO          287 s                    5.1 GB
+R23    base     finish, GDS          271 s                    4.0 GB
+R23    base     sign-off, -j 10      2,628 s                  11.4 GB
 ====== ======== ==================== ======================== =============
 
 The testbench figures of the RTL are listed below.

@@ -10,7 +10,7 @@ device, over 16 credit-based 80-bit header links, 8 hazard banks of two
 fabric clock. It is built flat in ASAP7 at 1.0 GHz in two revisions, `base`
 and `blk` (block back-invalidates), which share one outline and pin placement.
 
-![Routed base revision, run R20 (R17's route with the Vt-swap ECO; sign-off open on data slew alone)](runs/img/r20_final.jpg)
+![Routed base revision, run R23 (R17's route with the slew ECO's 244 buffers routed again, then the Vt-swap ECO)](runs/img/r23_final.jpg)
 
 ![Routed blk revision, run R16 (detailed route without markers)](runs/img/r16_blk_route_detail.jpg)
 
@@ -25,7 +25,7 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Core clock at SS, after the clock tree | 1.0 ns | base setup WNS +10.8 ps (TNS 0) on placement estimates, hold -62.5 ps at FF before its repair at the global route; blk (C09): -7.7 ps | R17 (base, flow of 1b1b967), C09 (blk) | met on base |
 | Clock skew after the tree, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on estimates: registers 364.1 to 546.0 ps at SS (181.9 ps), port registers -26.5 to +47.6 ps from the mean; the balancing still leaves more branches beyond its tolerance after each pass (19, 51, 110, 162) | R17 | met on estimates; judged on routed wires below |
 | Core clock at SS, global route | 1.0 ns | base after repair: setup WNS +10.0 ps (TNS 0), hold at FF +1.8 ps (TNS 0) with 6,220 hold buffers placed on estimates (1,626 hold endpoints on the global route before repair, 4,214 on estimates); blk (R16): setup -82.0 ps, hold -172.7 ps with 8,863 hold buffers | R17 (base), R16 (blk), RTL 5cb9c17 | met on base; blk missed (flow before R17) |
-| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps); 40 ps on the global route | base, routed and extracted (sign-off): port registers within 33.5 ps of the mean at SS (0 of 2,540 over), 25.3 at TT, 20.4 at FF; registers 359.0 to 541.1 ps at SS (182.1 ps); on the global route after the trim: -26.4 to +26.9 ps. blk, global route on the same flow: -30.5 to +41.3 ps; blk's routed tree (R16, flow before R17): up to 145.5 ps | R17 (base, sign-off and `make check_clocks`), R17 (blk, global route), R16 (blk, sign-off) | met on base; blk not yet routed on this flow |
+| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps); 40 ps on the global route | base, routed and extracted (sign-off): port registers within 33.3 ps of the mean at SS (0 of 2,540 over), 23.4 at TT, 20.9 at FF; on the global route after the trim: -26.4 to +26.9 ps. blk, global route on the same flow: -30.5 to +41.3 ps; blk's routed tree (R16, flow before R17): up to 145.5 ps | R23 (base, sign-off), R17 (base global route), R22 (blk, global route), R16 (blk, sign-off) | met on base; blk not yet routed on this flow |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | base: every SRAM ahead of its bank, by 7.1 to 48.3 ps on the final database; blk on R17's global route: 24.0 to 53.8 ps ahead | R17 (`make check_clocks`, global route) | met on base; blk met at the global route |
 | Lookups per cycle, workload | >= 4.0 | 4.224 on the RTL; 4.22 on the final netlist of R17 (retry share 0.00194) | `make bench`, 8886f85; sign-off gatesim, full sign-off run on R17 | met |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
@@ -45,13 +45,13 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R17's base (1,331 shift cycles, 267 s) | `make scan_shift`, R17 base | met |
 | No unknown control output after reset | none | none on the final netlist of R17's base | `make reset_sim`, R17 base | met |
 | SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power, full run on R08, c2f4262 | met |
-| Static IR drop | <= 3% per rail | base: VSS 2.33% (16.3 mV at a leaf clock buffer, 119.6, 102.6 um), VDD 1.72% (12.0 mV), on the grid with channel straps; blk (R16, grid before the straps): VSS 3.69% | full sign-off run on R17 (base; its ir items pass, and `signoff run --only ir` passes after the pending row was narrowed to blk), R16 (blk) | met on base; blk not yet routed on the new grid |
-| Detailed routing, ECO, GDS | no DRC marker | base: R17's route (no marker after 8 passes, 45,227 after the first, 1 h 47 min at 12 threads, 42.4 GB) with the Vt-swap ECO, which changes no wire; sign-off's routing, drc and lvs pass on R20. The routed ECO (R18: the block routed again from the guides, no marker after 8 passes in 1 h 42 min, 42.2 GB) came back at setup -21.9 ps and is not in the hand-off. The slew ECO's full route (R22: 30 buffers on R17's route, no marker after 8 passes in 1 h 34 min, 43.4 GB); routing only its changed nets (R21) kept 1,378 markers after two passes and was stopped. blk (R16): no marker after 9 passes in 3 h 32 min, 43.6 GB | R20, R22 and R21 (`runs/r21_eco_split.rst`), R18 (`runs/r18_eco.rst`), R17, R16 | met on both revisions (R21 stopped) |
-| Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | base: setup +5.4 ps at SS, +174.8 at TT, +244.9 at FF; hold +4.6 ps at FF, +15.2 at TT, +14.0 at SS, met in both modes (R17's route with 528 cells swapped to SLVT, no wire changed; R17 alone: setup -45.6 ps); blk (R16, flow before R17): setup -94.0 ps, hold -114.0 ps at FF | full sign-off run on R20 (base, flow of c464ab6), R16 (blk) | met on base; blk missed |
-| Slew and capacitance, routed | Liberty's and the SDC's limits | base: 1 pin over the 320 ps slew limit at SS (326.6 ps, a scan input of receive link 3), none at TT, 11 at FF (326.4 ps, scan enables of receive link 13 and transmit link 11), the same in both modes, all behind SLVT drivers; no capacitance miss; clock slew at TT 59.4 ps at worst (60 ps rule, 0 of 17,037 clock pins over). R22 (a buffer on each of 30 nets within 2.5% of the limit, then a full route): 55 scan-enable pins over the limit in the flow's view, up to 343.1 ps, since the route moved slews on nets of 16 loads or more by up to +90.4 ps; R23, with thresholds from that drift (244 buffers), is routing. blk (R16): 434 pins at SS | full sign-off run on R20 (base); the flow's extraction (R22); R16 (blk) | clock slew met on base; data slew missed by 6.6 ps at 12 pins |
+| Static IR drop | <= 3% per rail | base: VSS 2.31% (16.2 mV at a leaf clock buffer, 119.6, 102.6 um), VDD 1.79% (12.5 mV), on the grid with channel straps; blk (R16, grid before the straps): VSS 3.69% | full sign-off run on R23 (base), R16 (blk) | met on base; blk not yet routed on the new grid |
+| Detailed routing, ECO, GDS | no DRC marker | base: R17's route (no marker after 8 passes, 1 h 47 min at 12 threads, 42.4 GB), then the slew ECO's full route (R23: 244 buffers, no marker after 8 passes in 1 h 45 min, 43.2 GB) and the Vt-swap ECO, which changes no wire; sign-off's routing, drc and lvs pass on R23. Routing only the slew ECO's changed nets (R21) kept 1,378 markers after two passes and was stopped. blk (R16): no marker after 9 passes in 3 h 32 min, 43.6 GB | R23, R22 and R21 (`runs/r21_eco_split.rst`), R17, R16 | met on both revisions (R21 stopped) |
+| Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | base: setup +5.7 ps at SS, +163.5 at TT, +224.7 at FF; hold +2.4 ps at FF, +14.9 at TT, +22.2 at SS, met in both modes (slew ECO, then 468 cells swapped to SLVT); blk (R16, flow before R17): setup -94.0 ps, hold -114.0 ps at FF | full sign-off run on R23 (base, flow of this commit), R16 (blk) | met on base; blk missed |
+| Slew and capacitance, routed | Liberty's and the SDC's limits | base: 0 pins over the 320 ps slew limit in both modes at every corner (worst 313.9 ps at SS, a scan input of bank 0; 294.7 at FF; 280.8 at TT), no capacitance miss; clock slew at TT 59.98 ps at worst (60 ps rule, 0 of 17,037 clock pins over). R20 had 12 pins over, and R22 (30 buffers within 2.5% of the limit) 55 in the flow's view after its route; blk (R16): 434 pins at SS | full sign-off run on R23 (base); R20, R22; R16 (blk) | met on base (clock slew with 0.02 ps to spare); blk missed |
 | Final netlist against the RTL (sign-off rtl) | every output, register and SRAM input equal | every item passes on the final netlist of R17; equiv, structure and gatesim pass too | full sign-off run on R17 | met |
 | Outline and pins of both revisions | identical | `make compare_revisions` on the final databases of R17 (base) and R16 (blk): REVISIONS MATCH (2,826 pins with 2,985 shapes, 16 macros, one blockage and seven obstructions each, 0 differences); its failing case (one pin moved by a track) fails as it must | R17, CI | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | base, full run on R20 (2,265 s, 13.3 GB, `-j 10`): **SIGNOFF OPEN**, 27 checks pass, open: electrical (12 slew pins, `signoff/pending`). R18 (routed ECO with the swaps of an incremental global route): SIGNOFF FAIL on 95 opens. blk, full run on R16: **SIGNOFF FAIL** on the flow before R17. Figures in `signoff/pending` and `runs/signoff.csv` | full sign-off runs on R20 (base) and R16 (blk) | not signed off |
+| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | base, full run on R23 (2,628 s, 11.4 GB, `-j 10`): **SIGNOFF FAIL** with 28 checks passed, failed only electrical, on its own pending row (nothing failed under it any more); the row was removed and the full run started again from the same database, see `runs/r21_eco_split.rst` for its verdict. R20: SIGNOFF OPEN on 12 slew pins. blk, full run on R16: **SIGNOFF FAIL** on the flow before R17. Figures in `signoff/pending` and `runs/r21_eco_split.rst`; `runs/signoff.csv` holds R20's and R16's | full sign-off runs on R23 (base) and R16 (blk) | base: see the second run; blk not signed off |
 
 The design is **not signed off**. `signoff/pending` lists every open item
 with its reason.
@@ -117,6 +117,11 @@ Also closed since the first full pass:
   detailed route ends with no marker in 1 h 47 min.
 - blk's mutant check passes with the Blk bench cases (26 of 30, 19 of 20).
 
+- Base's data slew is within the limit in both modes at every corner
+  (R23): the slew ECO buffers every net of 16 loads or more over 220 ps
+  and every other net over 285 ps, from the drift that R22's full route
+  showed, and routes the block again; `make test_eco_split` is its
+  failing case, seen to fail.
 - Base meets setup and hold in both modes at every corner after sign-off's
   extraction (R20): R17's route with the Vt-swap ECO, 528 cells swapped to
   SLVT and no wire changed. Hold is repaired on the global route's
@@ -124,19 +129,19 @@ Also closed since the first full pass:
 
 Open, in the order they will be worked:
 
-1. Data slew on base: R20's sign-off has 1 pin over 320 ps at SS (326.6
-   ps, a scan input) and 11 at FF (326.4 ps at worst, scan enables of
-   receive link 13 and transmit link 11), behind SLVT drivers. The slew
-   ECO (`make eco_split`) buffers such nets and routes the block again:
-   R22 buffered 30 nets within 2.5% of the limit and came back with 55
-   other scan-enable pins over it (up to 343.1 ps), because the full
-   route moves the slews of the scan enables' repeater nets (50 to 95
-   loads, 250 to 330 ps on R17's route) by up to +90.4 ps. R23 splits
-   every net of 16 loads or more from 220 ps and the others from 285 ps
-   (244 buffers) and is routing. Routing only the changed nets (R21)
-   kept 1,378 router markers. The scan enables' repeaters are built at
-   the global route with 50 to 95 loads each; a tree with fewer loads per
-   repeater there would leave the ECO less to do.
+1. Base's sign-off verdict: R23 (the slew ECO with 244 buffers, its full
+   route and the Vt-swap ECO) passes every check of its first full
+   sign-off run except electrical, which failed only because its pending
+   row no longer matched a failure; the second full run, without the row,
+   gives the verdict (`runs/r21_eco_split.rst`). Hold at FF (+2.4 ps) and
+   clock slew at TT (59.98 ps against 60) have little margin. The scan
+   enables' repeaters are built at the global route with 50 to 95 loads
+   each, and the ECO's full route moves their slews by up to +90.4 ps
+   (R22); a tree with fewer loads per repeater there would leave the ECO
+   less to do. The project's own checks (`check_floorplan`, `check_clocks`,
+   `check_rails`, `scan_shift`, `reset_sim`) and the hand-off views have
+   not been run on R23's database; they passed on, and were written
+   from, R20's.
 2. blk on R17's flow with the hold repair on the global route: built to
    its global route only (R22, the committed stage, with the figures of
    probe R18p: setup -13.4 ps, hold +12.3 ps, 9,277 hold buffers). Its clock repeater nets across the macro pair of banks 3
