@@ -173,7 +173,13 @@ The full sign-off run on R23's final database (``-j 10``, 43 min 48 s,
 11.4 GB) passed every check but one: electrical failed only on its
 pending row, since nothing failed under it any more (every slew and
 capacitance item passes in both modes at SS, TT and FF). The row was
-removed and the run started again from the same database.
+removed and the run started again from the same database (``-j 12``):
+**SIGNOFF PASS**, 29 checks passed, 5 not applicable (frozen, antenna,
+rebuilt, levels, faults). On R23's final database the project's checks
+pass too: ``check_floorplan`` (SLVT 15.5%, placed utilization 53.1%),
+``check_rails``, ``scan_shift`` (16 chains, 247 s), ``reset_sim`` and
+``check_clocks`` (port registers -29.4/+36.5 ps at SS), and the views
+are written from it (10 min 45 s).
 
 ======================== ========================================== ==========
 Item                     R23, extracted                              Limit

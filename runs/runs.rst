@@ -150,6 +150,8 @@ R23    base     slew ECO route, full 6,315 s                  43.2 GB
 R23    base     Vt-swap ECO          287 s                    5.1 GB
 R23    base     finish, GDS          271 s                    4.0 GB
 R23    base     sign-off, -j 10      2,628 s                  11.4 GB
+R23    base     sign-off, -j 12      2,408 s (PASS)           11.7 GB
+R23    base     views, 3 corners     645 s                    --
 ====== ======== ==================== ======================== =============
 
 The testbench figures of the RTL are listed below.

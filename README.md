@@ -51,10 +51,10 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Slew and capacitance, routed | Liberty's and the SDC's limits | base: 0 pins over the 320 ps slew limit in both modes at every corner (worst 313.9 ps at SS, a scan input of bank 0; 294.7 at FF; 280.8 at TT), no capacitance miss; clock slew at TT 59.98 ps at worst (60 ps rule, 0 of 17,037 clock pins over). R20 had 12 pins over, and R22 (30 buffers within 2.5% of the limit) 55 in the flow's view after its route; blk (R16): 434 pins at SS | full sign-off run on R23 (base); R20, R22; R16 (blk) | met on base (clock slew with 0.02 ps to spare); blk missed |
 | Final netlist against the RTL (sign-off rtl) | every output, register and SRAM input equal | every item passes on the final netlist of R17; equiv, structure and gatesim pass too | full sign-off run on R17 | met |
 | Outline and pins of both revisions | identical | `make compare_revisions` on the final databases of R17 (base) and R16 (blk): REVISIONS MATCH (2,826 pins with 2,985 shapes, 16 macros, one blockage and seven obstructions each, 0 differences); its failing case (one pin moved by a track) fails as it must | R17, CI | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | base, full run on R23 (2,628 s, 11.4 GB, `-j 10`): **SIGNOFF FAIL** with 28 checks passed, failed only electrical, on its own pending row (nothing failed under it any more); the row was removed and the full run started again from the same database, see `runs/r21_eco_split.rst` for its verdict. R20: SIGNOFF OPEN on 12 slew pins. blk, full run on R16: **SIGNOFF FAIL** on the flow before R17. Figures in `signoff/pending` and `runs/r21_eco_split.rst`; `runs/signoff.csv` holds R20's and R16's | full sign-off runs on R23 (base) and R16 (blk) | base: see the second run; blk not signed off |
+| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | base, full run on R23 (second run, `-j 12`, 2,408 s, 11.7 GB): **SIGNOFF PASS**, 29 checks passed, 5 not applicable. Its first run (2,628 s, 11.4 GB) had failed only electrical, on a pending row that no longer matched a failure, which was then removed. blk, full run on R16: **SIGNOFF FAIL** on the flow before R17. Figures in `runs/r21_eco_split.rst` and `signoff/pending`; `runs/signoff.csv` holds R20's and R16's | full sign-off runs on R23 (base) and R16 (blk) | base signed off; blk not signed off |
 
-The design is **not signed off**. `signoff/pending` lists every open item
-with its reason.
+Base is **signed off** (SIGNOFF PASS, R23). blk is **not signed off**.
+`signoff/pending` lists every open item with its reason.
 
 ## What is closed and what is open
 
@@ -129,19 +129,13 @@ Also closed since the first full pass:
 
 Open, in the order they will be worked:
 
-1. Base's sign-off verdict: R23 (the slew ECO with 244 buffers, its full
-   route and the Vt-swap ECO) passes every check of its first full
-   sign-off run except electrical, which failed only because its pending
-   row no longer matched a failure; the second full run, without the row,
-   gives the verdict (`runs/r21_eco_split.rst`). Hold at FF (+2.4 ps) and
-   clock slew at TT (59.98 ps against 60) have little margin. The scan
-   enables' repeaters are built at the global route with 50 to 95 loads
-   each, and the ECO's full route moves their slews by up to +90.4 ps
-   (R22); a tree with fewer loads per repeater there would leave the ECO
-   less to do. The project's own checks (`check_floorplan`, `check_clocks`,
-   `check_rails`, `scan_shift`, `reset_sim`) and the hand-off views have
-   not been run on R23's database; they passed on, and were written
-   from, R20's.
+1. Base is signed off (R23), but hold at FF (+2.4 ps) and clock slew at
+   TT (59.98 ps against 60) have little margin. The scan enables'
+   repeaters are built at the global route with 50 to 95 loads each, and
+   the ECO's full route moves their slews by up to +90.4 ps (R22); a tree
+   with fewer loads per repeater there would leave the ECO less to do.
+   The project's checks pass on R23's final database, and the views are
+   written from it.
 2. blk on R17's flow with the hold repair on the global route: built to
    its global route only (R22, the committed stage, with the figures of
    probe R18p: setup -13.4 ps, hold +12.3 ps, 9,277 hold buffers). Its clock repeater nets across the macro pair of banks 3
@@ -183,7 +177,7 @@ the models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make bench` | every testbench run on both revisions |
 | `make place VARIANT=base` | synthesis through detailed placement into `build/flow/base` |
 | `make cts` (clock trees with leaf repeaters, balancing, scan order, repair), `make scan_hold`, `make route_global` (clock nets on M4 to M7, port-register trim with a full route each round, repair including hold, then the design again), `make route_detail`, `make finish`, `make gds` | the later stages, each from the checkpoint of the one before |
-| `make views VARIANT=...` | hand-off views of one revision: GDS, LEF abstract with the keep-out left open, Liberty and SPEF at SS, TT and FF (each corner in a session of its own), netlist, SDC of each mode (Integration Notes); built from R20's base in 10 min 8 s at 2.7 GB (its stages run by hand, since R20 is R17's route) |
+| `make views VARIANT=...` | hand-off views of one revision: GDS, LEF abstract with the keep-out left open, Liberty and SPEF at SS, TT and FF (each corner in a session of its own), netlist, SDC of each mode (Integration Notes); built from R23's base in 10 min 45 s (its ECO stages run by hand from R17's route) |
 | `make compare_revisions` | compares the final databases of base and blk (die, core, every pin's layer and shape, macros, keep-out) and fails on any difference; `make test_compare_revisions` runs its failing case (one pin moved by a track) |
 | `make image` | picture of the routed block (`reports/final.png`) |
 | `make eco_split`, `make eco_vt`, `make eco_repair`, `make eco` | the ECO stages on the routed database, in this order after `make route_detail`: `flow/eco_split.tcl` finds the nets whose worst load slew on the extraction is over 220 ps with 16 loads or more, or over 285 ps with fewer (the drift of R22's full route), and decides one buffer for each, and `flow/eco_split_apply.tcl` inserts them, legalizes them with every other cell locked and routes the block again from its guides (`5_5_eco_split.odb`; `ECO_SPLIT_ROUTE=incremental` routes only the changed nets, which left router markers in R21); `flow/eco_vt.tcl` then swaps slew drivers and setup-path cells to their SLVT variant, which leaves every wire valid, and writes the swaps, which `flow/eco_vt_apply.tcl` makes on the router's database (`5_4_eco_vt.odb`, the default input of `make finish`). `flow/eco.tcl` and `flow/eco_route.tcl` (resizer repairs on the extraction, then a full route, `5_3_eco.odb`) are optional: `ECO_SPLIT_INPUT=5_3_eco.odb` starts the slew ECO from them. `make test_eco_vt` and `make test_eco_split` are the failing cases of the two stages' own checks (a swap to a larger cell, an edit whose load pin is on another net) |
