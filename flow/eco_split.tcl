@@ -66,8 +66,21 @@ proc sta_pin_name {iterm} {
     return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
 
+# The stage acts only on a route that has a pin within 2.5% of the limit
+# (312 ps): a route without one is kept, since any edit costs a full route
+# again, which moves every net's slew as above. Once it acts, every net
+# over the thresholds above is split.
+set eco_split_trigger_slew 312.0
+set trigger [slew_violators $eco_split_trigger_slew]
 set narrow [slew_violators $eco_split_slew]
 set wide [slew_violators $eco_split_wide_slew]
+if {![llength $trigger]} {
+    puts "eco_split: no pin over [format %.0f $eco_split_trigger_slew] ps; no edit"
+    set narrow {}
+    set wide {}
+} else {
+    puts "eco_split: [llength $trigger] pins over [format %.0f $eco_split_trigger_slew] ps"
+}
 puts "eco_split: [llength $narrow] pins over [format %.0f $eco_split_slew] ps and [llength $wide] over [format %.0f $eco_split_wide_slew] ps before"
 set nets {}
 foreach {list all_nets} [list $narrow 1 $wide 0] {

@@ -17,7 +17,7 @@
 #                   M1 and M2 spacing that the second pass did not reduce
 #                   (R21), so it is not the default.
 # The stage fails if a net is left without wires or the router ends with
-# markers.
+# markers. With no edit, the routed database is written unchanged.
 source flow/late.tcl
 source flow/eco_common.tcl
 set eco_split_input [expr {[info exists ::env(ECO_SPLIT_INPUT)] ? $::env(ECO_SPLIT_INPUT) : "5_2_route_detail.odb"}]
@@ -35,6 +35,20 @@ set signatures_before [net_signatures]
 set placed_before {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed_before [$inst getName] 1 }
+}
+
+# No edit: the routed database is the stage's output as it stands, and no
+# route is run
+set handle [open $build/5_5_eco_split_edits.txt]
+set edit_lines 0
+foreach line [split [read $handle] "\n"] {
+    if {$line ne "" && ![string match "#*" $line]} { incr edit_lines }
+}
+close $handle
+if {$edit_lines == 0} {
+    puts "eco_split_apply: no edit; $eco_split_input is written unchanged and not routed again"
+    write_db $build/5_5_eco_split.odb
+    exit 0
 }
 
 global_route -start_incremental

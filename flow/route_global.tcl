@@ -91,7 +91,13 @@ report_stage_timing route_global_before_repair
 set clock_report_file $reports/route_global_before_repair_clocks.rpt
 source scripts/clock_report.tcl
 
-repair_design_both_modes
+# Slew is repaired to 15% under the library's 320 ps limit, for the detailed
+# route's drift: R17's route, repaired here to the limit itself, left 12
+# pins over it at sign-off (R20) and 157 within 5% of it, and each slew
+# miss left after the route costs a slew ECO and a second full detailed
+# route (eco_split, 1 h 45 min at 43 GB in R23).
+set route_slew_margin 15
+repair_design_both_modes -slew_margin $route_slew_margin
 
 global_route -start_incremental
 detailed_placement
@@ -149,7 +155,7 @@ puts "route_global: $hold_endpoints hold endpoints before repair, $hold_buffers 
 # the stage with output20335/A at 406.9 ps against the 320 ps limit, and
 # sign-off read 403.2 ps there.
 estimate_parasitics -global_routing
-repair_design_both_modes
+repair_design_both_modes -slew_margin $route_slew_margin
 
 global_route -start_incremental
 detailed_placement
