@@ -110,7 +110,7 @@ $(BUILD)/5_0_scan_hold.odb: $(BUILD)/scan_hold.stamp
 	$(call sdc_matched,$(LOGS)/scan_hold.log)
 
 $(BUILD)/route_global.stamp: $(BUILD)/5_0_scan_hold.odb FORCE
-	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/route_global.tcl flow/clock_trim.tcl flow/clock_balance.tcl \
+	@flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl flow/eco_common.tcl flow/route_global.tcl flow/clock_trim.tcl flow/clock_balance.tcl \
 	    scripts/clock_report.tcl scripts/clock_detours.tcl constraints/bir_slice_func.sdc $<
 
 $(BUILD)/5_1_route_global.odb: $(BUILD)/route_global.stamp

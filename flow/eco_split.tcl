@@ -48,24 +48,6 @@ set eco_split_wide_fanout 16
 set eco_split_wide_slew 220.0
 set eco_split_slew 285.0
 
-proc net_loads {net} {
-    return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-}
-# Pin places from the database, in microns
-proc iterm_xy {iterm} {
-    lassign [$iterm getAvgXY] ok x y
-    if {!$ok} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-proc sta_pin_name {iterm} {
-    return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-}
-
 # The stage acts only on a route that has a pin within 2.5% of the limit
 # (312 ps): a route without one is kept, since any edit costs a full route
 # again, which moves every net's slew as above. Once it acts, every net
@@ -95,56 +77,7 @@ foreach {list all_nets} [list $narrow 1 $wide 0] {
 }
 puts "eco_split: [dict size $nets] nets to split"
 
-set edits {}
-set index 0
-dict for {net_name pins} $nets {
-    set net [sta::sta_to_db_net [get_nets $net_name]]
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    if {$driver eq "" || [llength $loads] < 1} {
-        puts "eco_split: net $net_name has no cell driver or no load; left as it is"
-        continue
-    }
-    lassign [iterm_xy $driver] xd yd
-    set distances {}
-    set far 0.0
-    foreach iterm $loads {
-        lassign [iterm_xy $iterm] x y
-        set distance [expr {abs($x - $xd) + abs($y - $yd)}]
-        dict set distances $iterm $distance
-        if {$distance > $far} { set far $distance }
-    }
-    set moved {}
-    set sx 0.0
-    set sy 0.0
-    foreach iterm $loads {
-        if {[dict get $distances $iterm] > 0.5 * $far} {
-            lappend moved $iterm
-            lassign [iterm_xy $iterm] x y
-            set sx [expr {$sx + $x}]
-            set sy [expr {$sy + $y}]
-        }
-    }
-    set count [llength $moved]
-    set x [expr {($xd + $sx / $count) / 2.0}]
-    set y [expr {($yd + $sy / $count) / 2.0}]
-    set master [expr {$count <= 8 ? "BUFx4f_ASAP7_75t_SL" : ($count <= 24 ? "BUFx12f_ASAP7_75t_SL" : "BUFx24_ASAP7_75t_SL")}]
-    # Base names: the resizer appends a number to each
-    set buffer "eco_split_${index}_buf"
-    set new_net "eco_split_${index}_net"
-    incr index
-    set load_pins [lmap iterm $moved { sta_pin_name $iterm }]
-    puts [format "eco_split: %s (%d loads, %.1f um to the farthest): %s at (%.2f, %.2f) takes %d loads" \
-        $net_name [llength $loads] $far $master $x $y $count]
-    insert_buffer -buffer_cell $master -load_pins [get_pins $load_pins] -location [list $x $y] \
-        -buffer_name $buffer -net_name $new_net
-    set made [get_full_name [get_cells ${buffer}*]]
-    puts "eco_split:   inserted $made"
-    lappend edits [list $buffer $master $x $y $net_name $load_pins $made]
-}
+set edits [split_nets $nets eco_split]
 
 # The insertions as this session's timer sees them: new nets estimated from
 # placement, the rest extracted

@@ -2,6 +2,7 @@
 # route_global.tcl    global route, repair on routed wires
 # ============================================================================
 source flow/late.tcl
+source flow/eco_common.tcl
 load_late_stage $build/5_0_scan_hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/bir_slice_func.sdc
@@ -170,6 +171,38 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 detailed_placement
 end_incremental_route setup
+
+# Slew misses that the design repairs leave. After the second repair, blk
+# kept 36 pins over the 320 ps limit (up to 602.6 ps) on global-route
+# parasitics (R24), on nets whose routes run far round their pins: a BUFx3
+# 105 um from its eight loads, scan hops of 50 to 60 um whose routes turn
+# round the congestion. The resizer buffers such a net on its own Steiner
+# estimate, and the incremental route then puts the detour back. Each net
+# with a pin over the margin is split by one buffer (split_nets, as the
+# slew ECO does on the routed block), in both modes, and routed again; a
+# second round takes what the first one leaves.
+set route_split_slew [expr {320.0 * (1.0 - $route_slew_margin / 100.0)}]
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    set nets {}
+    foreach name [slew_violators $route_split_slew] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {[llength $net]} { dict lappend nets [get_full_name $net] $name }
+    }
+    puts "route_global: split round $round, [dict size $nets] nets with a pin over [format %.0f $route_split_slew] ps"
+    if {[dict size $nets]} {
+        global_route -start_incremental
+        set edits [split_nets $nets route_split_$round]
+        detailed_placement
+        end_incremental_route split_$round
+    }
+    set_max_transition 320.0 [current_design]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    if {![dict size $nets]} break
+}
 check_placement -verbose
 
 write_db $build/5_1_route_global.odb
