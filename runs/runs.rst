@@ -66,6 +66,10 @@ R22    5cb9c17      base      ECO Vt swap +5.5      0         +5.3    --        
 R22    5cb9c17      blk       global rt   -13.4     -88       +12.3   0          --      13,763 syn   ``r21_eco_split.rst``
 R23    5cb9c17      base      ECO route   -43.6     -1,190    +4.5    --         0       12,887 syn   ``r21_eco_split.rst``
 R23    5cb9c17      base      ECO Vt swap +5.7      0         +2.4    --         0       12,887 syn   ``r21_eco_split.rst``
+R24    5cb9c17      base      global rt   +10.1     0         +4.4    0          --      12,887 syn   ``r24_route_slew.rst``
+R24    5cb9c17      blk       global rt   -16.0     -81       +3.7    0          --      13,763 syn   ``r24_route_slew.rst``
+R25    5cb9c17      base      global rt   +10.1     0         +4.4    0          --      12,887 syn   ``r24_route_slew.rst``
+R25    5cb9c17      blk       global rt   -26.4     -107      +3.7    0          --      13,763 syn   ``r24_route_slew.rst``
 ====== ============ ========= =========== ========= ========= ======= ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
@@ -85,7 +89,9 @@ The long stages' wall time and peak memory are given below, from C09 on
 (8 threads unless stated; detailed routes 12). "GRT-0116": the stage
 stopped when an incremental route ended with congestion. "(+)": the last incremental route ended with congestion that the
 router did not count (``GRT-0115``). "OOM": stopped
-by the system for memory; "+": still growing when stopped.
+by the system for memory; "+": still growing when stopped. "(s)": from the
+files' times, with the other revision's stages running beside it
+(from synthesis on an empty build folder for "to global route").
 
 ====== ======== ==================== ======================== =============
 Run    Revision Stage                Wall time                Peak memory
@@ -152,6 +158,11 @@ R23    base     finish, GDS          271 s                    4.0 GB
 R23    base     sign-off, -j 10      2,628 s                  11.4 GB
 R23    base     sign-off, -j 12      2,408 s (PASS)           11.7 GB
 R23    base     views, 3 corners     645 s                    --
+R24    base     to global route      about 6,800 s (s)        --
+R24    blk      to global route      about 11,800 s (s)       --
+R24    blk      global-route stage   about 6,800 s (s)        --
+R25    base     global-route stage   about 3,500 s (s)        --
+R25    blk      global-route stage   about 6,400 s (s)        --
 ====== ======== ==================== ======================== =============
 
 The testbench figures of the RTL are listed below.
