@@ -123,7 +123,13 @@ The blk stage took about 6,400 s, beside base's (8 threads each).
 What follows
 ============
 
+The slew ECO's no-edit path (``eco_split_apply.tcl`` with an edit file
+that holds only its header) ran on blk's R25 database standing in for a
+routed one: it wrote the database unchanged and exited 0 in 92 s. It has
+not run on a routed database yet.
+
 Only one detailed route fits in memory at a time (43 GB). Base's detailed
-route on R25 runs first, then its ECO chain (the slew ECO, which now acts
-only on a pin over 312 ps, the Vt swaps, fill) and its full sign-off; blk's
-detailed route on R25 follows.
+route on R25 was started first, to be followed by its ECO chain (the slew
+ECO, which now acts only on a pin over 312 ps, the Vt swaps, fill) and its
+full sign-off; it had not ended when this record was written, and blk's
+detailed route on R25 has not run.
