@@ -25,7 +25,7 @@ endef
 
 .PHONY: all synth floorplan pdn scan place_global place cts scan_hold route_global route_detail eco eco_repair eco_vt test_eco_vt eco_split test_eco_split finish gds \
         check_clocks test_check_clocks views image ir_sources flow_ci check_ci outline \
-        check_floorplan test_check_floorplan check_rails test_check_rails clean_flow FORCE
+        check_floorplan test_check_floorplan check_rails test_check_rails check_lone_pins test_check_lone_pins clean_flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -278,6 +278,24 @@ test_check_clocks:
 # Via stacks along the standard-cell rails of the power grid
 check_rails:
 	$(OPENROAD) -log $(LOGS)/check_rails.log scripts/check_rails.tcl
+
+# No signal net with a single pin, on the global route's database or on
+# CHECK_ODB; the global-route stage makes the same test before it writes
+check_lone_pins:
+	$(OPENROAD) -log $(LOGS)/check_lone_pins.log scripts/check_lone_pins.tcl
+
+# The bad case disconnects the only load of one buffer and must fail
+test_check_lone_pins:
+	@mkdir -p $(FLOW_TESTS)
+	CASE_ODB=$(FLOW_TESTS)/lone_pin.odb \
+	    $(OPENROAD) -log $(FLOW_TESTS)/lone_pin_build.log tests/cases/lone_pin.tcl
+	@if CHECK_ODB=$(FLOW_TESTS)/lone_pin.odb \
+	    $(OPENROAD) -log $(FLOW_TESTS)/lone_pin.log scripts/check_lone_pins.tcl; then \
+	    echo "check_lone_pins passed a buffer without a load"; exit 1; \
+	else \
+	    grep -q '^check_lone_pins: FAIL, 1 nets' $(FLOW_TESTS)/lone_pin.log && \
+	    echo "check_lone_pins failed the bad case as it must"; \
+	fi
 
 # The bad case removes four via stacks from one VSS rail and must fail
 test_check_rails:

@@ -77,6 +77,8 @@ ci-floorplan:
 	$(MAKE) FLOW_BUILD=$(CI_BUILD) $(CI_OPENROAD) test_check_floorplan
 	$(MAKE) FLOW_BUILD=$(CI_BUILD) $(CI_OPENROAD) check_rails
 	$(MAKE) FLOW_BUILD=$(CI_BUILD) $(CI_OPENROAD) test_check_rails
+	$(MAKE) FLOW_BUILD=$(CI_BUILD) CHECK_ODB=$(CI_BUILD)/3_1_place_global.odb $(CI_OPENROAD) check_lone_pins
+	$(MAKE) FLOW_BUILD=$(CI_BUILD) $(CI_OPENROAD) test_check_lone_pins
 	$(MAKE) FLOW_BUILD=$(CI_BUILD) MOVED_PIN_SOURCE=$(CI_BUILD)/2_1_floorplan.odb $(CI_OPENROAD) test_compare_revisions
 
 ci-hash:

@@ -119,14 +119,17 @@ proc trim_taps {} {
 
 # Clock buffers that a move left without loads go, up their chain. The
 # detailed router stops on a driver pin that no guide reaches (DRT-0222 on
-# four repeaters after R17's trim).
+# four repeaters after R17's trim). The trim's own buffers count too: a
+# branch delayed in one round and moved to an earlier tap in a later one
+# leaves its trim buffers behind (blk, R25: five unloaded, two of them with
+# guides, and the detailed route stopped on those two with DRT-0222).
 proc trim_drop_unloaded {} {
     set block [ord::get_db_block]
     set dropped 0
     while 1 {
         set unloaded {}
         foreach inst [$block getInsts] {
-            if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
+            if {![regexp {^(clkbuf|delaybuf|clock_trim_)} [$inst getName]]} continue
             set net [[$inst findITerm Y] getNet]
             if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
                 lappend unloaded [list $inst $net]

@@ -49,6 +49,25 @@ proc remove_signal_wires {} {
     return $cleared
 }
 
+# Nets with one pin: each signal net whose only terminal is one instance
+# pin, a driver without a load or an input without a driver. The detailed
+# router stops on such a pin if the net has guides (DRT-0222), and a clock
+# buffer left so still loads its tree. Unused input ports (a port and no
+# pin) are not counted.
+proc lone_pin_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getBTerms]]} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} continue
+        set iterm [lindex $iterms 0]
+        lappend found [format "%s/%s (net %s, %s, %d guides)" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] [$net getName] [$net getSigType] [llength [$net getGuides]]]
+    }
+    return $found
+}
+
 proc net_loads {net} {
     return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
 }

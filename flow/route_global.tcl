@@ -205,6 +205,15 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 check_placement -verbose
 
+# No net may end the stage with a single pin (scripts/check_lone_pins.tcl
+# makes the same test on a written database)
+set lone [lone_pin_nets]
+if {[llength $lone]} {
+    puts "route_global: [llength $lone] nets with a single pin:"
+    foreach line $lone { puts "  $line" }
+    exit 1
+}
+
 write_db $build/5_1_route_global.odb
 write_guides $build/5_1_route_global.guide
 
