@@ -284,7 +284,7 @@ check_rails:
 check_lone_pins:
 	$(OPENROAD) -log $(LOGS)/check_lone_pins.log scripts/check_lone_pins.tcl
 
-# The bad case disconnects the only load of one buffer and must fail
+# The bad case disconnects the loads of one cell output and must fail
 test_check_lone_pins:
 	@mkdir -p $(FLOW_TESTS)
 	CASE_ODB=$(FLOW_TESTS)/lone_pin.odb \

@@ -70,6 +70,10 @@ R24    5cb9c17      base      global rt   +10.1     0         +4.4    0         
 R24    5cb9c17      blk       global rt   -16.0     -81       +3.7    0          --      13,763 syn   ``r24_route_slew.rst``
 R25    5cb9c17      base      global rt   +10.1     0         +4.4    0          --      12,887 syn   ``r24_route_slew.rst``
 R25    5cb9c17      blk       global rt   -26.4     -107      +3.7    0          --      13,763 syn   ``r24_route_slew.rst``
+R26    5cb9c17      blk       detail rt   --        --        --      --         stopped 13,763 syn   ``r26_route_detail.rst``
+R26    5cb9c17      base      detail rt   --        --        --      --         0       12,887 syn   ``r26_route_detail.rst``
+R26    5cb9c17      base      ECO route   -30.3e    -594e     +2.9e   --         46,230* 12,887 syn   ``r26_route_detail.rst``
+R26    5cb9c17      blk       global rt   -61.7     -685      -1.8    0          --      13,763 syn   ``r26_route_detail.rst``
 ====== ============ ========= =========== ========= ========= ======= ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
@@ -81,7 +85,10 @@ and the last timing of a stage that was stopped (R21: the router's markers
 after its second pass, when it was stopped). In R18's Vt-swap row it marks
 the stage's own figures on a database whose swaps had cost 95 nets their
 wires (95 opens at sign-off). R19's DRC figure is the count of the sign-off
-deck's V1 enclosure markers on a database written after an extraction. From C09 on, hold is repaired
+deck's V1 enclosure markers on a database written after an extraction.
+"e" marks the slew ECO's estimate after its decisions, with the new
+buffers on placement estimates and every other net extracted (R26), and
+"stopped" a route that ended before its first pass (R26: DRT-0222). From C09 on, hold is repaired
 at the global route, so a clock-tree row gives hold before any repair. C12, a probe of the global route without repair, gives
 setup and hold before repair too.
 
@@ -163,6 +170,10 @@ R24    blk      to global route      about 11,800 s (s)       --
 R24    blk      global-route stage   about 6,800 s (s)        --
 R25    base     global-route stage   about 3,500 s (s)        --
 R25    blk      global-route stage   about 6,400 s (s)        --
+R26    blk      detailed route       stopped after 1 min      2.3 GB
+R26    base     detailed route       13,040 s                 41.4 GB
+R26    blk      global-route stage   7,366 s                  6.0 GB
+R26    base     slew ECO route, full stopped in its 2nd pass  --
 ====== ======== ==================== ======================== =============
 
 The testbench figures of the RTL are listed below.

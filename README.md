@@ -24,8 +24,8 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | base WNS +5.6 ps, blk +3.3 ps, TNS 0 (frozen RTL, new outline) | P07, P08, RTL 5cb9c17, flow 7962c64 | met |
 | Core clock at SS, after the clock tree | 1.0 ns | base setup WNS +10.8 ps (TNS 0) on placement estimates, hold -62.5 ps at FF before its repair at the global route; blk (C09): -7.7 ps | R17 (base, flow of 1b1b967), C09 (blk) | met on base |
 | Clock skew after the tree, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on estimates: registers 364.1 to 546.0 ps at SS (181.9 ps), port registers -26.5 to +47.6 ps from the mean; the balancing still leaves more branches beyond its tolerance after each pass (19, 51, 110, 162) | R17 | met on estimates; judged on routed wires below |
-| Core clock at SS, global route | 1.0 ns | on the current flow (slew margin and split rounds): base setup WNS +10.1 ps (TNS 0), hold at FF +4.4 ps with 6,685 hold buffers (1,585 hold endpoints before repair); blk setup -26.4 ps (TNS -107.4 ps), hold +3.7 ps with 9,087 hold buffers (1,543 endpoints), left to the Vt-swap ECO after the detailed route. R17's base: +10.0 ps, hold +1.8 ps | R25 (flow of 4e92bff, RTL 5cb9c17), R17 | met on base; blk 26.4 ps short before the ECO |
-| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps); 40 ps on the global route | base, routed and extracted (sign-off): port registers within 33.3 ps of the mean at SS (0 of 2,540 over), 23.4 at TT, 20.9 at FF; on the global route after the trim: -26.4 to +26.9 ps. blk, global route on the current flow: -30.4 to +41.3 ps (R25); blk's routed tree (R16, flow before R17): up to 145.5 ps | R23 (base, sign-off), R17 (base global route), R25 (blk, global route), R16 (blk, sign-off) | met on base; blk not yet routed on this flow |
+| Core clock at SS, global route | 1.0 ns | on the current flow (slew margin, split rounds, trim that drops its unloaded buffers): base setup WNS +10.1 ps (TNS 0), hold at FF +4.4 ps with 6,685 hold buffers (1,585 hold endpoints before repair) (R25; the trim fix leaves base unchanged); blk setup -61.7 ps (TNS -685.3 ps), hold -1.8 ps with 9,281 hold buffers (1,623 endpoints): the setup repair reached -16.1 ps and the 44 split buffers after it cost 45.6 ps (R26). R17's base: +10.0 ps, hold +1.8 ps | R25 (flow of 4e92bff), R26 (blk, flow of e4a71c9), RTL 5cb9c17, R17 | met on base; blk missed |
+| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps); 40 ps on the global route | base, routed and extracted (sign-off): port registers within 33.3 ps of the mean at SS (0 of 2,540 over), 23.4 at TT, 20.9 at FF; on the global route after the trim: -26.4 to +26.9 ps. blk, global route on the current flow: -30.6 to +44.4 ps (R26, over the 40 ps aim); blk's routed tree (R16, flow before R17): up to 145.5 ps | R23 (base, sign-off), R17 (base global route), R26 (blk, global route), R16 (blk, sign-off) | met on base; blk not yet routed on this flow |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | base: every SRAM ahead of its bank, by 7.1 to 48.3 ps on the final database; blk on R17's global route: 24.0 to 53.8 ps ahead | R17 (`make check_clocks`, global route) | met on base; blk met at the global route |
 | Lookups per cycle, workload | >= 4.0 | 4.224 on the RTL; 4.22 on the final netlist of R17 (retry share 0.00194) | `make bench`, 8886f85; sign-off gatesim, full sign-off run on R17 | met |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 8886f85 | met (RTL) |
@@ -41,14 +41,14 @@ measurement. Status is plain: **met**, **missed**, or **not run**.
 | Outline | 44% utilization at 1.5:1 on the base netlist of the frozen RTL | die 251.856 x 168.750 um (42,500.7 um2) from 12,887.4 um2 of standard cells in 94,048 cells (`make outline`); R08 and before were built on 250.722 x 167.940 um | synthesis of commit 5cb9c17's RTL with the flow of 7962c64 | set; P07 and P08 are placed on it |
 | SLVT share | <= 28% of cells | base: 15.4% of the 278,405 cells of R20's final database (fill included); blk: 19.1% of placed cells (C09) | `make check_floorplan`, R17 and C09 | met |
 | Keep-out, pin sides, macro orientation, chains, layers | floorplan targets; the keep-out free of the block's metal on M1 to M7 | all pass on R17's final database: no shape of the 107,868 routed nets in the keep-out or its halo, 2,824 pins on their sides, 16 chains (longest 1,131), placed utilization 52.8%; rails: at most 10.8 um between via stacks (`make check_rails`) | `make check_floorplan`, `make check_rails`, R17 final database | met |
-| Routing overflow at global route | 0 | base 0, blk 0 on every incremental route of the stage (R25); R17: base 0 (M2 62.3%, M3 53.3%), blk 0 (M2 65.5%), with 0.4/0.3/0.2/0.1 withheld on M2/M3/M4/M5-M7 | R25, R17 | met |
+| Routing overflow at global route | 0 | base 0 (R25), blk 0 (R26) on every incremental route of the stage; R17: base 0 (M2 62.3%, M3 53.3%), blk 0 (M2 65.5%), with 0.4/0.3/0.2/0.1 withheld on M2/M3/M4/M5-M7 | R25, R26, R17 | met |
 | Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R17's base (1,331 shift cycles, 267 s) | `make scan_shift`, R17 base | met |
 | No unknown control output after reset | none | none on the final netlist of R17's base | `make reset_sim`, R17 base | met |
 | SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power, full run on R08, c2f4262 | met |
 | Static IR drop | <= 3% per rail | base: VSS 2.31% (16.2 mV at a leaf clock buffer, 119.6, 102.6 um), VDD 1.79% (12.5 mV), on the grid with channel straps; blk (R16, grid before the straps): VSS 3.69% | full sign-off run on R23 (base), R16 (blk) | met on base; blk not yet routed on the new grid |
-| Detailed routing, ECO, GDS | no DRC marker | base: R17's route (no marker after 8 passes, 1 h 47 min at 12 threads, 42.4 GB), then the slew ECO's full route (R23: 244 buffers, no marker after 8 passes in 1 h 45 min, 43.2 GB) and the Vt-swap ECO, which changes no wire; sign-off's routing, drc and lvs pass on R23. Routing only the slew ECO's changed nets (R21) kept 1,378 markers after two passes and was stopped. blk (R16): no marker after 9 passes in 3 h 32 min, 43.6 GB | R23, R22 and R21 (`runs/r21_eco_split.rst`), R17, R16 | met on both revisions (R21 stopped) |
+| Detailed routing, ECO, GDS | no DRC marker | base: R17's route (no marker after 8 passes, 1 h 47 min at 12 threads, 42.4 GB), then the slew ECO's full route (R23: 244 buffers, no marker after 8 passes in 1 h 45 min, 43.2 GB) and the Vt-swap ECO, which changes no wire; sign-off's routing, drc and lvs pass on R23. Routing only the slew ECO's changed nets (R21) kept 1,378 markers after two passes and was stopped. blk (R16): no marker after 9 passes in 3 h 32 min, 43.6 GB. On the current flow: base's route of R25's global route, no marker after 8 passes in 3 h 37 min at 41.4 GB (R26), and its slew ECO's full route was ended by the session's stop; blk's route of R25's global route stopped at its start on two clock-trim buffers without loads (DRT-0222, R26), fixed in the trim and now tested at the end of the global route (`make check_lone_pins`) | R23, R22 and R21 (`runs/r21_eco_split.rst`), R17, R16, R26 | met on both revisions on their last routed databases (R21 stopped); not yet on the current flow |
 | Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | base: setup +5.7 ps at SS, +163.5 at TT, +224.7 at FF; hold +2.4 ps at FF, +14.9 at TT, +22.2 at SS, met in both modes (slew ECO, then 468 cells swapped to SLVT); blk (R16, flow before R17): setup -94.0 ps, hold -114.0 ps at FF | full sign-off run on R23 (base, flow of ab38710), R16 (blk) | met on base; blk missed |
-| Slew and capacitance, routed | Liberty's and the SDC's limits | base: 0 pins over the 320 ps slew limit in both modes at every corner (worst 313.9 ps at SS, a scan input of bank 0; 294.7 at FF; 280.8 at TT), no capacitance miss; clock slew at TT 59.98 ps at worst (60 ps rule, 0 of 17,037 clock pins over). R20 had 12 pins over, and R22 (30 buffers within 2.5% of the limit) 55 in the flow's view after its route; blk (R16): 434 pins at SS. At the global route the current flow repairs to 272 ps and splits what the repair leaves: both revisions end the stage with no pin over 320 ps (R25; blk's repairs alone left 20, up to 470.7 ps, on detoured nets, R24) | full sign-off run on R23 (base); R20, R22; R16 (blk); R24, R25 (global route) | met on base (clock slew with 0.02 ps to spare); blk missed on its last routed database (R16) |
+| Slew and capacitance, routed | Liberty's and the SDC's limits | base: 0 pins over the 320 ps slew limit in both modes at every corner (worst 313.9 ps at SS, a scan input of bank 0; 294.7 at FF; 280.8 at TT), no capacitance miss; clock slew at TT 59.98 ps at worst (60 ps rule, 0 of 17,037 clock pins over). R20 had 12 pins over, and R22 (30 buffers within 2.5% of the limit) 55 in the flow's view after its route; blk (R16): 434 pins at SS. At the global route the current flow repairs to 272 ps and splits what the repair leaves (R25: no pin over 320 ps on either revision at the end of the stage; blk's repairs alone left 20, up to 470.7 ps, on detoured nets, R24). That margin did not hold through base's detailed route: 83 pins over 312 ps and 451 over 285 ps in the flow's extraction, where long nets' slew came out 1.31 times the global route's estimate on average and up to 1.67 times (R26), so the slew ECO acted (221 buffers) | full sign-off run on R23 (base); R20, R22; R16 (blk); R24, R25 (global route); R26 (base, routed) | met on base's hand-off (clock slew with 0.02 ps to spare); blk missed on its last routed database (R16); not met on the current flow's route before its ECO |
 | Final netlist against the RTL (sign-off rtl) | every output, register and SRAM input equal | every item passes on the final netlist of R17; equiv, structure and gatesim pass too | full sign-off run on R17 | met |
 | Outline and pins of both revisions | identical | `make compare_revisions` on the final databases of R17 (base) and R16 (blk): REVISIONS MATCH (2,826 pins with 2,985 shapes, 16 macros, one blockage and seven obstructions each, 0 differences); its failing case (one pin moved by a track) fails as it must | R17, CI | met |
 | Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | base, full run on R23 (second run, `-j 12`, 2,408 s, 11.7 GB): **SIGNOFF PASS**, 29 checks passed, 5 not applicable. Its first run (2,628 s, 11.4 GB) had failed only electrical, on a pending row that no longer matched a failure, which was then removed. blk, full run on R16: **SIGNOFF FAIL** on the flow before R17. Figures in `runs/r21_eco_split.rst` and `signoff/pending`; `runs/signoff.csv` holds R20's and R16's | full sign-off runs on R23 (base) and R16 (blk) | base signed off; blk not signed off |
@@ -133,16 +133,22 @@ Open, in the order they will be worked:
    margin and split rounds), but hold at FF (+2.4 ps) and clock slew at
    TT (59.98 ps against 60) have little margin. The project's checks pass
    on R23's final database, and the views are written from it. On the
-   current flow base's global route (R25) ends with no pin over 272 ps;
-   its detailed route, ECO chain and sign-off on that flow have not
-   finished, so R23 remains its signed-off database.
-2. blk on the current flow: built to its global route (R25: setup
-   -26.4 ps, hold +3.7 ps, 9,087 hold buffers, no pin over the slew
-   limit, port registers -30.4/+41.3 ps at SS). Its detailed route on it
-   has not run, since one detailed route at a time fits in memory. 15 of
-   its clock nets run over three times their HPWL (up to 4.37 times,
-   across the macro pair of banks 3 and 4, where M6 alone carries the
-   horizontal wires). Its routed database and sign-off are still R16's.
+   current flow base's detailed route ends with no marker (R26, 3 h
+   37 min, 41.4 GB), but the global route's 272 ps margin did not keep
+   the long nets under the limit after it (83 pins over 312 ps), so the
+   slew ECO's full route is needed again; it was ended by the session's
+   stop, and base has not been signed off on the current flow. R23
+   remains its signed-off database.
+2. blk on the current flow: built to its global route (R26: setup
+   -61.7 ps, hold -1.8 ps, 9,281 hold buffers, port registers
+   -30.6/+44.4 ps at SS). The detailed route of R25's global route
+   stopped at its start on two clock-trim buffers without loads
+   (DRT-0222); the trim now drops them and the stage fails on any net
+   with a single pin (commit e4a71c9). R26's split buffers cost 45.6 ps
+   of setup after the setup repair. 12 of its clock nets run over three
+   times their HPWL: trunks that join tree buffers 36 um apart across
+   bank 3's SRAM pair detour 50 um south on M4 and M5. Its routed
+   database and sign-off are still R16's.
 3. Hold buffers: 6,220 on base (R17) and 9,277 on blk (R18p): the misses
    before repair are local skew of up to 115 ps at FF, so each endpoint
    takes a chain; a repair on the routed clocks did not bring the count
@@ -154,7 +160,9 @@ Open, in the order they will be worked:
    45 min each on base, 43 GB, one at a time), so the release run was
    longer than seven hours on one machine. R24 and R25 move the slew
    repair to the global route so that the slew ECO routes nothing on a
-   clean route; the time of a release on that flow is not measured yet.
+   clean route, but base's route on that flow still needed the slew ECO
+   (R26), and its first detailed route alone took 3 h 37 min. The time of
+   a release on the current flow is not measured.
 
 ## RTL freeze
 
@@ -176,16 +184,17 @@ the models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: `make ci` |
-| `make ci` | sign-off lock, design, bench, mutants and coverage; flow through global placement; early sign-off on the placed database; floorplan and rail checks and the failing cases of both and of the revision comparison; hash proofs. The steps run side by side, each into `build/ci/STEP.log`, and the log of a failed step is printed at the end |
+| `make ci` | sign-off lock, design, bench, mutants and coverage; flow through global placement; early sign-off on the placed database; floorplan, rail and single-pin checks and the failing cases of each and of the revision comparison; hash proofs. The steps run side by side, each into `build/ci/STEP.log`, and the log of a failed step is printed at the end |
 | `make bench` | every testbench run on both revisions |
 | `make place VARIANT=base` | synthesis through detailed placement into `build/flow/base` |
-| `make cts` (clock trees with leaf repeaters, balancing, scan order, repair), `make scan_hold`, `make route_global` (clock nets on M4 to M7, port-register trim with a full route each round, repair including hold, then the design again, slew to 15% under the limit, and up to two rounds that split each net with a pin still over that margin by one buffer), `make route_detail`, `make finish`, `make gds` | the later stages, each from the checkpoint of the one before |
+| `make cts` (clock trees with leaf repeaters, balancing, scan order, repair), `make scan_hold`, `make route_global` (clock nets on M4 to M7, port-register trim with a full route each round and its unloaded buffers dropped, repair including hold, then the design again, slew to 15% under the limit, and up to two rounds that split each net with a pin still over that margin by one buffer; the stage fails on a net with a single pin), `make route_detail`, `make finish`, `make gds` | the later stages, each from the checkpoint of the one before |
 | `make views VARIANT=...` | hand-off views of one revision: GDS, LEF abstract with the keep-out left open, Liberty and SPEF at SS, TT and FF (each corner in a session of its own), netlist, SDC of each mode (Integration Notes); built from R23's base in 10 min 45 s (its ECO stages run by hand from R17's route) |
 | `make compare_revisions` | compares the final databases of base and blk (die, core, every pin's layer and shape, macros, keep-out) and fails on any difference; `make test_compare_revisions` runs its failing case (one pin moved by a track) |
 | `make image` | picture of the routed block (`reports/final.png`) |
 | `make eco_split`, `make eco_vt`, `make eco_repair`, `make eco` | the ECO stages on the routed database, in this order after `make route_detail`: `flow/eco_split.tcl` acts only on a route with a pin over 312 ps (2.5% under the limit; otherwise `eco_split_apply.tcl` writes the route unchanged and routes nothing); it then finds the nets whose worst load slew on the extraction is over 220 ps with 16 loads or more, or over 285 ps with fewer (the drift of R22's full route), and decides one buffer for each, and `flow/eco_split_apply.tcl` inserts them, legalizes them with every other cell locked and routes the block again from its guides (`5_5_eco_split.odb`; `ECO_SPLIT_ROUTE=incremental` routes only the changed nets, which left router markers in R21); `flow/eco_vt.tcl` then swaps slew drivers and setup-path cells to their SLVT variant, which leaves every wire valid, and writes the swaps, which `flow/eco_vt_apply.tcl` makes on the router's database (`5_4_eco_vt.odb`, the default input of `make finish`). `flow/eco.tcl` and `flow/eco_route.tcl` (resizer repairs on the extraction, then a full route, `5_3_eco.odb`) are optional: `ECO_SPLIT_INPUT=5_3_eco.odb` starts the slew ECO from them. `make test_eco_vt` and `make test_eco_split` are the failing cases of the two stages' own checks (a swap to a larger cell, an edit whose load pin is on another net) |
 | `python3 scripts/structure_allow.py > signoff/structure_allow.toml` | regenerates the structure check's list of header and AHB bits that the interface leaves constant or unread |
 | `make route_detail ROUTE_END_ITER=1` | the detailed route, stopped after the router's second pass (default: 64 passes) |
+| `make check_lone_pins` | fails on any signal net with a single pin (a driver without a load stops the detailed router with DRT-0222) on the global route's database or on `CHECK_ODB`; the global-route stage makes the same test before it writes; `make test_check_lone_pins` runs its failing case (the only load of one buffer disconnected) |
 | `make check_floorplan`, `make check_clocks`, `make check_rails`, `make scan_shift`, `make reset_sim` | the project's checks of the floorplan (utilization, keep-out free of cells, pins, straps and routed wires, pin sides, macros, chains, layers, SLVT share; `CHECK_ODB` names another database), the clock trees, the power grid's rail via stacks and the final netlist; `make test_check_floorplan`, `test_check_clocks`, `test_check_rails`, `test_scan_shift`, `test_reset_sim` run their failing cases |
 | `python3 scripts/guide_usage.py GUIDES TECH_LEF OUT.png` | routing-cell usage map of a global route, by layer (the pictures `runs/img/*_route_usage.png`) |
 | `make model` | the Murphi models (outside CI) |
