@@ -41,8 +41,8 @@ Fix (commit e4a71c9):
   pin (``lone_pin_nets`` in ``flow/eco_common.tcl``) and stops before it
   writes its database if one has. ``make check_lone_pins`` makes the same
   test on a written database (``CHECK_ODB``), and ``make
-  test_check_lone_pins`` runs its failing case (the only load of one
-  buffer disconnected on the global placement); both run in CI.
+  test_check_lone_pins`` runs its failing case (every load of one cell
+  output disconnected on the global placement); both run in CI.
 
 The check on R25's databases (a copy of blk's, kept before its stage ran
 again)::
@@ -55,10 +55,10 @@ again)::
       clock_trim_1_2222809/Y (net clock_trim_1_22_net21901, CLOCK, 11 guides)
       clock_trim_2_3322820/Y (net clock_trim_2_33_net21912, CLOCK, 0 guides)
 
-and its failing case::
+and its failing case, on CI's global placement::
 
     check_lone_pins: FAIL, 1 nets with a single pin in build/flow/tests/lone_pin.odb:
-      place13863/Y (net net13863, SIGNAL, 0 guides)
+      _084519_/Y (net _000010_, SIGNAL, 0 guides)
     check_lone_pins failed the bad case as it must
 
 The change leaves base as it was: nothing else in the stage removes a
