@@ -74,8 +74,10 @@ set_output_delay {*}$core_outside -min 0   $dev_outputs
 # ----------------------------------------------------------------------------
 # AHB-Lite slave (ahb_hclk)
 # ----------------------------------------------------------------------------
+# The fabric releases ahb_hresetn synchronously to ahb_hclk, so its release is
+# timed like the bus: recovery and removal at the reset flop of the slave.
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*]
-    ahb_hprot[*] ahb_hmastlock ahb_hready ahb_hwdata[*]}]
+    ahb_hprot[*] ahb_hmastlock ahb_hready ahb_hwdata[*] ahb_hresetn}]
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 set_input_delay  {*}$ahb_outside -max 1250 $ahb_inputs
 set_input_delay  {*}$ahb_outside -min 0    $ahb_inputs
@@ -109,11 +111,6 @@ set_output_delay {*}$ahb_outside  -min 0   [get_ports {scan_out[15]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 # No hold check at the synchronizer's asynchronous input.
 set_false_path -hold -from [get_ports core_rst_n]
-
-# The fabric reset likewise, bounded by one fabric period.
-set_max_delay 2500 -ignore_clock_latency -from [get_ports ahb_hresetn]
-# No hold check at the synchronizer's asynchronous input.
-set_false_path -hold -from [get_ports ahb_hresetn]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

@@ -529,7 +529,11 @@ module bir_link_rx
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      reserve_need[s] = NEEDS_RESERVE && pending[4 + s] && !reserved[s];
+      // Only the oldest pending slot of its set may hold a credit: a younger
+      // one that took the last credit would wait behind an older one that
+      // needs it
+      reserve_need[s] = NEEDS_RESERVE && pending[4 + s] && !reserved[s] &&
+                        slot_after[4 + s] == 4'd0;
 `ifdef BIR_BLOCK_BI
       // A form waiting for its turn must not hold a credit that the form in
       // work needs

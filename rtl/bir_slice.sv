@@ -65,7 +65,12 @@ module bir_slice
     .rst_out_n (core_reset_n)
   );
 
-  bir_reset_sync u_fabric_reset (
+  // The fabric releases its reset synchronously to ahb_hclk, so one flop
+  // releases the AHB slave at the first edge after the pin rises, in time for
+  // an address phase at the second.
+  bir_reset_sync #(
+    .STAGES (1)
+  ) u_fabric_reset (
     .clk       (ahb_hclk),
     .rst_in_n  (ahb_hresetn),
     .test_mode (test_mode),

@@ -49,9 +49,9 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 # Registers by their names in the final netlist, where each ends in _reg.
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "ahb_hresetn"]
+from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "each reset asserts asynchronously and is released by its own two-stage synchronizer"
+reason = "the core reset asserts and is released asynchronously, through its own two-stage synchronizer; the fabric reset is released synchronously to ahb_hclk and timed as an input of that clock"
 
 [[crossing]]
 scheme = "synchroniser"
