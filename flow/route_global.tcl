@@ -203,6 +203,26 @@ for {set round 1} {$round <= 2} {incr round} {
     set_case_analysis 0 [get_ports test_mode]
     if {![dict size $nets]} break
 }
+
+# Setup once more after the splits. blk's setup repair reached -16.1 ps and
+# the 44 split buffers after it left -61.7 ps (R26). The repair keeps to the
+# 320 ps limit, not to the margin, so the pins that it leaves over the
+# margin are counted.
+estimate_parasitics -global_routing
+report_stage_timing route_global_after_split
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+detailed_placement
+end_incremental_route setup_after_split
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set over_margin [llength [slew_violators $route_split_slew]]
+set_max_transition 320.0 [current_design]
+set over_limit [llength [slew_violators]]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+puts "route_global: after the last setup repair, $over_margin pins over [format %.0f $route_split_slew] ps and $over_limit over 320 ps"
 check_placement -verbose
 
 # No net may end the stage with a single pin (scripts/check_lone_pins.tcl
