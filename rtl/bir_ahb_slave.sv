@@ -5,6 +5,7 @@
 module bir_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        outputs_reset_n,
   input  logic        core_rst_n,
 
   input  logic        hsel,
@@ -152,8 +153,10 @@ module bir_ahb_slave (
     end
   end
 
-  // Ready during the fabric reset, before the first clock edge as well
-  assign hreadyout = state[0] || !rst_n;
-  assign hresp     = state[1] && rst_n;
+  // Ready during the fabric reset, before the first clock edge as well. The
+  // outputs follow a reset flop that clears with the pin, so that no timed
+  // path runs from the reset pin to the bus.
+  assign hreadyout = state[0] || !outputs_reset_n;
+  assign hresp     = state[1] && outputs_reset_n;
 
 endmodule

@@ -65,9 +65,10 @@ module bir_slice
     .rst_out_n (core_reset_n)
   );
 
-  // The fabric releases its reset synchronously to ahb_hclk, so one flop
-  // releases the AHB slave at the first edge after the pin rises, in time for
-  // an address phase at the second.
+  // The fabric releases its reset synchronously to ahb_hclk, so the AHB
+  // slave's registers leave reset on the pin itself and take an address
+  // phase at the first edge after it rises. The slave's outputs are forced
+  // by one flop that clears with the pin.
   bir_reset_sync #(
     .STAGES (1)
   ) u_fabric_reset (
@@ -112,7 +113,8 @@ module bir_slice
 
   bir_ahb_slave u_ahb_slave (
     .clk             (ahb_hclk),
-    .rst_n           (fabric_reset_n),
+    .rst_n           (ahb_hresetn),
+    .outputs_reset_n (fabric_reset_n),
     .core_rst_n      (core_reset_n),
     .hsel            (ahb_hsel),
     .haddr           (ahb_haddr),
