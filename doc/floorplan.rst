@@ -375,15 +375,18 @@ Ports                             Clock                 ``func``       ``shift``
 ``scan_in``, ``scan_out`` 0 to 14 ``core_clk``          200 ps         2,000 ps
 ``scan_in``, ``scan_out`` 15      ``ahb_hclk``          500 ps         2,000 ps
 ``scan_en``, ``test_mode``        ``core_clk``          200 ps, held 0 2,000 ps, held 1
-``core_rst_n``, ``ahb_hresetn``   none                  bounded        2,000 ps
+``core_rst_n``                    none                  bounded        2,000 ps
 ================================= ===================== ============== =============
 
-In ``func`` the resets are asynchronous inputs into their synchronizers.
-Each is bounded by ``set_max_delay`` of one period of its clock, and its hold
-check is removed. Paths between the two clocks are bounded by one core period
-in ``func`` and one shift period in ``shift``, without hold checks. Every
-input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. Cells
-and nets carry 5% on-chip variation and the SRAM 10%.
+In ``func`` the core reset is an asynchronous input into its synchronizer,
+bounded by ``set_max_delay`` of one core period without a hold check. The
+fabric releases ``ahb_hresetn`` synchronously, so it is an ``ahb_hclk``
+input with the budget of the other ``ahb_*`` inputs, at the slave's
+registers and, for recovery and removal, at its reset flop. Paths between the two clocks are
+bounded by one core period in ``func`` and one shift period in ``shift``,
+without hold checks. Every input is driven by ``BUFx4_ASAP7_75t_L`` and
+every output drives 5 fF. Cells and nets carry 5% on-chip variation and the
+SRAM 10%.
 
 Scan
 ====

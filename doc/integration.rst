@@ -68,15 +68,17 @@ Ports                               Clock         ``func``   ``shift``     Note
 =================================== ============= ========== ============= ============================
 ``host_*``                          ``core_clk``  450 ps     2,000 ps
 ``dev_*``                           ``core_clk``  400 ps     2,000 ps
-``ahb_*``                           ``ahb_hclk``  1,250 ps   2,000 ps
+``ahb_*``                           ``ahb_hclk``  1,250 ps   2,000 ps      ``ahb_hresetn`` included
 ``scan_in``, ``scan_out`` 0 to 14   ``core_clk``  200 ps     2,000 ps
 ``scan_in``, ``scan_out`` 15        ``ahb_hclk``  500 ps     2,000 ps
 ``scan_en``, ``test_mode``          ``core_clk``  200 ps     2,000 ps      held at 0 in ``func``, 1 in
                                                                            ``shift``
 ``core_rst_n``                      none          1,000 ps   2,000 ps      ``func``: bounded from the pin,
                                                                            no hold check
-``ahb_hresetn``                     none          2,500 ps   2,000 ps      as ``core_rst_n``
 =================================== ============= ========== ============= ============================
+
+The link-ready, valid and credit outputs also fall with ``core_rst_n``, at
+any point of the cycle and outside their budgets (section 3.3).
 
 The block was timed with every input driven by ``BUFx4_ASAP7_75t_L`` and
 every output loaded with 5 fF. A weaker driver or a larger load must be
@@ -110,8 +112,10 @@ Both clock trees start at the west clock pins.
 Resets
 ------
 
-Both resets are active low and assert asynchronously. Each is released
-inside the block through a two-stage synchronizer on its clock. The
+Both resets are active low and assert asynchronously. ``core_rst_n`` is
+released inside the block through a two-stage synchronizer on ``core_clk``.
+The chip releases ``ahb_hresetn`` synchronously, so it resets the AHB
+slave's registers directly and is timed as an ``ahb_hclk`` input. The
 requirements on the chip are listed below.
 
 ================= ========================= ================================== ===================
@@ -133,20 +137,22 @@ each is given below (Interface, section 6).
 ================= =========================================== ===========================================
 Reset             Inside the block                            At the pins
 ================= =========================================== ===========================================
-``core_rst_n``    link queues, credits, counters, route       ``*_link_up`` fall with ``core_rst_n``.
-alone             table, error status and enables are         Valid and credit outputs are 0 from the
-                  cleared, and every lookup and queued        first rising edge of ``core_clk`` after the
-                  message is dropped. After release every     fall. ``*_link_up`` rise at most 262 core
-                  bank clears its SRAMs, one set a cycle.     cycles after release, and the initial
-                  The AHB slave keeps running.                credits follow. AHB transfers are answered
-                                                              ERROR in the windows of the Interface
-                                                              document, section 6.1.
+``core_rst_n``    link queues, credits, counters, route       The link-ready, valid and credit outputs
+alone             table, error status and enables are         fall with ``core_rst_n``, at any point of
+                  cleared, and every lookup and queued        the cycle. A header or credit pulse that
+                  message is dropped. After release every     the fall cuts may be taken or missed by the
+                  bank clears its SRAMs, one set a cycle.     partner, whose capture of these pins must
+                  The AHB slave keeps running.                tolerate the change. ``*_link_up`` rise at
+                                                              most 262 core cycles after release, and
+                                                              the initial credits follow. AHB transfers
+                                                              are answered ERROR in the windows of the
+                                                              Interface document, section 6.1.
 ``ahb_hresetn``   the AHB slave and the fabric half of the    ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0
 alone             register handshake are cleared. The core    during the reset. A transfer whose address
-                  keeps its registers, route table and        phase is sampled at the third rising edge
+                  keeps its registers, route table and        phase is sampled at the first rising edge
                   traffic. An access caught in the middle     of ``ahb_hclk`` after the release, or
-                  completes in the core or does not take      later, is served normally. The master must
-                  place, and the bus sees no response for it. not start one earlier.
+                  completes in the core or does not take      later, is served.
+                  place, and the bus sees no response for it.
 ================= =========================================== ===========================================
 
 A core reset clears the route table and ``CONTROL``, so software must

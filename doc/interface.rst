@@ -62,7 +62,7 @@ Port                Dir   Width Clock    Use
 ``dev_out_credit``  in    8     core     credits returned by devices
 ``dev_link_up``     out   8     core     link ready, one for each device link
 ``ahb_hclk``        in    1              fabric clock, 400 MHz
-``ahb_hresetn``     in    1     async    fabric reset, active low
+``ahb_hresetn``     in    1     fabric   fabric reset, active low
 ``ahb_hsel``        in    1     fabric   AHB-Lite slave select
 ``ahb_haddr``       in    16    fabric   byte address
 ``ahb_htrans``      in    2     fabric   transfer type
@@ -97,17 +97,17 @@ Headers
 
 A header is 80 bits. The fields are the same in every class and direction.
 
-========= ======= =================================================================
+========= ======= ===========================================================================
 Bits      Field   Content
-========= ======= =================================================================
+========= ======= ===========================================================================
 3:0       opcode  message type, table below
 37:4      addr    line address (byte address bits 39 to 6)
 49:38     tag     request tag (REQ, CMP, ANS) or BITag (SNP, RSP, BIRsp)
 53:50     ldid    LD-ID (SNP, RSP, BIRsp), 0 otherwise
-56:54     port    REQ: target device port. Outgoing: see section 4.4
+56:54     port    REQ: target device port, ignored on other inputs. Outgoing: see section 4.4
 58:57     len     0: one line, 1: two lines, 2: four lines, 3: reserved
 79:59     rsvd    sent as 0, ignored on input
-========= ======= =================================================================
+========= ======= ===========================================================================
 
 The opcodes are listed below for each link and class.
 
@@ -154,7 +154,8 @@ The slice keeps a credit counter for each class of each egress link (host
 ANS, host SNP, device BIRsp). The counters are 4 bits wide, start at 0 and
 count one for each pulse on ``host_out_credit`` or ``dev_out_credit``. A
 header is sent only while its class counter is not zero. A pulse that finds
-the counter at 15 is ignored and counted as ``CREDIT_OVERFLOW``.
+the counter at 15 is ignored and counted as ``CREDIT_OVERFLOW``, at most once
+for each link in a cycle.
 
 Link ready
 ----------
@@ -344,7 +345,11 @@ above.
 
 * BISnp Blk: one BISnp Blk header, with the form's line address and
   ``len``, is forwarded when every line has allocated or its waiter has been
-  promoted. A line that is retried is replayed on its own.
+  promoted. A line that is retried is replayed on its own. When a line ends
+  in ``ROUTE_MISMATCH``, the form is forwarded with its whole ``len`` if at
+  least one line holds an entry, and its credit is given back if none does.
+  Its BIRsp Blk then ends in ``UNEXPECTED_RSP`` on the failed line, and no
+  BIRsp goes to the device.
 * BIRsp Blk: one BIRsp Blk header is forwarded to the device when every line
   has retired. Waiters are promoted line by line as each line retires.
 * The forwarded Blk header leaves in the cycle range of the last line's
@@ -383,6 +388,8 @@ Offset  Name                 Access Reset        Content
 0x400   ``ROUTE[0..127]``    RW     0            [31] valid, [2:0] host port. Entry ``16 * device + LD-ID``
 ======= ==================== ====== ============ ========================================================
 
+Bits that the table does not name read 0, and writes to them are ignored.
+
 Writing 1 to ``SNAPSHOT`` copies the five running counters into the
 count registers in one core cycle. Writing 1 to ``CLEAR`` sets the running
 counters to 0. With both bits set, the snapshot takes the values before the
@@ -398,7 +405,8 @@ clear. The running counters are 32 bits wide and wrap.
 * ``ERROR_COUNT`` counts protocol errors of every kind.
 
 A link whose ``LINK_ENABLE`` bit is 0 returns no ingress credits. Lookups
-already queued finish, and its egress goes on.
+already queued finish, and its egress goes on. Headers sent on credits that
+the partner already holds are taken as usual.
 
 The error kinds are listed below, with their bit in ``ERROR_STATUS`` and
 their code in ``ERROR_INFO``.
@@ -420,18 +428,22 @@ Bit Kind                   Cause
 Resets
 ======
 
-Both resets assert asynchronously and are released through their own
-two-stage synchronizers. The minimum low time is 12 core cycles for
-``core_rst_n`` and 4 fabric cycles for ``ahb_hresetn``.
+Both resets assert asynchronously. ``core_rst_n`` may be released at any
+time and passes a two-stage synchronizer. ``ahb_hresetn`` must be released
+synchronously to ``ahb_hclk``, within the input budget of the other ``ahb_*``
+inputs. The minimum low time is 12 core cycles for ``core_rst_n`` and
+4 fabric cycles for ``ahb_hresetn``.
 
 Core reset alone
 ----------------
 
 A core reset clears the link queues, credits, counters, route table, error
-status and enables, and drops every lookup and queued message. The link-ready
-outputs fall with ``core_rst_n``. The valid and credit outputs are 0 from the
-first rising edge of ``core_clk`` after ``core_rst_n`` falls, and no credit
-pulse and no header leave the slice until the link-ready outputs rise again.
+status and enables, and drops every lookup and queued message. The
+link-ready, valid and credit outputs fall with ``core_rst_n``, at any point of
+the cycle. A header or credit pulse that the fall cuts may be taken or missed
+by the partner, whose capture of these pins must tolerate the change. No
+credit pulse and no header leave the slice until the link-ready outputs rise
+again.
 
 The SRAMs have no reset. When the core leaves reset, every bank writes both
 ways of its 256 sets free, one set a cycle. The link-ready outputs rise when
@@ -467,10 +479,8 @@ caught in the middle either completes in the core or does not take place,
 and the bus sees no response for it. ``ahb_hreadyout`` is 1 during the
 reset.
 
-The fabric reset is released synchronously by the fabric, so the slave is
-ready at a fixed edge. A transfer whose address phase is sampled at the third
-rising edge of ``ahb_hclk`` after ``ahb_hresetn`` rises, or later, is served
-normally. The master must not start a transfer before that edge.
+A transfer whose address phase is sampled at the first rising edge of
+``ahb_hclk`` after ``ahb_hresetn`` rises, or later, is served.
 
 Performance
 ===========

@@ -338,12 +338,16 @@ above the reserved count.
 
 1. At enqueue, a device link reads the route table and keeps the routed host
    in the slot.
-2. The device link requests a reservation for one pending, unreserved SNP
-   slot at a time, from the slot's host, and moves to the next such slot in
-   every cycle, so a host that withholds its credits holds back only the
-   slots routed to it. Each host grants one device link per cycle in round
-   robin and registers the grant, which answers the request of the cycle
-   before. A device link that was granted is passed over for one cycle.
+2. The device link requests a reservation for one SNP slot at a time, from
+   the slot's host. A slot may request when it is pending, holds no
+   reservation and waits for no older lookup of its class and set
+   (section 4.2). In ``blk`` a form and a single BISnp of its set index, in
+   any bank, count as lookups of one set (section 13.1). The link moves to
+   the next such slot in every cycle, so a host that withholds its credits
+   holds back only the slots routed to it. Each host grants one device link
+   per cycle in round robin and registers the grant, which answers the
+   request of the cycle before. A device link that was granted is passed
+   over for one cycle.
 3. The reserved credit belongs to the lookup. It is kept across retries and
    replays, and kept by an SNP waiter.
 4. A BISnp sent on the pins decrements both the counter and the reserved
@@ -508,8 +512,7 @@ Error sources
 =============
 
 The error events reach the register block as 42 sources, each with a kind and
-a link number. The register block takes the lowest source for
-``ERROR_INFO`` when several report in one cycle.
+a link number, as listed below.
 
 =========== ================= ============================================================
 Sources     Unit              Errors
@@ -520,10 +523,9 @@ Sources     Unit              Errors
 26 to 41    ``bir_link_tx``   ``CREDIT_OVERFLOW``, for its own link
 =========== ================= ============================================================
 
-Each source has at most one event per cycle. An egress link that finds both
-of its class counters at 15 in one cycle therefore counts one error. Each bank
-applies at most one verdict per cycle, so ``lookup_event``, ``retry_event``
-and ``replay_event`` keep one bit per bank.
+Each source has at most one event per cycle. Each bank applies at most one
+verdict per cycle, so ``lookup_event``, ``retry_event`` and ``replay_event``
+keep one bit per bank.
 
 Blk forms
 =========
@@ -675,13 +677,6 @@ Each line takes the issue path after the report of the line before. In the
 directed simulation a four-line BISnp with free lines reached the host pins
 26 cycles after its header arrived, against 10 for a single-line BISnp, and a
 four-line BIRsp reached the device pins after 22 cycles, against 8.
-
-The Interface document forwards a BISnp form when every line has allocated or
-been promoted, and does not say what happens when a line ends in
-``ROUTE_MISMATCH``. The slice forwards the form, with its whole ``len``, when
-at least one line holds an entry, so that these entries can be retired by the
-host's BIRsp. The BIRsp of the failed line then ends in ``UNEXPECTED_RSP``, and
-the BIRsp form is not forwarded to the device.
 
 Timing and size
 ---------------

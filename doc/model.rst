@@ -284,15 +284,14 @@ Reservation by a younger BISnp
 ------------------------------
 
 A device link must reserve an SNP credit only for an SNP lookup that has no
-older lookup of its class and set to wait for (``msg_reserve_any``). The
-Microarchitecture document (section 6, step 2) lets the link reserve for any
-pending unreserved SNP slot, and slots are filled lowest first, so a younger
-BISnp can sit in a lower slot. Device 0 sends BISnp X0 and then BISnp X1 to
-the same set while host 0, which owns both lines, has one free credit. The
-link reserves it for X1. X1 waits for X0 under the order rule, and X0 waits
-for a credit that only X1's BISnp would give back, so neither issues. The fix
-in the model is to reserve for a slot with nothing older to wait for. The RTL
-can equally reserve for the oldest pending SNP slot of the link.
+older lookup of its class and set to wait for (``msg_reserve_any``). Slots
+are filled lowest first, so a younger BISnp can sit in a lower slot. Device 0
+sends BISnp X0 and then BISnp X1 to the same set while host 0, which owns
+both lines, has one free credit. A link that may reserve for any pending SNP
+slot can reserve it for X1. X1 waits for X0 under the order rule, and X0
+waits for a credit that only X1's BISnp would give back, so neither issues.
+The model and the RTL (Microarchitecture document, section 6, step 2)
+therefore reserve only for a slot with nothing older to wait for.
 
 Lines shared between hosts
 --------------------------

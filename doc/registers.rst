@@ -148,16 +148,7 @@ points below are left open there and are fixed by the implementation.
   set.
 * ``ERROR_INFO`` takes the link and kind of the error with the lowest source
   index when several sources report in one cycle. The source indices are
-  listed below.
-
-============ ========================================================
-Sources      Unit
-============ ========================================================
-0 to 7       ingress links of hosts 0 to 7
-8 to 15      ingress links of devices 0 to 7
-16 to 23     hazard banks
-24 to 39     egress links (hosts 0 to 7, then devices 0 to 7)
-============ ========================================================
+  given in the Microarchitecture document (section 12).
 
 The route table is a flop array of 128 entries of 4 bits. A register access
 reads any entry. Each device link has its own lookup port that reads only
@@ -179,15 +170,18 @@ Instance                   Clock     Reset value   Reason
                                                    it has been seen low
 ``u_acknowledge_sync``     fabric    1             no request is raised after a fabric reset before the core's
                                                    acknowledge has been seen low
-``u_core_reset_sync``      fabric    1 (running)   a transfer at the first edge after a fabric reset is served
+``u_core_reset_sync``      fabric    1 (running)   the first transfer after a fabric reset is served
 ========================== ========= ============= ==============================================================
 
-Each reset pin passes a ``bir_reset_sync``. Its two flops are reset
-asynchronously by the pin, so the synchronized reset asserts at once, and it
-is released after the second rising edge of the clock. These are the only
-flops of the design with an asynchronous reset (``DFFASRHQNx1`` with the set
-input tied off). In test mode the synchronized reset follows the pin, so that
-scan controls it.
+Each reset pin passes a ``bir_reset_sync``, whose flops are reset
+asynchronously by the pin, so its output asserts at once. The core reset
+passes two flops (``u_core_reset``) and is released at the second rising
+edge of ``core_clk`` after ``core_rst_n`` rises. The fabric releases its
+reset synchronously to ``ahb_hclk``, so ``u_fabric_reset`` has one flop
+(``STAGES`` = 1), which forces the slave's bus outputs only. These are the
+only flops of the design with an asynchronous reset (``DFFASRHQNx1`` with the
+set input tied off). In test mode the synchronized reset follows the pin, so
+that scan controls it.
 
 Resets
 ======
@@ -231,14 +225,15 @@ never missed.
 Fabric reset
 ------------
 
-The slave resets synchronously from the fabric reset synchronizer. Its output
-asserts with ``ahb_hresetn``, and ``ahb_hreadyout`` is forced to 1 and
-``ahb_hresp`` to 0 from that moment, before the first clock edge of the
-reset. The synchronizer releases after the second rising edge of ``ahb_hclk``
-after ``ahb_hresetn`` rises, so the slave samples its first address phase at
-the third edge. That transfer is served normally. Because
-``u_acknowledge_sync`` starts at 1, its request is raised one edge later
-than usual, which adds one wait state.
+The slave's registers reset synchronously from ``ahb_hresetn`` itself, so
+they take an address phase at the first rising edge of ``ahb_hclk`` after the
+pin rises, and that transfer is served. ``u_fabric_reset`` clears with the
+pin and forces ``ahb_hreadyout`` to 1 and ``ahb_hresp`` to 0 from that
+moment, before the first clock edge of the reset, until the first edge after
+the release. Because ``u_acknowledge_sync`` starts at 1, the request of a
+transfer at the first edge is raised one edge later than usual, which gives
+it 6 wait states instead of the 5 of section 2.3. A transfer whose address
+phase is at the second edge or later has the usual count.
 
 Handshake across a reset
 ------------------------
@@ -269,8 +264,8 @@ the fabric's words at least two core edges after the request was first
 sampled, and the request and the words leave the fabric flops at the same
 edge, so the words have at least 2 ns to arrive. The slave loads
 ``reg_read_data`` one fabric edge after the synchronized acknowledge is 1,
-at least 5 ns after the core loaded it. The reset pins into the reset
-synchronizers carry their own bounds.
+at least 5 ns after the core loaded it. The reset pins are timed as ports
+(Integration Notes, section 2.2).
 
 The crossing registers are listed below, with instance names as in the top
 level.

@@ -72,8 +72,9 @@ devices complete admitted requests without      otherwise a BISnp held on a requ
 waiting for a BIRsp                             the device that waits for its BIRsp
 bank cadence of two reads and one write         a bank that only alternates reads and writes cannot
                                                 make up for cycles with no pending lookup
-an SNP credit is reserved only for the oldest   a younger BISnp that takes the host's last credit
-pending BISnp of its set in a link              waits behind an older one that needs it
+an SNP credit is reserved only for a BISnp      a younger BISnp that takes the host's last credit
+that waits for no older BISnp of its set in     waits behind an older one that needs it
+its link
 a line is requested only by the host that owns  the compare uses the line address alone
 its LD
 =============================================== =====================================================
@@ -81,7 +82,8 @@ its LD
 Clocks, resets and modes
 ========================
 
-The two clocks are asynchronous. Their limits are given below.
+The two clocks are asynchronous. In ``func`` both clocks run at the periods
+below.
 
 ============ ============ ======== ========================= ================
 Clock        Port         Period   Uncertainty setup, hold   Domain
@@ -102,11 +104,12 @@ Timing is signed off at the SS (0.63 V, 100 C), TT and FF corners with 5%
 on-chip variation on cells and nets and 10% on the SRAM, whose Liberty view
 is typical only. Every figure through the SRAM is therefore an estimate.
 
-Each reset asserts asynchronously and is released through its own two-stage
-synchronizer. The logic behind it uses synchronous reset, because no ASAP7
-scan flop has an asynchronous reset. The register path crosses between the
-clocks by a four-phase request and acknowledge handshake (Registers
-document).
+Each reset asserts asynchronously. The core reset is released through a
+two-stage synchronizer. The fabric releases its reset synchronously to
+``ahb_hclk``, so the AHB slave leaves reset on the pin itself. The logic
+behind both uses synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. The register path crosses between the clocks by a
+four-phase request and acknowledge handshake (Registers document).
 
 One-cycle loop
 --------------

@@ -130,8 +130,9 @@ Checks on every cycle
 =====================
 
 Besides the scoreboard, the bench checks the rules below in every cycle
-after the reset has acted. A core reset allows one rising edge for the
-synchronous clear of the outputs.
+after the reset has acted. After ``core_rst_n`` falls, the valid and credit
+outputs are judged from the next rising edge of ``core_clk``, which is looser
+than the Interface (section 6.1), where they fall with the reset.
 
 ================================================ ==============================================
 Rule                                             Check
@@ -503,8 +504,8 @@ request of a slot that is not pending       the bank grants a read slot that the
 (device link 1)                             which costs throughput only; with the change made by hand the
                                             workload measured 4.24 lookups per cycle and the uncontended
                                             latency stayed 8
-fabric reset synchronizer bypassed          the slave leaves reset at once instead of at the second edge;
-                                            no transfer may start before the third edge
+fabric reset synchronizer bypassed          the slave leaves reset at once instead of at the second edge,
+                                            and no test offered a transfer before the third edge
 reset value of one reservation flag         the flag is cleared when a slot is filled, so the value is never
 (device link 1)                             read
 preference of bank 6 (device link 4)        the link still prefers bank 6 in cycles in which its target does
@@ -598,16 +599,8 @@ free.
   to pass a retried lookup, because their order is free. The verdict tests
   therefore fill the second and third way of a set from other links.
 * A REQ or CMP with a length other than 0 is BAD_LENGTH in both revisions.
-* Reserved register bits read 0, and ``ERROR_INFO`` bits other than the link
-  and kind read 0.
-* The ``port`` field of input RSP, CMP and SNP headers has no meaning given.
-  The partners fill it with the device port of the line.
 * An RSP is matched on line and BITag alone, as written. The bench sends no
   RSP from a host other than the entry's host.
-* ``host_out_valid`` and the credit outputs may stay up for the first rising
-  edge after ``core_rst_n`` falls, because they clear synchronously.
-  ``*_link_up`` must fall at once. ``ahb_hreadyout`` is likewise judged from
-  the first fabric edge of a fabric reset.
 * When one header breaks two link checks, the error kind is not specified.
   Every error case breaks exactly one rule.
 * A pulse of an egress credit in the cycle in which the counter is at 15 and
@@ -624,11 +617,6 @@ free.
   4.7). A line that ends in ``UNEXPECTED_RSP`` does not retire, so a form with
   such a line sends no BIRsp to the device, while its other lines retire as
   usual.
-* The master must not start a transfer before the third edge after
-  ``ahb_hresetn`` rises. Until then the slave is held by its reset
-  synchronizer, and no port may take a transfer while the logic behind it is
-  in reset, so a write offered at the first or second edge must not land.
-  The bus response to it is not judged.
 * Partner rule 2 lets a host withhold BISnp credits until the slice accepts
   its BIRsp. The blocking host of the bench takes acceptance as the return of
   the BIRsp's RSP credit, which is the latest point.
@@ -650,5 +638,4 @@ Not covered
 
 The cycle in which a Blk header leaves is not checked (section 6), nor is
 the first answer of each bank in the fairness cases (section 7). No test
-sends a Blk BISnp whose lines meet a route mismatch, because the Interface
-does not give the outcome of such a form beyond the error of each line.
+sends a Blk BISnp with a line in ``ROUTE_MISMATCH``.
