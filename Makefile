@@ -24,7 +24,7 @@ define sdc_matched
 endef
 
 .PHONY: all synth floorplan pdn scan place_global place cts scan_hold route_global route_detail eco eco_repair eco_vt test_eco_vt eco_split test_eco_split finish gds \
-        check_clocks test_check_clocks views image ir_sources flow_ci check_ci outline \
+        check_clocks test_check_clocks views image ir_sources flow_ci flow_ci_blk check_ci outline \
         check_floorplan test_check_floorplan check_rails test_check_rails check_lone_pins test_check_lone_pins clean_flow FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -221,13 +221,17 @@ image: $(BUILD)/6_final.odb
 # ----------------------------------------------------------------------------
 # CI and checks
 # ----------------------------------------------------------------------------
-# Base revision through global placement, placed by wire length alone in a
+# Each revision through global placement, placed by wire length alone in a
 # tree of its own. The stages stop on an illegal macro, a supply pin off the
 # grid, an unconstrained endpoint or a constraint that matches nothing.
-CI_BUILD := build/flow/ci_base
+CI_BUILD     := build/flow/ci_base
+CI_BLK_BUILD := build/flow/ci_blk
 
 flow_ci:
 	$(MAKE) VARIANT=base PLACE_EFFORT=ci FLOW_BUILD=$(CI_BUILD) place_global
+
+flow_ci_blk:
+	$(MAKE) VARIANT=blk PLACE_EFFORT=ci FLOW_BUILD=$(CI_BLK_BUILD) place_global
 
 check_ci:
 	$(MAKE) VARIANT=base FLOW_BUILD=$(CI_BUILD) check_floorplan

@@ -5,19 +5,22 @@
 # ----------------------------------------------------------------------------
 # Core budget
 # ----------------------------------------------------------------------------
-# Sized for the 15 cores of the CI machine. The function group, the flow and
-# the hash proofs start together, and the early run and the floorplan checks
-# start once the block is placed, so that no more than 6 + 7 + 2 cores are
-# asked for at once. The early run times two modes at three corners on one
-# core each, beside its placement survey. OpenROAD gets 2 threads since the
-# power grid and the wire-length placement took as long with 1 to 6.
+# Sized for the 15 cores of the CI machine, with both revisions through the
+# same steps side by side. The function groups, the two flows and the hash
+# proofs start together (6 + 6 + 1 + 1 + 1 cores). Each early run starts
+# once its revision is placed, by which time the function groups have ended, beside
+# the floorplan checks (6 + 6 + 2). An early run times two modes at three
+# corners on one core each, and its short tap survey waits for a free one.
+# Most flow stages set 8 OpenROAD threads of their own but keep about one
+# core busy, and CI_THREADS holds the floorplan checks to 2.
 CI_FUNCTION_JOBS ?= 6
-CI_EARLY_JOBS    ?= 7
+CI_EARLY_JOBS    ?= 6
 CI_THREADS       ?= 2
 
 CI_SIGNOFF  := signoff run signoff/bir_slice.toml
+CI_FUNCTION := lock,design,bench,mutants,coverage
 CI_OPENROAD := OPENROAD='openroad -no_init -exit -threads $(CI_THREADS)'
-CI_STEPS    := ci-function ci-flow ci-early ci-floorplan ci-hash
+CI_STEPS    := ci-function ci-function-blk ci-flow ci-flow-blk ci-early ci-early-blk ci-floorplan ci-hash
 CI_LOGS     := build/ci
 
 .PHONY: ci $(CI_STEPS)
@@ -35,7 +38,7 @@ ci:
 	passed=0; failed=0; failures=; \
 	for step in $(CI_STEPS); do \
 	  set -- $$(cat $(CI_LOGS)/$$step.result 2>/dev/null || echo missing -); \
-	  printf 'ci: %-13s %-7s %5s s\n' $$step $$1 $$2; \
+	  printf 'ci: %-16s %-7s %5s s\n' $$step $$1 $$2; \
 	  if [ "$$1" = passed ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
@@ -57,20 +60,30 @@ $(CI_LOGS)/%.log:
 	echo "$$result $$seconds" > $(CI_LOGS)/$*.result; \
 	echo "ci: $* $$result after $$seconds s"
 
-# Both read the placed database
+# Each reads its revision's placed database
 $(CI_LOGS)/ci-early.log $(CI_LOGS)/ci-floorplan.log: $(CI_LOGS)/ci-flow.log
+$(CI_LOGS)/ci-early-blk.log: $(CI_LOGS)/ci-flow-blk.log
 
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
 ci-function:
-	$(CI_SIGNOFF) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+	$(CI_SIGNOFF) -D variant=base -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION) --out build/signoff/ci_function
+
+ci-function-blk:
+	$(CI_SIGNOFF) -D variant=blk -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION) --out build/signoff/ci_function_blk
 
 ci-flow:
 	$(MAKE) $(CI_OPENROAD) flow_ci
 
+ci-flow-blk:
+	$(MAKE) $(CI_OPENROAD) flow_ci_blk
+
 ci-early:
-	$(CI_SIGNOFF) -j $(CI_EARLY_JOBS) --early $(CI_BUILD)/3_1_place_global.odb --out build/signoff/ci_early
+	$(CI_SIGNOFF) -D variant=base -j $(CI_EARLY_JOBS) --early $(CI_BUILD)/3_1_place_global.odb --out build/signoff/ci_early
+
+ci-early-blk:
+	$(CI_SIGNOFF) -D variant=blk -j $(CI_EARLY_JOBS) --early $(CI_BLK_BUILD)/3_1_place_global.odb --out build/signoff/ci_early_blk
 
 ci-floorplan:
 	$(MAKE) $(CI_OPENROAD) check_ci
