@@ -198,7 +198,15 @@ Run              What it does and checks                                        
 ``credits``      egress counters at 0 and at 15 on host ANS, host SNP and device BIRsp; R2, R5
                  four headers back to back on every ingress class; LINK_ENABLE
                  withholding ingress credits while lookups finish and egress goes on,
-                 then returning them one a cycle
+                 then returning them one a cycle. Case 4 over the reservation rotation:
+                 a blocking host with one BISnp credit, and from one device link X0
+                 and then X1 of its line (slots 1 and 0), or of another line of its
+                 bank and set with a BISnp of another set between them (slots 2 and
+                 0). The credit comes back 0 to 7 cycles after X1. X0 must reach the
+                 host within 150 cycles of the credit, then X1 within 300, never X1
+                 first. In ``blk`` also a Blk form of 2 or 4 lines as X0, with a
+                 single BISnp of its set index in a bank that the form does not cover
+                 as X1 (32 points in ``blk``, 16 in ``base``)
 ``backpressure`` a host without ANS credits while releases target it; every RELEASE and R2, R5
                  GO arrives once it returns credits slowly. A host that withholds BISnp
                  credits while its BIRsps flow; CMP and RSP keep moving, and a BISnp of
@@ -224,9 +232,12 @@ Run              What it does and checks                                        
                  at edges 1 to 6 after the fall and after the rise of ``core_rst_n``
 ``fabric_reset`` six fabric resets in mid-traffic, each cutting a register transfer in  R3
                  its handshake; the cut write lands whole or not at all; a read or a
-                 write at exactly the third edge after ``ahb_hresetn`` rises; two more
-                 resets with a write at the first and at the second edge, which must
-                 not land; core registers, counters and traffic undisturbed
+                 write at exactly the third edge after ``ahb_hresetn`` rises; then ten
+                 resets with ``ahb_hresetn`` low for 4 to 8 fabric cycles, each with
+                 one read or one write of a ``ROUTE`` entry at the second edge after
+                 it rises, and ten more with the same at the first edge, each answered
+                 OKAY, the read returning the register and the write reading back;
+                 core registers, counters and traffic undisturbed
 ``ordering``     same-line order on one link for REQ and SNP; cases 1 and 2; a BIRsp    S2, S4
                  passing a retried REQ on the same host link; one line from two links
                  and REQ against SNP in one cycle; cases 7 and 9; in every bank, a CMP
@@ -415,23 +426,25 @@ other on a loaded machine, is listed below.
 ================ ============= ============= =========================================
 Run              ``base``      ``blk``       Note
 ================ ============= ============= =========================================
-``workload``     pass, 1.1 s   pass, 1.4 s   491 Blk BISnps in ``blk``
-``latency``      pass, 1.2 s   pass, 1.7 s
-``verdicts``     pass, 0.4 s   pass, 1.3 s   the Blk cases on every link add about
+``workload``     pass, 1.1 s   pass, 1.6 s   491 Blk BISnps in ``blk``
+``latency``      pass, 1.1 s   pass, 1.5 s
+``verdicts``     pass, 0.4 s   pass, 1.1 s   the Blk cases on every link add about
                                              0.7 s
-``errors``       pass, 2.0 s   pass, 2.3 s
-``credits``      pass, 0.4 s   pass, 0.5 s
-``backpressure`` pass, 2.5 s   pass, 3.0 s   the fairness cases take most of it
-``routing``      pass, 0.4 s   pass, 0.5 s
-``registers``    pass, 1.9 s   pass, 2.2 s
-``core_reset``   pass, 0.8 s   pass, 0.8 s
-``fabric_reset`` pass, 0.7 s   pass, 0.5 s
-``ordering``     pass, 0.9 s   pass, 1.0 s
-``stress``       pass, 1.3 s   pass, 1.5 s
+``errors``       pass, 1.3 s   pass, 1.8 s
+``credits``      pass, 0.6 s   pass, 1.1 s
+``backpressure`` pass, 2.2 s   pass, 3.1 s   the fairness cases take most of it
+``routing``      pass, 0.4 s   pass, 0.7 s
+``registers``    pass, 1.7 s   pass, 2.4 s
+``core_reset``   pass, 0.6 s   pass, 0.9 s
+``fabric_reset`` pass, 0.6 s   pass, 0.8 s
+``ordering``     pass, 0.7 s   pass, 1.1 s
+``stress``       pass, 1.8 s   pass, 2.0 s
 ================ ============= ============= =========================================
 
-The twelve runs take 12.3 s together in ``base`` and 16.5 s in ``blk``, which
-the sign-off rule limits to 40 s.
+The twelve runs take 13.3 s together in ``base`` and 18.1 s in ``blk``
+(``make bench``, with the long flows running beside it), which the sign-off
+rule limits to 40 s. ``credits`` and ``fabric_reset`` also passed in both
+revisions with seeds 1 to 3 and zero, all-ones and random initial values.
 
 Mutants
 -------
@@ -504,8 +517,12 @@ request of a slot that is not pending       the bank grants a read slot that the
 (device link 1)                             which costs throughput only; with the change made by hand the
                                             workload measured 4.24 lookups per cycle and the uncontended
                                             latency stayed 8
-fabric reset synchronizer bypassed          the slave leaves reset at once instead of at the second edge,
-                                            and no test offered a transfer before the third edge
+fabric reset stage bypassed                 the stage forces the bus outputs only, from the fall of
+                                            ``ahb_hresetn`` to the first edge after it rises, and the
+                                            slave's registers, reset on the pin, give the same outputs
+                                            whenever the pin has been low over an edge; only a reset
+                                            shorter than one fabric cycle, below the minimum of four,
+                                            tells the two apart
 reset value of one reservation flag         the flag is cleared when a slot is filled, so the value is never
 (device link 1)                             read
 preference of bank 6 (device link 4)        the link still prefers bank 6 in cycles in which its target does
@@ -516,10 +533,23 @@ SRAM enable held on in bank 6, way 1        extra reads in idle cycles, which no
 No survivor of the fourth run changes a result that the Interface specifies
 at the ports.
 
-A fifth run, on the bench with the early writes of ``fabric_reset`` and the
-Blk cases on every link, also caught the bypassed fabric reset synchronizer,
-which took the write at the first edge after ``ahb_hresetn`` rose (section
-10). It gave 27 of 30 over all modules and 19 of 20 in control logic.
+On the current RTL, where the slave's registers leave the fabric reset on
+the pin, and the current bench, the mutant check gives the figures below.
+
+========== =============== =============== ============================================
+Revision   All modules     Control logic   Survivors over all modules
+========== =============== =============== ============================================
+``base``   27 of 30        19 of 20        slot not pending, fabric reset stage
+                                           bypassed, preference of bank 6
+``blk``    25 of 30        19 of 20        form slot gate, slot not pending, fabric
+                                           reset stage bypassed, reservation flag
+                                           reset value, preference of bank 6
+========== =============== =============== ============================================
+
+The control-logic survivor of both is the SRAM enable of bank 6, way 1. The
+survivors are those of the tables in this section. ``blk`` misses its bar of
+26 by the fabric reset stage, which no input within the Interface's reset
+rules can catch (reason above).
 
 The ``blk`` revision draws its own mutants, because its RTL holds the two Blk
 units. Its full sign-off run (R16) caught 21 of 30 over all modules, below the
@@ -527,7 +557,8 @@ bar of 26, and 19 of 20 in control logic. Of its nine survivors over all
 modules, four were those of ``base`` above, one was in the request gate of a
 form slot, and four lay in the Blk units, each in one slot, link or bank that
 no Blk case reached. The cases of section 6 answer these four, and the early
-writes of ``fabric_reset`` the fabric reset synchronizer. The table gives the
+writes of ``fabric_reset`` the fabric reset synchronizer of the RTL of
+that time, which held the slave in reset for two edges. The table gives the
 run and the check that failed.
 
 =============================================== ======================================================================

@@ -1696,6 +1696,101 @@ module bir_slice_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Case 4 over the reservation rotation
+  // --------------------------------------------------------------------------
+  function automatic bit form_covers(bit [33:0] base, int lines, bit [33:0] line);
+    for (int i = 0; i < lines; i++)
+      if (line_bank(base + 34'(i), model.num_banks) == line_bank(line, model.num_banks)) return 1;
+    return 0;
+  endfunction
+
+  // The link offers its pending BISnp slots for a host credit in turn, one a
+  // cycle, and X1 sits in a lower slot than the older X0 of its set. The
+  // blocking host's only credit comes back at each cycle of the sweep, so that
+  // it meets every position of the rotation. Only X0, the oldest BISnp of the
+  // set, may take it, since X1 waits behind X0 and would hold the credit that
+  // X0 needs.
+  task automatic reserve_rotation(int shape, int delay, int set);
+    int        host;
+    int        dev;
+    int        ldid;
+    int        other_ldid;
+    int        waiting;
+    int        serial;
+    int        first [2];
+    bit [33:0] w;
+    bit [33:0] f;
+    bit [33:0] x [2];
+    bit [11:0] bitag [2];
+    bit [11:0] bitag_f;
+    string     what;
+    host = 0;
+    dev = 0;
+    ldid = ldid_for(host, dev);
+    other_ldid = ldid_for(1, dev);
+    serial = 3000 + 8 * set;
+    w = set_line(3, set + 1, serial, dev, other_ldid);
+    f = set_line(5, set + 2, serial + 1, dev, ldid);
+    x[0] = set_line(6, set, serial + 2, dev, ldid);
+    x[1] = (shape == 0) ? x[0] : set_line(6, set, serial + 3, dev, ldid);
+    case (shape)
+      0: what = "X0 and X1 of one line in slots 1 and 0";
+      1: what = "X0 and X1 of one set in slots 2 and 0";
+      default: begin
+        what = $sformatf("Blk form of %0d lines as X0 in slot 1, X1 of its set index in slot 0", 2 * (shape - 1));
+        x[0] = set_line((shape == 2) ? 2 : 0, set, serial + 2, dev, ldid) & ~34'((shape == 2) ? 1 : 3);
+        while (form_covers(x[0], 2 * (shape - 1), x[1])) x[1] = set_line(6, set, ++serial + 3, dev, ldid);
+      end
+    endcase
+    what = $sformatf("reservation sweep, %s, credit %0d cycles after X1", what, delay);
+
+    hold_snp_credits(host);
+    seen.delete();
+    blocking[host] = 1;
+    auto_respond = 1;
+
+    // W leaves on the credits of host 1 and frees slot 0 for X1
+    void'(send_snp(dev, w, other_ldid));
+    waiting = 1;
+    if (shape == 1) begin
+      bitag_f = send_snp(dev, f, ldid);
+      waiting = 2;
+    end
+    if (shape >= 2) bitag[0] = send_snp_form(dev, x[0], ldid, shape - 1);
+    else bitag[0] = send_snp(dev, x[0], ldid);
+    wait_cycles(40);
+    if (credits[8 + dev][1] != 4 - waiting) fail({what, ": slot 0 not freed by W"});
+    bitag[1] = send_snp(dev, x[1], ldid);
+    wait_cycles(delay);
+    allow[host][1] = 1;
+
+    expect_seen(host, 1, 4'h0, x[0], bitag[0], {what, ": older X0 not forwarded"}, 150);
+    expect_seen(host, 1, 4'h0, x[1], bitag[1], {what, ": X1 not forwarded after X0"}, 300);
+    if (shape == 1) expect_seen(host, 1, 4'h0, f, bitag_f, {what, ": BISnp of another set"}, 300);
+    first = '{-1, -1};
+    foreach (seen[i])
+      for (int k = 0; k < 2; k++)
+        if (first[k] < 0 && seen[i].link == host && seen[i].cls == 1 && seen[i].hdr.addr == x[k] &&
+            seen[i].hdr.tag == bitag[k]) first[k] = i;
+    if (first[1] < first[0]) fail({what, ": X1 forwarded ahead of the older X0"});
+    wait_quiet(what);
+    blocking[host] = 0;
+    withhold[host][1] = 0;
+    allow[host][1] = 0;
+    auto_respond = 0;
+    wait_quiet({what, ": credits back"});
+  endtask
+
+  task automatic reserve_sweep();
+    for (int delay = 0; delay < 8; delay++) reserve_rotation(0, delay, 100 + 4 * delay);
+    for (int delay = 0; delay < 8; delay++) reserve_rotation(1, delay, 132 + 4 * delay);
+`ifdef BIR_BLOCK_BI
+    for (int delay = 0; delay < 8; delay++) reserve_rotation(2, delay, 164 + 4 * delay);
+    for (int delay = 0; delay < 8; delay++) reserve_rotation(3, delay, 196 + 4 * delay);
+`endif
+  endtask
+
+  // --------------------------------------------------------------------------
   // Case 6, msg_starve: a BISnp on a set that two hosts keep refilling
   // --------------------------------------------------------------------------
   task automatic case_starve();
@@ -3043,6 +3138,10 @@ module bir_slice_tb;
     check_pulse_train(9, 1, 4, "device link 1 enabled again");
     log_pulses = 0;
     wait_quiet("LINK_ENABLE");
+
+    // case 4 with the host's credit at every position of the reservation rotation
+    closed_loop(0);
+    reserve_sweep();
     check_counters("credits");
     check_errors("credits", 0);
     if (model.error_status != 0) fail("errors in the credit test");
@@ -3613,7 +3712,7 @@ module bir_slice_tb;
       #0.2;
       ahb_hresetn = 1'b1;
 
-      // the master starts its first transfer exactly at the third edge
+      // first transfer at the third edge, with the core busy
       repeat (2) @(negedge ahb_hclk);
       if (trial % 2 == 0) first.push_back(xfer(0, REG_ROUTE + 16'(4 * (16 * trial + 1))));
       else first.push_back(xfer(1, REG_ROUTE + 16'(4 * (16 * trial + 9)), 32'h8000_0000 | trial));
@@ -3634,26 +3733,43 @@ module bir_slice_tb;
       wait_cycles(100);
     end
 
-    // A write offered at the first or second edge breaks the master rule. The
-    // slave is still held by its synchronizer then, so the write must not land.
-    for (int early = 1; early <= 2; early++) begin
-      ahb_t      offered [$];
-      int        entry;
-      bit [31:0] value;
-      entry = 16 * early + 14;
-      @(posedge ahb_hclk);
-      #0.2;
-      ahb_hresetn = 1'b0;
-      repeat (5) @(posedge ahb_hclk);
-      #0.2;
-      ahb_hresetn = 1'b1;
-      repeat (early - 1) @(negedge ahb_hclk);
-      offered.push_back(xfer(1, REG_ROUTE + 16'(4 * entry), model.route[entry] ^ 32'h8000_0001));
-      ahb_do(offered);
-      reg_read(REG_ROUTE + 16'(4 * entry), value);
-      if (value != model.route[entry])
-        fail($sformatf("write at edge %0d after ahb_hresetn rose landed: ROUTE[%0d] reads %h", early, entry, value));
-      wait_cycles(100);
+    // A master reset by the same pin leaves reset at the first edge after
+    // ahb_hresetn rises, so its first address phase is sampled at the second.
+    // A read and a write there must be served, and so must one at the first
+    // edge, the first cycle after the reset ends.
+    for (int low = 4; low <= 8; low++) begin
+      for (int edge_number = 2; edge_number >= 1; edge_number--) begin
+        for (int write = 0; write < 2; write++) begin
+          ahb_t      offered [$];
+          int        entry;
+          bit [31:0] value;
+          string     what;
+          entry = 16 * (low - 4) + 12 + edge_number;
+          what = $sformatf("at edge %0d after ahb_hresetn rose (low for %0d cycles)", edge_number, low);
+          what = write ? {"write ", what} : {"read ", what};
+          @(posedge ahb_hclk);
+          #0.2;
+          ahb_hresetn = 1'b0;
+          repeat (low) @(posedge ahb_hclk);
+          #0.2;
+          ahb_hresetn = 1'b1;
+          repeat (edge_number - 1) @(negedge ahb_hclk);
+          if (write) offered.push_back(xfer(1, REG_ROUTE + 16'(4 * entry), model.route[entry] ^ 32'h0000_0005));
+          else offered.push_back(xfer(0, REG_ROUTE + 16'(4 * entry)));
+          ahb_do(offered);
+          if (!offered[0].done || offered[0].resp) fail({what, " not answered OKAY"});
+          if (write) begin
+            note_write(offered[0].addr, offered[0].wdata);
+            reg_read(offered[0].addr, value);
+            if (value != model.route[entry])
+              fail($sformatf("%s did not land: ROUTE[%0d] reads %h, written %h", what, entry, value,
+                             offered[0].wdata));
+          end else if (offered[0].rdata != model.route[entry]) begin
+            fail($sformatf("%s returned %h, ROUTE[%0d] holds %h", what, offered[0].rdata, entry, model.route[entry]));
+          end
+          wait_cycles(40);
+        end
+      end
     end
 
     snapshot_read(cycles[1], lookups[1], retries[1], replays[1], at[1]);
