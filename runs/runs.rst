@@ -74,6 +74,11 @@ R26    5cb9c17      blk       detail rt   --        --        --      --        
 R26    5cb9c17      base      detail rt   --        --        --      --         0       12,887 syn   ``r26_route_detail.rst``
 R26    5cb9c17      base      ECO route   -30.3e    -594e     +2.9e   --         46,230* 12,887 syn   ``r26_route_detail.rst``
 R26    5cb9c17      blk       global rt   -61.7     -685      -1.8    0          --      13,763 syn   ``r26_route_detail.rst``
+R27    d716048      base      placement   +4.0      0         --      0 (est.)   --      12,919 syn   ``r27_mended_rtl.rst``
+R27    d716048      blk       placement   +3.2      0         --      0 (est.)   --      13,788 syn   ``r27_mended_rtl.rst``
+R27    d716048      base      global rt   +10.9     0         +11.2   0          --      12,919 syn   ``r27_mended_rtl.rst``
+R27    d716048      blk       global rt   +10.1     0         +4.2    0          --      13,788 syn   ``r27_mended_rtl.rst``
+R27    d716048      base      detail rt   -46.1     -948      +0.8    --         0       12,919 syn   ``r27_mended_rtl.rst``
 ====== ============ ========= =========== ========= ========= ======= ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
@@ -174,6 +179,12 @@ R26    blk      detailed route       stopped after 1 min      2.3 GB
 R26    base     detailed route       13,040 s                 41.4 GB
 R26    blk      global-route stage   7,366 s                  6.0 GB
 R26    base     slew ECO route, full stopped in its 2nd pass  --
+R27    base     to scan hold         1,872 s (s)              --
+R27    blk      to scan hold         2,218 s (s)              --
+R27    base     global-route stage   1,455 s (s)              --
+R27    blk      global-route stage   3,085 s (s)              --
+R27    base     detailed route       7,500 s                  41.2 GB
+R27    base     finish, GDS          about 480 s              --
 ====== ======== ==================== ======================== =============
 
 The testbench figures of the RTL are listed below.
@@ -183,4 +194,6 @@ Commit       Revision  Lookups per cycle Answer latency   Runs passing
 ============ ========= ================= ================ =======================
 866767b      base      4.224             8                12 of 12
 eea30be      base      4.22              8                12 of 12 (sign-off bench)
+601af60      base      4.203             8                12 of 12
+601af60      blk       4.200             8                12 of 12
 ============ ========= ================= ================ =======================
