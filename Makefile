@@ -144,9 +144,10 @@ $(BUILD)/eco_route.stamp: $(BUILD)/5_3_eco_placed.odb FORCE
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco_route.stamp
 	flock build/heavy.lock $(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl
 
-# Slew misses of the detailed route: one buffer a net, placed, then the
-# block routed again from its guides (eco_split.tcl and eco_split_apply.tcl
-# say why). ECO_SPLIT_INPUT=5_3_eco.odb starts from the routed ECO of
+# Slew misses of the detailed route: one buffer a net, and a repeater on
+# each clock net with a slow sink (eco_clock.tcl), placed, then the block
+# routed again from its guides (eco_split.tcl and eco_split_apply.tcl say
+# why). ECO_SPLIT_INPUT=5_3_eco.odb starts from the routed ECO of
 # eco.tcl and eco_route.tcl instead, which routes the block in full as well
 # (R18: setup -21.9 ps after it); ECO_SPLIT_ROUTE=incremental keeps the
 # other nets' wires.
@@ -155,25 +156,32 @@ ECO_SPLIT_ROUTE ?= full
 export ECO_SPLIT_INPUT ECO_SPLIT_ROUTE
 $(BUILD)/eco_split.stamp: $(BUILD)/$(ECO_SPLIT_INPUT) FORCE
 	@STAMP_EXTRA="end_iter=$(ROUTE_END_ITER) route=$(ECO_SPLIT_ROUTE)" flow/stamp.sh $@ $(PLACE_COMMON) flow/late.tcl \
-	    flow/eco_common.tcl flow/eco_split.tcl flow/eco_split_apply.tcl constraints/bir_slice_func.sdc $<
+	    flow/eco_common.tcl flow/eco_split.tcl flow/eco_clock.tcl flow/clock_repeater.tcl flow/eco_split_apply.tcl constraints/bir_slice_func.sdc $<
 
 $(BUILD)/5_5_eco_split.odb: $(BUILD)/eco_split.stamp
 	$(OPENROAD) -log $(LOGS)/eco_split.log flow/eco_split.tcl
+	$(OPENROAD) -log $(LOGS)/eco_clock.log flow/eco_clock.tcl
 	flock build/heavy.lock $(OPENROAD) -log $(LOGS)/eco_split_apply.log flow/eco_split_apply.tcl
 
 # The stage's own check fails on an edit whose load pins are not on the net
-# that it names (tests/cases/eco_split_wrong_net.txt)
+# that it names: a slew buffer (tests/cases/eco_split_wrong_net.txt) and a
+# clock repeater (tests/cases/eco_clock_wrong_net.txt), each with no edit
+# in the other file
 test_eco_split: $(BUILD)/$(ECO_SPLIT_INPUT)
-	@rm -rf $(BUILD)/test_eco_split && mkdir -p $(BUILD)/test_eco_split/reports
-	@ln -s $(abspath $(BUILD)/$(ECO_SPLIT_INPUT)) $(BUILD)/test_eco_split/$(ECO_SPLIT_INPUT)
-	@cp tests/cases/eco_split_wrong_net.txt $(BUILD)/test_eco_split/5_5_eco_split_edits.txt
-	@if FLOW_BUILD=$(BUILD)/test_eco_split \
-	    $(OPENROAD) -log $(BUILD)/test_eco_split/eco_split_apply.log flow/eco_split_apply.tcl; then \
-	    echo "eco_split_apply took an edit on the wrong net"; exit 1; \
-	else \
-	    grep -q 'is not on' $(BUILD)/test_eco_split/eco_split_apply.log && \
-	    echo "eco_split_apply stopped an edit on the wrong net, as it must"; \
-	fi
+	@for case in split clock; do \
+	    dir=$(BUILD)/test_eco_split/$$case; rm -rf $$dir && mkdir -p $$dir/reports; \
+	    ln -s $(abspath $(BUILD)/$(ECO_SPLIT_INPUT)) $$dir/$(ECO_SPLIT_INPUT); \
+	    cp tests/cases/eco_edits_none.txt $$dir/5_5_eco_split_edits.txt; \
+	    cp tests/cases/eco_edits_none.txt $$dir/5_5_eco_clock_edits.txt; \
+	    cp tests/cases/eco_$${case}_wrong_net.txt $$dir/5_5_eco_$${case}_edits.txt; \
+	    if FLOW_BUILD=$$dir $(OPENROAD) -log $$dir/eco_split_apply.log flow/eco_split_apply.tcl; then \
+	        echo "eco_split_apply took a $$case edit on the wrong net"; exit 1; \
+	    elif grep -q 'is not on' $$dir/eco_split_apply.log; then \
+	        echo "eco_split_apply stopped a $$case edit on the wrong net, as it must"; \
+	    else \
+	        echo "eco_split_apply failed on the $$case case for another reason ($$dir/eco_split_apply.log)"; exit 1; \
+	    fi; \
+	done
 
 # The last setup and slew misses after that route, by threshold-voltage
 # swaps that leave every wire in place

@@ -2,8 +2,9 @@
 # eco_split_apply.tcl    the buffers of eco_split.tcl, placed and routed
 # ============================================================================
 # Reads the routed database as the router wrote it (no extraction in this
-# session), inserts each buffer of 5_5_eco_split_edits.txt, legalizes the
-# new cells with every other cell locked, and gives the nets whose pins
+# session), inserts each buffer of 5_5_eco_split_edits.txt and each clock
+# repeater of 5_5_eco_clock_edits.txt, legalizes the new cells with every
+# other cell locked, and gives the nets whose pins
 # changed new guides by an incremental global route. ECO_SPLIT_ROUTE then
 # chooses the detailed route:
 #   full (default)  every signal net loses its wires and the block is routed
@@ -20,6 +21,7 @@
 # markers. With no edit, the routed database is written unchanged.
 source flow/late.tcl
 source flow/eco_common.tcl
+source flow/clock_repeater.tcl
 set eco_split_input [expr {[info exists ::env(ECO_SPLIT_INPUT)] ? $::env(ECO_SPLIT_INPUT) : "5_2_route_detail.odb"}]
 set eco_split_route [expr {[info exists ::env(ECO_SPLIT_ROUTE)] ? $::env(ECO_SPLIT_ROUTE) : "full"}]
 if {$eco_split_route ni {full incremental}} {
@@ -38,13 +40,20 @@ foreach inst [$block getInsts] {
 }
 
 # No edit: the routed database is the stage's output as it stands, and no
-# route is run
-set handle [open $build/5_5_eco_split_edits.txt]
+# route is run. The slew buffers come from eco_split.tcl, the clock
+# repeaters from eco_clock.tcl; both files must be there.
 set edit_lines 0
-foreach line [split [read $handle] "\n"] {
-    if {$line ne "" && ![string match "#*" $line]} { incr edit_lines }
+foreach file {5_5_eco_split_edits.txt 5_5_eco_clock_edits.txt} {
+    if {![file exists $build/$file]} {
+        puts "eco_split_apply: $build/$file is missing"
+        exit 1
+    }
+    set handle [open $build/$file]
+    foreach line [split [read $handle] "\n"] {
+        if {$line ne "" && ![string match "#*" $line]} { incr edit_lines }
+    }
+    close $handle
 }
-close $handle
 if {$edit_lines == 0} {
     puts "eco_split_apply: no edit; $eco_split_input is written unchanged and not routed again"
     write_db $build/5_5_eco_split.odb
@@ -75,8 +84,35 @@ foreach line [split [read $handle] "\n"] {
     incr inserted
 }
 close $handle
+
+# Clock repeaters: each takes the named sinks of a clock net onto a new
+# clock net that it drives
+set handle [open $build/5_5_eco_clock_edits.txt]
+set repeaters 0
+foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} continue
+    lassign $line repeater master x y net_name load_pins
+    set pins [get_pins -quiet $load_pins]
+    if {[llength $pins] != [llength $load_pins]} {
+        puts "eco_split_apply: $repeater: not every load pin is found"
+        incr wrong
+        continue
+    }
+    set on_net 1
+    foreach pin $pins {
+        if {[get_full_name [get_nets -of_objects $pin]] ne $net_name} {
+            puts "eco_split_apply: $repeater: [get_full_name $pin] is not on $net_name"
+            incr wrong
+            set on_net 0
+        }
+    }
+    if {!$on_net} continue
+    insert_clock_repeater $repeater $master $x $y $net_name $load_pins
+    incr repeaters
+}
+close $handle
 if {$wrong} { exit 1 }
-puts "eco_split_apply: $inserted buffers inserted"
+puts "eco_split_apply: $inserted buffers and $repeaters clock repeaters inserted"
 
 # Only the new cells move
 set locked {}
