@@ -191,6 +191,60 @@ if {$undone} {
     read_spef -corner fast $build/5_4_eco_vt_before.spef
 }
 puts "eco_vt: $undone swaps undone for hold"
+
+# Hold: each combinational cell on a path under the hold floor takes its
+# RVT variant, the slowest, if every setup path through it keeps the setup
+# margin; round by round. R28's base came back from the slew ECO's full
+# route at hold -2.9 ps at FF in the flow's extraction (8 endpoints, all
+# within a receive link, behind clock gates that a clock repeater delays);
+# sign-off's hold has matched the flow's within 0.1 ps (R27: +0.8 ps both).
+proc slowest_variant {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> family vt]} { return "" }
+    set cell [get_lib_cells -quiet */${family}_ASAP7_75t_R]
+    return [expr {[llength $cell] ? "${family}_ASAP7_75t_R" : ""}]
+}
+set hold_swaps 0
+foreach round {1 2 3 4} {
+    set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $eco_vt_hold_floor]
+    # Candidates first: a swap invalidates the paths that the timer found
+    set candidates {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [get_cells -of_objects $pin]
+            set master [get_property $inst ref_name]
+            if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram)} $master]} continue
+            set db_net [[sta::sta_to_db_pin $pin] getNet]
+            if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+            if {[slowest_variant $master] eq ""} continue
+            dict set candidates [get_full_name $inst] [get_full_name $pin]
+        }
+    }
+    set swaps 0
+    set kept_back 0
+    dict for {name pin_name} $candidates {
+        set inst [get_cells $name]
+        set master [get_property $inst ref_name]
+        replace_cell $inst [slowest_variant $master]
+        set setup [get_property [get_pins $pin_name] slack_max]
+        if {$setup eq "" || $setup < $eco_vt_setup_margin} {
+            replace_cell $inst $master
+            incr kept_back
+        } else {
+            incr swaps
+        }
+    }
+    incr hold_swaps $swaps
+    puts [format "eco_vt: hold round %d: %d paths under %.1f ps, %d cells to RVT, %d kept for setup, hold WNS now %.1f ps" \
+        $round [llength $paths] $eco_vt_hold_floor $swaps $kept_back [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if {!$swaps} break
+}
+if {$hold_swaps} {
+    read_spef -corner slow $build/5_4_eco_vt_before.spef
+    read_spef -corner fast $build/5_4_eco_vt_before.spef
+}
 report_stage_timing eco_vt
 
 # The swaps go to a list, and eco_vt_apply.tcl makes them on the routed
