@@ -79,6 +79,10 @@ R27    d716048      blk       placement   +3.2      0         --      0 (est.)  
 R27    d716048      base      global rt   +10.9     0         +11.2   0          --      12,919 syn   ``r27_mended_rtl.rst``
 R27    d716048      blk       global rt   +10.1     0         +4.2    0          --      13,788 syn   ``r27_mended_rtl.rst``
 R27    d716048      base      detail rt   -46.1     -948      +0.8    --         0       12,919 syn   ``r27_mended_rtl.rst``
+R28    d716048      blk       detail rt   -52.6     -3,786    -6.8    --         0       13,788 syn   ``r28_base_eco.rst``
+R28    d716048      blk       ECO Vt swap -35.3     -40       -6.8    --         0       13,788 syn   ``r28_base_eco.rst``
+R28    d716048      base      ECO route   -34.4     -343      -2.9    --         0       12,919 syn   ``r28_base_eco.rst``
+R28    d716048      base      ECO Vt swap +6.1      0         +0.8    --         0       12,919 syn   ``r28_base_eco.rst``
 ====== ============ ========= =========== ========= ========= ======= ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
@@ -95,7 +99,9 @@ deck's V1 enclosure markers on a database written after an extraction.
 buffers on placement estimates and every other net extracted (R26), and
 "stopped" a route that ended before its first pass (R26: DRT-0222). From C09 on, hold is repaired
 at the global route, so a clock-tree row gives hold before any repair. C12, a probe of the global route without repair, gives
-setup and hold before repair too.
+setup and hold before repair too. R28's detailed-route row of blk and
+ECO-route row of base are the Vt-swap stage's reading of the route's
+extraction before its swaps.
 
 The long stages' wall time and peak memory are given below, from C09 on
 (8 threads unless stated; detailed routes 12). "GRT-0116": the stage
@@ -185,6 +191,10 @@ R27    base     global-route stage   1,455 s (s)              --
 R27    blk      global-route stage   3,085 s (s)              --
 R27    base     detailed route       7,500 s                  41.2 GB
 R27    base     finish, GDS          about 480 s              --
+R28    blk      detailed route       6,912 s                  43.2 GB
+R28    blk      Vt-swap ECO, finish  about 810 s (s)          --
+R28    blk      sign-off, -j 3       about 6,200 s            --
+R28    base     slew ECO route, full 6,887 s                  39.5 GB
 ====== ======== ==================== ======================== =============
 
 The testbench figures of the RTL are listed below.
