@@ -17,9 +17,11 @@
 # R27's base: it took the long wire's delay off the moved registers, 25 to
 # 30 ps at TT, and a hold path from the clock gates of a receive link went
 # from +15.8 to -13.6 ps at TT. The repeater adds its own delay in place of
-# the wire's: the moved sinks' arrival changed by -1.4 to +15.7 ps, and the
+# the wire's: the moved sinks' arrival changed by -1.7 to +15.8 ps, and the
 # worst hold slack from or to the registers behind them stayed at +16.6 ps
-# or more at TT (runs/r28_base_eco.rst).
+# or more at TT in this session's estimate; after the full route those
+# +16.6 ps came back as -2.9 ps at FF, which the Vt-swap stage's hold round
+# mends (runs/r28_base_eco.rst).
 #
 # This session reads the extraction that eco_split.tcl wrote of the same
 # database, at TT alone (sign-off's clock slew corner), and writes its

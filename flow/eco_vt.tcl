@@ -139,31 +139,6 @@ foreach round {1 2 3 4 5 6} {
     if {!$swaps} break
 }
 
-# Every change must be a swap within one cell family, in place
-set swapped 0
-set wrong {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} { lappend wrong "$name: new instance"; continue }
-    lassign [dict get $before $name] master location orient
-    set now [[$inst getMaster] getName]
-    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { lappend wrong "$name: moved" }
-    if {$now eq $master} continue
-    if {[vt_family $now] ne [vt_family $master]} { lappend wrong "$name: $master -> $now" } else { incr swapped }
-}
-if {[llength [$block getInsts]] != [dict size $before]} { lappend wrong "instance count changed" }
-if {[llength [$block getNets]] != $nets_before} { lappend wrong "net count changed" }
-set routed_after [routed_nets]
-dict for {name one} $routed_before {
-    if {![dict exists $routed_after $name]} { lappend wrong "$name: routed wires lost" }
-}
-if {[llength $wrong]} {
-    puts "eco_vt: [llength $wrong] changes beyond threshold-voltage swaps:"
-    foreach line [lrange $wrong 0 19] { puts "  $line" }
-    exit 1
-}
-puts "eco_vt: $swapped threshold-voltage swaps, no cell moved, no net changed"
-
 # The resizer may have re-estimated the nets of the swapped cells; their
 # wires are unchanged, so the extraction is read again before the report
 read_spef -corner slow $build/5_4_eco_vt_before.spef
@@ -245,6 +220,33 @@ if {$hold_swaps} {
     read_spef -corner slow $build/5_4_eco_vt_before.spef
     read_spef -corner fast $build/5_4_eco_vt_before.spef
 }
+
+# Every change, the setup, slew and hold swaps alike, must be a swap
+# within one cell family, in place
+set swapped 0
+set wrong {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} { lappend wrong "$name: new instance"; continue }
+    lassign [dict get $before $name] master location orient
+    set now [[$inst getMaster] getName]
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { lappend wrong "$name: moved" }
+    if {$now eq $master} continue
+    if {[vt_family $now] ne [vt_family $master]} { lappend wrong "$name: $master -> $now" } else { incr swapped }
+}
+if {[llength [$block getInsts]] != [dict size $before]} { lappend wrong "instance count changed" }
+if {[llength [$block getNets]] != $nets_before} { lappend wrong "net count changed" }
+set routed_after [routed_nets]
+dict for {name one} $routed_before {
+    if {![dict exists $routed_after $name]} { lappend wrong "$name: routed wires lost" }
+}
+if {[llength $wrong]} {
+    puts "eco_vt: [llength $wrong] changes beyond threshold-voltage swaps:"
+    foreach line [lrange $wrong 0 19] { puts "  $line" }
+    exit 1
+}
+puts "eco_vt: $swapped threshold-voltage swaps, no cell moved, no net changed"
+
 report_stage_timing eco_vt
 
 # The swaps go to a list, and eco_vt_apply.tcl makes them on the routed
