@@ -195,6 +195,7 @@ R28    blk      detailed route       6,912 s                  43.2 GB
 R28    blk      Vt-swap ECO, finish  about 810 s (s)          --
 R28    blk      sign-off, -j 3       about 6,200 s            --
 R28    base     slew ECO route, full 6,887 s                  39.5 GB
+R28    base     sign-off, -j 12      about 3,130 s (PASS)     --
 ====== ======== ==================== ======================== =============
 
 The testbench figures of the RTL are listed below.

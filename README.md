@@ -10,16 +10,16 @@ device, over 16 credit-based 80-bit header links, 8 hazard banks of two
 fabric clock. It is built flat in ASAP7 at 1.0 GHz in two revisions, `base`
 and `blk` (block back-invalidates), which share one outline and pin placement.
 
-![Routed base revision of the current RTL, run R27 (detailed route without markers, before its ECOs)](runs/img/r27_base_route_detail.jpg)
+![Final base revision of the current RTL, run R28 (slew ECO with clock repeaters, full route without markers, Vt-swap ECO)](runs/img/r28_base_final.jpg)
 
-![Routed blk revision of the frozen RTL, run R16 (detailed route without markers)](runs/img/r16_blk_route_detail.jpg)
+![Final blk revision of the current RTL, run R28 (detailed route without markers, Vt-swap ECO only)](runs/img/r28_blk_final.jpg)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement. Status is plain: **met**, **missed**, or **not run**. R27 is
-the first run of the current RTL; every run before it is of the frozen RTL
-(RTL freeze, below).
+measurement. Status is plain: **met**, **missed**, or **not run**. R27 and
+R28 are the runs of the current RTL; every run before them is of the
+frozen RTL (RTL freeze, below).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -27,7 +27,7 @@ the first run of the current RTL; every run before it is of the frozen RTL
 | Core clock at SS, after the clock tree | 1.0 ns | base setup WNS +11.4 ps (TNS 0) on placement estimates, hold -78.1 ps at FF before its repair at the global route; blk -12.2 ps (TNS -12.2 ps) | R27 | met on base; blk repaired at the global route |
 | Clock skew after the tree, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on estimates: registers 364.1 to 546.0 ps at SS (181.9 ps), port registers -26.5 to +47.6 ps from the mean; the balancing still leaves more branches beyond its tolerance after each pass (19, 51, 110, 162) | R17 | met on estimates; judged on routed wires below |
 | Core clock at SS, global route | 1.0 ns | base setup WNS +10.9 ps (TNS 0), hold at FF +11.2 ps with 8,868 hold buffers (1,459 hold endpoints before repair); blk +10.1 ps (TNS 0), hold +4.2 ps with 8,093 hold buffers (1,691 endpoints). Neither needed a split round, and both end with no pin over 272 ps. blk's setup was -58.4 ps after its hold repair and +3.3 ps after the setup repair that follows it | R27 (RTL d716048, flow 5d9f5e5) | met |
-| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps); 40 ps on the global route | current RTL: base routed and extracted (sign-off, R27 without ECOs) within 30.9 ps of the mean at SS (0 of 2,539 over), 23.9 at TT, 22.2 at FF; on the global route base -24.1 to +41.5 ps and blk -50.4 to +27.7 ps at SS (-28.8/+19.9 at FF), over the 40 ps aim and 0.4 ps over sign-off's rule (R27). Frozen RTL: base 33.3 ps (R23, sign-off) | R27, R23 | met on base; blk missed at the global route, not yet routed |
+| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps); 40 ps on the global route | current RTL, sign-off's extraction: base (R28, final) within 47.1 ps of the mean at SS (0 of 2,539 over; worst `g_rx[15].u_link_rx.g_slot[5].fields[49]_reg`, behind a slot clock gate that a clock repeater delays by about 5 ps), 34.3 ps at TT, 27.6 ps at FF; blk (R28) within 45.4 ps at SS. Frozen RTL: base 33.3 ps (R23) | R28 | met on both |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | every SRAM ahead of its bank on the global route: base by 1.9 to 51.2 ps, blk by 21.8 to 41.7 ps | R27 (`route_global_clocks.rpt`) | met at the global route |
 | Lookups per cycle, workload | >= 4.0 | 4.203 on base and 4.200 on blk (RTL); 4.22 on the final netlist of R17, before the RTL change | `make bench`, 601af60 | met (RTL) |
 | Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 601af60 | met (RTL) |
@@ -36,7 +36,7 @@ the first run of the current RTL; every run before it is of the frozen RTL
 | Coverage | listed misses | 99.9% of lines, 98.7% of branches | full sign-off run on R17 | met (5 points listed in the verification document) |
 | Cells, base | about 48,000 | 94,316 synthesized (`synth_summary.json`) | R27, RTL d716048 | missed (sizing kept at 8 banks, see specification section 4) |
 | Cells, blk | about 52,000 | 101,808 synthesized (`synth_summary.json`) | R27, RTL d716048 | missed (as base) |
-| Clock trees, blk | as base | final database of R16: registers 366.4 to 664.0 ps at SS (297.6 ps), port registers up to 152.0 ps from the mean, bank 2's SRAMs 66 and 69 ps after their bank (`make check_clocks`) | R16 | missed |
+| Clock trees, blk | as base | current RTL, routed and extracted (sign-off, R28 before its clock repeaters): port registers within 45.4 ps of the mean at SS (0 of 2,542 over); clock slew at TT 63.3 ps at 14 of 17,580 pins against 60 ps. Frozen RTL (R16): port registers up to 152.0 ps from the mean | R28 | missed (clock slew at TT) |
 | SRAM macros | 16 | 16 | P05 | met |
 | Utilization, base | 44% | 43.7% at the floorplan, 52.8% on the final database (repeaters, repair and hold buffers) | R17 (`make check_floorplan`) | met at the floorplan |
 | Utilization, blk | about 48% | 46.6% at the floorplan, 51.3% placed | C09 (`make check_floorplan`) | met |
@@ -47,18 +47,18 @@ the first run of the current RTL; every run before it is of the frozen RTL
 | Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R17's base (1,331 shift cycles, 267 s) | `make scan_shift`, R17 base | met |
 | No unknown control output after reset | none | none on the final netlist of R17's base | `make reset_sim`, R17 base | met |
 | SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power, full run on R08, c2f4262 | met |
-| Static IR drop | <= 3% per rail | base on the current RTL: VSS 2.61% (18.3 mV) and VDD 1.76% (12.3 mV), both at `sram_clock_buffer_3`, on the grid with channel straps (R27, before its ECOs); frozen RTL: base VSS 2.31% (R23), blk (R16, grid before the straps) VSS 3.69% | full sign-off runs on R27 (base), R23, R16 (blk) | met on base; blk not yet routed on the new grid |
-| Detailed routing, ECO, GDS | no DRC marker | current RTL: base's route of R27's global route has no marker after 8 passes (2 h 5 min at 12 threads, 41.2 GB); its slew ECO decides 200 buffers (83 pins over 312 ps), and its full route and the Vt-swap ECO have not run; blk is not routed. Frozen RTL: base R23 (R17's route, the slew ECO's full route, the Vt-swap ECO; sign-off's routing, drc and lvs pass) and blk R16 (no marker after 9 passes, 3 h 32 min, 43.6 GB) | R27, R23, R16 | met on base's route of the current RTL before its ECOs; blk not routed |
-| Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | current RTL, base routed without its ECOs: setup -46.1 ps (TNS -948.1 ps) and hold +0.8 ps in the flow's extraction, against +10.9 ps at the global route; sign-off figures in `runs/r27_mended_rtl.rst`. Frozen RTL: base +5.7 ps at SS, hold +2.4 ps at FF (R23, signed off); blk (R16, flow before R17): setup -94.0 ps, hold -114.0 ps | R27 (base), R23, R16 | missed on the current RTL (base's ECOs not run, blk not routed) |
-| Slew and capacitance, routed | Liberty's and the SDC's limits | current RTL, base routed without its ECOs: 12 pins over the 320 ps limit at SS in the flow's view (worst 338.9 ps, a scan input of bank 1), although the global route ended with none over 272 ps; the slew ECO finds 83 pins over 312 ps and 465 over 285 ps on the flow's extraction. Frozen RTL: base met in both modes at every corner after the slew ECO (R23, worst 313.9 ps at SS; clock slew at TT 59.98 ps against 60); blk (R16) 434 pins at SS | R27 (base), R23, R16 | missed on the current RTL before the slew ECO |
+| Static IR drop | <= 3% per rail | current RTL: base VSS 2.64% (18.5 mV) and VDD 1.79% (12.5 mV), both at `sram_clock_buffer_3` (R28, final); blk VDD 2.43% (17.0 mV) and VSS 2.03% (14.2 mV) (R28) | full sign-off runs of R28 | met on both |
+| Detailed routing, ECO, GDS | no DRC marker | current RTL: base's slew ECO (200 buffers and 4 clock repeaters on R27's route) routed in full with no marker (1 h 55 min, 39.5 GB), then the Vt-swap ECO (152 swaps); blk's route of R27's global route has no marker after 8 passes (1 h 55 min, 43.2 GB), followed by the Vt-swap ECO alone (976 swaps). Sign-off's drc, lvs and routing pass on both | R28 | met |
+| Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | current RTL, sign-off: base setup +6.1 ps at SS, hold +0.8 ps at FF (the receive-link path that the Vt-swap stage's hold round mended), +11.0 ps at SS; blk setup -35.3 ps at SS (3 endpoints, TNS -40.0 ps, bank 2's SRAM read data) with hold met (+2.0 ps at FF), after its Vt-swap ECO alone | R28 | met on base; missed on blk |
+| Slew and capacitance, routed | Liberty's and the SDC's limits | current RTL, sign-off: base 0 pins over 320 ps in both modes at every corner (worst 294.3 ps at SS); clock slew at TT 50.9 ps against 60 ps (R27 before the clock repeaters: 74.7 ps at 15 pins). blk before its slew ECO: 84 pins over 320 ps at SS, 192 at FF (worst 367.5 ps), clock slew at TT 63.3 ps at 14 pins | R28 | met on base; missed on blk |
 | Final netlist against the RTL (sign-off rtl) | every output, register and SRAM input equal | every item passes on the final netlist of R17; equiv, structure and gatesim pass too | full sign-off run on R17 | met |
 | Outline and pins of both revisions | identical | `make compare_revisions` on the final databases of R17 (base) and R16 (blk): REVISIONS MATCH (2,826 pins with 2,985 shapes, 16 macros, one blockage and seven obstructions each, 0 differences); its failing case (one pin moved by a track) fails as it must | R17, CI | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | current RTL: base, full run on R27's detailed route without its ECOs (`-j 12`, 2,727 s): **SIGNOFF FAIL**, 25 checks passed, failed slack (setup -46.1 ps at SS), clocks (clock slew at TT 74.7 ps at 15 pins, 60 ps rule) and electrical (8 pins over 320 ps at SS); rtl, equiv, crossings, bench, gatesim, mutants, coverage, drc, lvs, routing, ir (VSS 2.61%) and hold pass. blk not run. Frozen RTL: base **SIGNOFF PASS** on R23 (2,408 s); blk **SIGNOFF FAIL** on R16. `runs/signoff.csv` holds R27's base figures and R16's blk figures | full sign-off runs on R27 (base), R23 (base, frozen RTL), R16 (blk) | neither revision signed off on the current RTL |
+| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | current RTL: base **SIGNOFF PASS** (R28, `-j 12`, about 3,130 s, 28 checks passed); blk **SIGNOFF FAIL** (R28, `-j 3`, about 6,200 s): 23 passed, ir failed only on a stale pending row (both drops pass; the row is removed), slack, clocks, electrical and mutants open with the figures above. `runs/signoff.csv` holds both revisions' R28 figures | full sign-off runs of R28 (RTL d716048; flow 8f51b63 for base, 4fb9840 for blk) | met on base; missed on blk |
 
-Neither revision is **signed off** on the current RTL. Base was signed off
-(SIGNOFF PASS, R23) on the frozen RTL, before the two mends of commits
-aeae7b3 and d716048. blk is **not signed off**.
-`signoff/pending` lists every open item with its reason.
+Base is **signed off** on the current RTL (SIGNOFF PASS, R28: RTL
+d716048, flow 8f51b63, figures from sign-off's report of that run). blk
+is **not signed off** (R28: SIGNOFF FAIL). `signoff/pending` lists every
+open item with its reason.
 
 ## What is closed and what is open
 
@@ -131,36 +131,51 @@ Also closed since the first full pass:
   SLVT and no wire changed. Hold is repaired on the global route's
   parasitics from now on (blk's stage ends with hold met, probe R18p).
 
+- Base on the current RTL is signed off (R28): the slew ECO with four
+  clock repeaters (`flow/eco_clock.tcl`, for the clock slew rule at TT)
+  routed in full with no marker, then the Vt-swap ECO with its new hold
+  round; `make test_eco_split` covers a clock repeater on the wrong net as
+  well, seen to fail as it must.
+
 Open, in the order they will be worked:
 
-1. Neither revision is signed off on the current RTL (commits aeae7b3 and
-   d716048). Base's signed-off database, R23, is of the frozen RTL.
-2. base on the current RTL (R27): routed with no marker, but the routed
-   wires cost 57 ps of setup against the global route's estimate (-46.1 ps
-   after the route, +10.9 ps before), and 83 pins are over 312 ps, so the
-   slew ECO (200 buffers), its full detailed route (about two hours at
-   41 GB) and the Vt-swap ECO are still to run before its sign-off.
-3. blk on the current RTL (R27): built to its global route (setup
-   +10.1 ps, hold +4.2 ps, no overflow, no clock detour), with its port
-   registers 50.4 ps under the mean at SS, over the trim's 40 ps aim. Its
-   detailed route, ECOs and sign-off have not run. Its mutant check misses
-   its bar by one survivor that no legal reset can catch (25 of 30,
-   `signoff/pending`).
-4. The global route's estimates are optimistic for the detailed route:
+1. blk on the current RTL is not signed off (R28: SIGNOFF FAIL). Its
+   detailed route has no marker and sign-off's drc, lvs, routing, ir,
+   hold and port-register skew pass, but it has had only the Vt-swap ECO:
+   setup -35.3 ps at SS (3 endpoints, bank 2's SRAM read data, every cell
+   on them SLVT already), clock slew at TT 63.3 ps at 14 pins and data
+   slew over 320 ps at 84 pins at SS (192 at FF). Its slew ECO with 292
+   buffers and 14 clock repeaters is decided and needs its full route
+   (about two hours at 40 GB), then the Vt-swap ECO with its hold round
+   and a sign-off run. Its mutant check misses its bar by one survivor
+   that no legal reset can catch (25 of 30, `signoff/pending`).
+2. The clock repeaters move the clock gates behind them: on base the
+   repeater of `clknet_leaf_26_core_clk` (a net at 55.1 ps, under the
+   rule) delayed three slot gates of receive link 12 by 15.7 ps and took
+   hold there to -2.9 ps at FF after the route, which the Vt-swap stage's
+   new hold round mended (R28). The stage does not yet weigh hold before
+   it places a repeater.
+3. The global route's estimates are optimistic for the detailed route:
    on base the long nets' slew comes out about 1.3 times higher and setup
    57 ps lower after it (R26, R27). The margin is not yet calibrated to
    the extraction, so every route still needs the slew ECO's second full
    route.
-5. Hold buffers: 8,868 on base and 8,093 on blk (R27): the misses before
+4. Hold buffers: 8,868 on base and 8,093 on blk (R27): the misses before
    repair are local skew of up to about 100 ps at FF, so each endpoint
    takes a chain.
-6. Size: 94,316 synthesized cells against the plan's 48,000 (the receive
+5. Size: 94,316 synthesized cells against the plan's 48,000 (the receive
    links and banks are about twice their plan, Microarchitecture document).
-7. `make signoff` has not run end to end, and no release is tagged. One
+6. `make signoff` has not run end to end, and no release is tagged. One
    revision takes about 1 h 20 min to its global route, two detailed
-   routes of about two hours at 41 GB each (the route and the slew ECO's
-   route, one at a time for memory) and a sign-off run of about 40 min, so
+   routes of about two hours at 40 GB each (the route and the slew ECO's
+   route, one at a time for memory) and a sign-off run of about 45 min, so
    both revisions take more than eight hours on one machine.
+7. The stamps of base's slew ECO stage were written again by hand once in
+   R28, for a change to a comment of `flow/eco_clock.tcl` after the stage
+   had run; base's Vt-swap stage will run again in the next `make`, since
+   its check now follows the hold round (its failing case, `make
+   test_eco_vt`, stops a repair that sizes cells up after this change, as
+   it must).
 
 ## RTL freeze
 
@@ -177,7 +192,8 @@ each for a defect that a bench case now shows on the frozen RTL:
   `ahb_hresetn` is timed as an `ahb_hclk` input.
 
 Every layout figure before R27 is of the frozen RTL, including base's
-signed-off database (R23). From here on an RTL change needs a reason from
+first signed-off database (R23); base's sign-off of R28 is of the current
+RTL. From here on an RTL change needs a reason from
 a report, a review or a failing test, named in its commit. Coverage runs
 in CI (`make ci`).
 
