@@ -666,12 +666,14 @@ Limits and stalls
 
 A device link works on one BISnp form at a time, because the promotion notice
 names the device link and nothing more. The form in work is the owner of the
-link. Ownership passes to a pending form slot that waits for no older lookup
-of its class, so the owner never waits on another slot, and it is kept until
-the slot ends. A form slot that is not the owner requests no host credit and
-no bank. It stalls in its slot, and single-line BISnps, CMPs and every other
-link go on. A BIRsp form needs no notice, so the four RSP slots of a host link
-can each work a form.
+link. Ownership passes only to a pending form slot that holds its host credit
+and waits for no older lookup of its set, so the owner never waits on another
+slot or on a host, and it is kept until the slot ends. A form slot that is not
+the owner requests its host credit but no bank. It stalls in its slot, and
+single-line BISnps, CMPs, forms routed to other hosts and every other link go
+on. A host that withholds its credits therefore holds back only the forms
+routed to it and the younger lookups of their sets. A BIRsp form needs no
+notice, so the four RSP slots of a host link can each work a form.
 
 Each line takes the issue path after the report of the line before. In the
 directed simulation a four-line BISnp with free lines reached the host pins

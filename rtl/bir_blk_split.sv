@@ -161,7 +161,8 @@ module bir_blk_split
   // --------------------------------------------------------------------------
   // One BISnp form of a link is in work at a time, because a promotion is
   // reported by device link alone. The owner is taken by a pending form that
-  // waits for no older lookup, so an owner never waits on another slot.
+  // waits for no older lookup and holds its host credit (ordered), so an
+  // owner never waits on another slot or on a host.
   always_comb begin
     logic [3:0] keep;
     logic [3:0] ready;

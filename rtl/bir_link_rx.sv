@@ -252,14 +252,16 @@ module bir_link_rx
   assign enqueue = pin_valid & ~header_error;
 
 `ifdef BIR_BLOCK_BI
-  // Class 1 slots as the form split sees them
+  // Class 1 slots as the form split sees them. A form is ready to own the
+  // link when it waits for no older lookup of its set and holds its host
+  // credit, so that the form in work never waits for a credit.
   assign form_load    = load[7:4];
   assign form_enqueue = enqueue;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       form_pending[s] = pending[4 + s];
-      form_ordered[s] = slot_after[4 + s] == 4'd0;
+      form_ordered[s] = slot_after[4 + s] == 4'd0 && reserved[s];
     end
   end
 `endif
@@ -531,15 +533,10 @@ module bir_link_rx
     for (int s = 0; s < 4; s++) begin
       // Only the oldest pending slot of its set may hold a credit: a younger
       // one that took the last credit would wait behind an older one that
-      // needs it
+      // needs it. A form slot requests its credit while it waits to own the
+      // link, since ownership passes only to a form that holds its credit.
       reserve_need[s] = NEEDS_RESERVE && pending[4 + s] && !reserved[s] &&
                         slot_after[4 + s] == 4'd0;
-`ifdef BIR_BLOCK_BI
-      // A form waiting for its turn must not hold a credit that the form in
-      // work needs
-      if (form_stalled[s])
-        reserve_need[s] = 1'b0;
-`endif
       returning[s]    = NEEDS_RESERVE && slot_state[4 + s] == SLOT_RETURN;
     end
     if (reserve_grant)
