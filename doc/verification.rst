@@ -206,7 +206,8 @@ Run              What it does and checks                                        
                  host within 150 cycles of the credit, then X1 within 300, never X1
                  first. In ``blk`` also a Blk form of 2 or 4 lines as X0, with a
                  single BISnp of its set index in a bank that the form does not cover
-                 as X1 (32 points in ``blk``, 16 in ``base``)
+                 as X1 (32 points in ``blk``, 16 in ``base``). In ``blk``, forms of one
+                 device link to a blocking host and to another host (section 6)
 ``backpressure`` a host without ANS credits while releases target it; every RELEASE and R2, R5
                  GO arrives once it returns credits slowly. A host that withholds BISnp
                  credits while its BIRsps flow; CMP and RSP keep moving, and a BISnp of
@@ -308,9 +309,10 @@ On the current RTL it was retried throughout, as in the model.
 Blk forms
 =========
 
-The Blk cases are built only with ``BIR_BLOCK_BI`` and run in ``verdicts``,
-besides the share of Blk forms in ``workload``. They are listed below with
-their checks, all from the Interface, section 4.7.
+The Blk cases are built only with ``BIR_BLOCK_BI``. The forms to two hosts
+run in ``credits`` and the other cases in ``verdicts``, besides the share of
+Blk forms in ``workload``. They are listed below with their checks, which
+come from the Interface, sections 4.5 and 4.7.
 
 ===================== ==========================================================================
 Case                  Stimulus and check
@@ -326,6 +328,15 @@ waiters at the BIRsp  REQs held on lines 0 to 2 of the form and a BISnp held on 
                       reaches the device
 unaligned forms       BAD_LENGTH for both lengths on BISnp and BIRsp, in both revisions
                       (``errors`` and ``ordering``)
+forms to two hosts    host 4 has one BISnp credit and holds the BIRsp of a single BISnp S;
+                      then, from the same device link, form FA routed to host 4 and form FB
+                      routed to host 5, on free lines of other sets. FB must reach host 5
+                      within 60 cycles of its header, and its BIRsp Blk the device, while
+                      host 4 still withholds its credit. FA must follow within 100 cycles
+                      of the BIRsp of S, and S, FA and FB are each forwarded and answered
+                      once. Each form has 2 or 4 lines, and FB follows FA back to back or
+                      after 3 or 10 idle cycles, or takes slot 0 after a BISnp to host 5
+                      ahead of FA (16 points over the 8 device links)
 every device link     a 4-line form in banks 4 to 7 while bank 7 holds a BISnp of the device
                       as waiter, forwarded at once; then a 2-line or 4-line form in slot 1
                       behind a single-line BISnp, with one line on a REQ entry, while bank 7
@@ -345,6 +356,15 @@ promotion notice name a device link. Bank 7 is left idle after a lookup whose
 report or notice names the device, while the next form works in other banks,
 so that a report or notice that reached a link without a lookup would stop or
 advance that form. The checks come from the Interface alone.
+
+The Interface gives no latency for a form, so the bound of the forms to two
+hosts comes from the Microarchitecture document (section 13.4), where a
+four-line form with free lines reaches the host 26 cycles after its header.
+Host 4 answers only after FB has reached host 5, so an FB that waits for the
+credit of host 4 never arrives and fails the check. The slots of FA and FB
+follow from the lowest free slot (section 4.1 of that document). The run
+prints the range of the latency of FB, which is 16 to 27 cycles on the
+current RTL.
 
 The bench does not check that a Blk header leaves in the cycle range of the
 last line's verdict, because the ports do not show that verdict.

@@ -212,6 +212,7 @@ module bir_slice_tb;
   bit [33:0] req_line [8][4096];
   int        req_dev [8][4096];
   longint    req_sent [8][4096];
+  longint    snp_sent [8][4096];
   bit [11:0] next_tag [8];
   bit [11:0] next_bitag [8];
 
@@ -421,6 +422,18 @@ module bir_slice_tb;
     bitag = next_bitag[dev];
     next_bitag[dev] = next_bitag[dev] + 1;
     schedule(8 + dev, 1, make_hdr(4'(8 + $urandom_range(0, 2)), line, bitag, 4'(ldid), dev), delay);
+    return bitag;
+  endfunction
+
+  function automatic bit [11:0] schedule_snp_form(int dev, bit [33:0] base, int ldid, int len, int delay);
+    bit [11:0] bitag;
+    hdr_t      h;
+    bitag = next_bitag[dev];
+    next_bitag[dev] = next_bitag[dev] + 1;
+    h = make_hdr(4'(8 + $urandom_range(0, 2)), base, bitag, 4'(ldid), dev);
+    h.len = 2'(len);
+    schedule(8 + dev, 1, h, delay);
+    blk_sent++;
     return bitag;
   endfunction
 
@@ -658,6 +671,7 @@ module bir_slice_tb;
         end
         full_since[link][cls] = -1;
         if (link < 8 && cls == 0) req_sent[link][h.tag] = cycle;
+        if (link >= 8 && cls == 1) snp_sent[link - 8][h.tag] = cycle;
         last_activity = cycle;
       end else begin
         h = hdr_t'(80'({$urandom, $urandom, $urandom}));
@@ -2534,6 +2548,108 @@ module bir_slice_tb;
     end
     reg_write(REG_ERROR_STATUS, 32'h1FF);
   endtask
+
+  // Host 4 has one BISnp credit and holds the BIRsp of single BISnp S, so form
+  // FA of the same device link waits for that credit. Form FB of the link,
+  // routed to host 5 on free lines, must still reach host 5 in its usual time.
+  // With a leading BISnp to host 5, FA takes slot 1 and FB the freed slot 0.
+  task automatic blk_form_pair(int point, int held_len, int free_len, int gap, bit lead, output int latency);
+    int        slow;
+    int        quick;
+    int        dev;
+    int        slow_ldid;
+    int        quick_ldid;
+    int        set;
+    bit [33:0] single;
+    bit [33:0] held;
+    bit [33:0] free;
+    bit [33:0] leading;
+    bit [11:0] single_bitag;
+    bit [11:0] held_bitag;
+    bit [11:0] free_bitag;
+    bit [11:0] lead_bitag;
+    string     what;
+    slow = 4;
+    quick = 5;
+    dev = point % 8;
+    slow_ldid = ldid_for(slow, dev);
+    quick_ldid = ldid_for(quick, dev);
+    set = 16 + 4 * point;
+    single = set_line(1, set, 2100 + 4 * point, dev, slow_ldid);
+    held = set_line(4, set + 1, 2101 + 4 * point, dev, slow_ldid) & ~34'((held_len == 1) ? 1 : 3);
+    free = set_line(0, set + 2, 2102 + 4 * point, dev, quick_ldid) & ~34'((free_len == 1) ? 1 : 3);
+    leading = set_line(2, set + 3, 2103 + 4 * point, dev, quick_ldid);
+    what = $sformatf("forms of %0d and %0d lines from device link %0d to hosts %0d and %0d", 2 * held_len,
+                     2 * free_len, dev, slow, quick);
+    what = lead ? {what, ", FA in slot 1"} : $sformatf("%s, %0d idle cycles between them", what, gap);
+    seen.delete();
+
+    // S takes the only credit of host 4
+    single_bitag = send_snp(dev, single, slow_ldid);
+    expect_seen(slow, 1, 4'h0, single, single_bitag, {what, ": BISnp S on the only credit"});
+    if (egress[slow][1] != 0) fail({what, ": host 4 gave more than one BISnp credit"});
+
+    // FA waits for the credit, FB passes it
+    wait_credits(8 + dev, 1, 4, {what, ": slot of S freed"});
+    if (lead) lead_bitag = send_snp(dev, leading, quick_ldid);
+    held_bitag = schedule_snp_form(dev, held, slow_ldid, held_len, 1);
+    if (lead) begin
+      expect_seen(quick, 1, 4'h0, leading, lead_bitag, {what, ": leading BISnp"});
+      answer_snoop(quick, leading, lead_bitag);
+      wait_credits(8 + dev, 1, 3, {what, ": slot 0 freed by the leading BISnp"});
+      free_bitag = schedule_snp_form(dev, free, quick_ldid, free_len, 1);
+    end else begin
+      free_bitag = schedule_snp_form(dev, free, quick_ldid, free_len, 2 + gap);
+    end
+    expect_seen(quick, 1, 4'h0, free, free_bitag, {what, ": FB within 60 cycles while host 4 withholds its credit"}, 60);
+    foreach (seen[i])
+      if (seen[i].link == quick && seen[i].cls == 1 && seen[i].hdr.addr == free && seen[i].hdr.tag == free_bitag)
+        latency = int'(seen[i].cycle - snp_sent[dev][free_bitag]);
+    answer_snoop(quick, free, free_bitag);
+    expect_seen(8 + dev, 0, 4'h0, free, free_bitag, {what, ": BIRsp of FB"});
+
+    // host 4 answers S and its credit comes back for FA
+    answer_snoop(slow, single, single_bitag);
+    expect_seen(slow, 1, 4'h0, held, held_bitag, {what, ": FA after the credit came back"}, 100);
+    answer_snoop(slow, held, held_bitag);
+    expect_seen(8 + dev, 0, 4'h0, single, single_bitag, {what, ": BIRsp of S"});
+    expect_seen(8 + dev, 0, 4'h0, held, held_bitag, {what, ": BIRsp of FA"});
+    wait_quiet(what);
+    if (seen_times(slow, 1, single, single_bitag) != 1 || seen_times(8 + dev, 0, single, single_bitag) != 1 ||
+        seen_times(slow, 1, held, held_bitag) != 1 || seen_times(8 + dev, 0, held, held_bitag) != 1 ||
+        seen_times(quick, 1, free, free_bitag) != 1 || seen_times(8 + dev, 0, free, free_bitag) != 1)
+      fail({what, ": a BISnp not forwarded and answered exactly once"});
+  endtask
+
+  task automatic blk_forms_two_hosts();
+    int gaps [3];
+    int point;
+    int latency;
+    int fastest;
+    int slowest;
+    gaps = '{0, 3, 10};
+    point = 0;
+    fastest = 1000;
+    slowest = 0;
+    hold_snp_credits(4);
+    blocking[4] = 1;
+    allow[4][1] = 1;
+    for (int lead = 0; lead < 2; lead++)
+      for (int held_len = 1; held_len <= 2; held_len++)
+        for (int free_len = 1; free_len <= 2; free_len++)
+          for (int g = 0; g < (lead ? 1 : 3); g++) begin
+            blk_form_pair(point, held_len, free_len, gaps[g], lead, latency);
+            if (latency < fastest) fastest = latency;
+            if (latency > slowest) slowest = latency;
+            point++;
+          end
+    $display("credits: %0d form pairs, the form to the other host forwarded %0d to %0d cycles after its header",
+             point, fastest, slowest);
+    blocking[4] = 0;
+    withhold[4][1] = 0;
+    allow[4][1] = 0;
+    wait_quiet("forms to two hosts: credits back");
+  endtask
 `endif
 
   // ==========================================================================
@@ -3142,6 +3258,11 @@ module bir_slice_tb;
     // case 4 with the host's credit at every position of the reservation rotation
     closed_loop(0);
     reserve_sweep();
+
+    // Blk forms of one device link to two hosts
+`ifdef BIR_BLOCK_BI
+    blk_forms_two_hosts();
+`endif
     check_counters("credits");
     check_errors("credits", 0);
     if (model.error_status != 0) fail("errors in the credit test");
