@@ -725,8 +725,9 @@ Verification
 ------------
 
 The ID register reads bit 8 as 1 in ``blk``. The twelve testbench runs of
-each revision pass on this RTL. Apart from the ``BAD_LENGTH`` cases, the Blk
-forms were tried only in a directed simulation outside the testbench, which
+each revision pass on this RTL, and the Blk forms are checked by the
+testbench's Blk cases (Verification document, Blk forms). The latency figures
+of this section come from a directed simulation outside the testbench, which
 sent forms with free lines, lines
 held by REQs on either the first or the last line in bank order, a form behind
 a single-line BISnp on one of its lines, a line in a full set, a line in

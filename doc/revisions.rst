@@ -62,9 +62,8 @@ Unit                Logic in ``blk`` only
 =================== ================================================================
 
 The twelve testbench runs pass on both revisions of the frozen RTL (commit
-5cb9c17). Apart from the ``BAD_LENGTH`` cases, the Blk forms were tried only
-in a directed simulation outside the testbench (Microarchitecture, section
-13.6).
+5cb9c17). The Blk forms are checked by the testbench's Blk cases
+(Verification document, Blk forms).
 
 Cells and area by unit
 ======================
