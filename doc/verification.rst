@@ -175,7 +175,12 @@ Run              What it does and checks                                        
 ``latency``      one REQ at a time on every host to every bank, and a HOLD per host,    R7
                  with no retry and no replay; then, in every bank, a BISnp from every
                  device followed by REQs at six phases of the bank cadence; the answer
-                 at edge 8 or earlier (Interface, section 7.2) in every sample
+                 at edge 8 or earlier (Interface, section 7.2) in every sample. Then
+                 eight rounds in which two host links stream REQs into one bank while
+                 host link k and device link k stay idle with every slot last used by
+                 a lookup of that bank, and in ``blk`` device link k also holds a form
+                 that owns the link and a form in slot 1 that waits for it; at most
+                 two read slots of the bank left empty (section 8)
 ``verdicts``     every cell of the verdict table on one set: GO, HOLD, waiter-taken     R1
                  retry, set-full retry and its replay into a freed way, BISnp forwarded
                  and held, RSP and CMP retire with and without a waiter, UNEXPECTED_RSP
@@ -410,6 +415,50 @@ to 10 and zero, all-ones and random initial values, and 188 to 459 answers
 were counted for each link. Round robin over a backlog in every bank gives
 exactly 7.
 
+Read slots of one bank
+======================
+
+A bank reads at most two lookups in three cycles (Interface, section 7.1).
+The Interface gives no rate for one bank, so the check below takes its bound
+from the Microarchitecture document. A bank grants in two of the three cycles
+of its cadence (section 3.1), and a link requests only the banks for which it
+has an issuable slot (section 4.3). The arbiter passes over a link for
+one cycle after granting it, and the link leaves the accepted bank out of its
+request for one cycle. One link is therefore granted a bank at most once in
+three cycles, and two links that hold issuable lookups for the bank at every
+grant fill both read slots. A form slot that does not own its device link
+requests no bank (section 13.4). A grant to a link that then accepts nothing
+leaves the read slot empty.
+
+``latency`` checks this in eight rounds, k = 0 to 7, on bank 2(k mod 4).
+The bank is even because the first line of a two-line form always is. Host
+link k and device link k stay idle during the stream, and every one of their
+slots last held a lookup of the bank. To get there, host k sends four REQs and
+device k four BISnps routed to host k, each group back to back so that it
+takes all four slots of its class, and then host k sends the four BIRsps and
+device k the four CMPs in the same way. In ``blk``, device link k then takes a
+two-line form whose first line, in the bank, is held by a REQ of host k, so
+that the form owns the link while it waits for its promotion. A second
+two-line form of another set follows in slot 1. It holds its host credit and
+waits for ownership with its first line in the bank.
+
+Host links k + 3 and k + 6 (mod 8) then each send 40 REQs at once, on lines
+of the bank in sets of their own, and every REQ gets GO. The GO answers leave
+at a fixed distance from their verdicts, because only this bank holds results
+and each streaming host takes at most one answer in three cycles. The check
+leaves out the first and last 8 of the 80 answers, for the start and end of
+the streams. The 63 lookups after the 9th answer, up to the 72nd, must take
+no more than 97 cycles, which leaves at most two read slots of the window
+empty. The round then sends the CMPs of the stream and of the held line, and
+both forms must then be forwarded. The host answers them.
+
+On the current RTL every round took 94 or 95 cycles in both revisions, with
+seeds 1, 2 and 5 and zero, all-ones and random initial values. With a link
+that requests the bank without an issuable lookup, a change made by hand
+(section 10.2), the window took 141 cycles. The rounds add about 4,000 core cycles to
+``latency``. With them, ``make bench`` took 17.6 s for the twelve runs of
+``blk`` and 12.4 s for those of ``base``, on a loaded machine.
+
 Figures
 =======
 
@@ -604,11 +653,12 @@ fails any more. Its survivors and the reasons are listed below.
 =========================================== ================================================================
 Survivor                                    Reason
 =========================================== ================================================================
-request of a form slot that is not the      a form slot asks for a host credit only while it owns the link,
-owner (device link 5, slot 1)               and keeps ownership until it ends, so a form slot with a reserved
-                                            credit is always the owner and the forced gate changes nothing
-request of a slot that is not pending       as in ``base``, a grant that the link leaves empty, which costs
-(device link 1)                             read slots only
+request of a form slot that is not the      caught by the bench's own run with the mutation applied by hand:
+owner (device link 5, slot 1)               ``latency``, in the round of device link 5 (section 8), 63
+                                            lookups in 141 cycles against at most 97
+request of a slot that is not pending       caught by the bench's own run with the mutation applied by hand:
+(device link 1, slot 0)                     ``latency``, in the round of device link 1, 63 lookups in 141
+                                            cycles. The same change fails that round in ``base``
 reset value of one reservation flag         as in ``base``
 (device link 1)
 preference of bank 6 (device link 4)        as in ``base``
@@ -616,8 +666,12 @@ SRAM enable held on in bank 6, way 1        as in ``base``
 =========================================== ================================================================
 
 No survivor of ``blk`` changes a result that the Interface specifies at the
-ports. The Interface gives no fairness between links and no rate for a
-single bank, so the two survivors that cost read slots have no check.
+ports. The two survivors that cost read slots are caught by the read-slot
+rounds of ``latency`` (section 8), whose bound comes from the
+Microarchitecture document. Each change was made by hand in a copy of the
+RTL, in that one link and slot only, and failed the run with the default
+seed and with all-ones initial values. The mutant check has not been run
+again on this bench.
 
 Coverage
 --------
@@ -689,4 +743,7 @@ Not covered
 
 The cycle in which a Blk header leaves is not checked (section 6), nor is
 the first answer of each bank in the fairness cases (section 7). No test
-sends a Blk BISnp with a line in ``ROUTE_MISMATCH``.
+sends a Blk BISnp with a line in ``ROUTE_MISMATCH``. The read-slot rounds
+(section 8) stream from host links into even banks only, and no test checks
+how the read slots of one bank are shared between links that all hold
+lookups for it.

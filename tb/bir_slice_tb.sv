@@ -2703,6 +2703,139 @@ module bir_slice_tb;
   endtask
 
   // ==========================================================================
+  // Read slots of one bank
+  // ==========================================================================
+  // Two host links stream REQs into one bank while a host link and a device
+  // link stay idle, with every slot last used by a lookup of that bank. In blk
+  // the idle device link also holds a form that owns the link on a held line,
+  // and a form in slot 1 that waits for ownership with its first line in the
+  // bank. One link takes a bank at most once in three cycles, so it takes two
+  // streams to fill both read slots of the cadence, and they must fill them.
+  localparam int STREAM_LOOKUPS = 40;
+  localparam int STREAM_MARGIN  = 8;
+
+  task automatic bank_read_round(int round, output int lookups, output int cycles);
+    int        bank;
+    int        idle_host;
+    int        idle_dev;
+    int        ldid;
+    int        stream [2];
+    int        serial;
+    int        first;
+    int        last;
+    bit [33:0] line [4];
+    bit [11:0] tag [4];
+    bit [33:0] snoop [4];
+    bit [11:0] bitag [4];
+    bit [33:0] stream_line [2][$];
+    bit [11:0] stream_tag [2][$];
+    int        stream_dev [2][$];
+    longint    go_at [$];
+    string     what;
+`ifdef BIR_BLOCK_BI
+    bit [33:0] form_line [2];
+    bit [11:0] form_bitag [2];
+    bit [11:0] held_tag;
+`endif
+    bank = 2 * (round % 4);
+    idle_host = round;
+    idle_dev = round;
+    ldid = ldid_for(idle_host, idle_dev);
+    stream[0] = (round + 3) % 8;
+    stream[1] = (round + 6) % 8;
+    serial = 3000 + 100 * round;
+    what = $sformatf("bank %0d streamed by hosts %0d and %0d, host %0d and device %0d idle", bank, stream[0],
+                     stream[1], idle_host, idle_dev);
+    seen.delete();
+
+    // every slot of the idle links last held a lookup of the bank
+    for (int i = 0; i < 4; i++) begin
+      line[i] = set_line(bank, 200 + i, serial++, idle_dev, ldid);
+      tag[i] = send_req(idle_host, line[i], idle_dev);
+      snoop[i] = set_line(bank, 204 + i, serial++, idle_dev, ldid);
+      bitag[i] = send_snp(idle_dev, snoop[i], ldid);
+    end
+    for (int i = 0; i < 4; i++) begin
+      expect_seen(idle_host, 0, OP_GO, line[i], tag[i], {what, ": GO before the stream"});
+      expect_seen(idle_host, 1, 4'h0, snoop[i], bitag[i], {what, ": BISnp before the stream"});
+    end
+    for (int i = 0; i < 4; i++) begin
+      answer_snoop(idle_host, snoop[i], bitag[i]);
+      send_cmp(idle_dev, line[i], tag[i]);
+    end
+    wait_quiet({what, ": idle links"});
+
+`ifdef BIR_BLOCK_BI
+    // the owner waits for the promotion of its first line, the second form for ownership
+    for (int k = 0; k < 2; k++) form_line[k] = set_line(bank, 210 + k, serial++, idle_dev, ldid);
+    held_tag = send_req(idle_host, form_line[0], idle_dev);
+    expect_seen(idle_host, 0, OP_GO, form_line[0], held_tag, {what, ": REQ entry on a form line"});
+    form_bitag[0] = send_snp_form(idle_dev, form_line[0] & ~34'h1, ldid, 1);
+    expect_silence(40, {what, ": form held on a REQ entry"});
+    form_bitag[1] = send_snp_form(idle_dev, form_line[1] & ~34'h1, ldid, 1);
+    expect_silence(30, {what, ": form waiting for ownership"});
+`endif
+
+    // both streams start together, each in sets of its own
+    for (int k = 0; k < STREAM_LOOKUPS; k++) begin
+      for (int s = 0; s < 2; s++) begin
+        int dev;
+        dev = (idle_dev + 1 + (2 * k + s) % 7) % 8;
+        stream_line[s].push_back(set_line(bank, 2 * k + s, serial + 2 * k + s, dev, ldid_for(stream[s], dev)));
+        stream_dev[s].push_back(dev);
+        stream_tag[s].push_back(send_req(stream[s], stream_line[s][k], dev));
+      end
+    end
+    for (int s = 0; s < 2; s++)
+      for (int k = 0; k < STREAM_LOOKUPS; k++)
+        expect_seen(stream[s], 0, OP_GO, stream_line[s][k], stream_tag[s][k], {what, ": stream"}, 1000);
+
+    foreach (seen[i])
+      if ((seen[i].link == stream[0] || seen[i].link == stream[1]) && seen[i].cls == 0 &&
+          seen[i].hdr.opcode == OP_GO)
+        go_at.push_back(seen[i].cycle);
+    if (go_at.size() != 2 * STREAM_LOOKUPS)
+      fail($sformatf("%s: %0d GO answers for %0d REQs", what, go_at.size(), 2 * STREAM_LOOKUPS));
+    first = STREAM_MARGIN;
+    last = 2 * STREAM_LOOKUPS - 1 - STREAM_MARGIN;
+    lookups = last - first;
+    cycles = int'(go_at[last] - go_at[first]);
+    if (2 * cycles > 3 * lookups + 6)
+      fail($sformatf("%s: %0d lookups in %0d cycles, more than two read slots left empty", what, lookups,
+                     cycles));
+
+    for (int s = 0; s < 2; s++)
+      for (int k = 0; k < STREAM_LOOKUPS; k++) send_cmp(stream_dev[s][k], stream_line[s][k], stream_tag[s][k]);
+`ifdef BIR_BLOCK_BI
+    send_cmp(idle_dev, form_line[0], held_tag);
+    for (int k = 0; k < 2; k++) begin
+      bit [33:0] base;
+      base = form_line[k] & ~34'h1;
+      expect_seen(idle_host, 1, 4'h0, base, form_bitag[k], {what, ": form after the stream"}, 400);
+      answer_snoop(idle_host, base, form_bitag[k]);
+    end
+`endif
+    wait_quiet({what, ": drain"});
+  endtask
+
+  task automatic bank_read_slots();
+    int lookups;
+    int cycles;
+    int fastest;
+    int slowest;
+    closed_loop(0);
+    fastest = 1000;
+    slowest = 0;
+    for (int round = 0; round < 8; round++) begin
+      bank_read_round(round, lookups, cycles);
+      if (cycles < fastest) fastest = cycles;
+      if (cycles > slowest) slowest = cycles;
+    end
+    $display("latency: two links streamed %0d lookups into one bank in %0d to %0d cycles", lookups, fastest,
+             slowest);
+  endtask
+
+  // ==========================================================================
   // latency: uncontended header-to-answer distance
   // ==========================================================================
   task automatic test_latency();
@@ -2766,6 +2899,7 @@ module bir_slice_tb;
     end
     $display("FIGURE answer_latency %0d", worst_latency);
     if (worst_latency > 8) fail($sformatf("answer at edge %0d after the REQ header (limit 8)", worst_latency));
+    bank_read_slots();
     check_counters("latency after device traffic");
     check_errors("latency", 0);
   endtask
