@@ -594,31 +594,32 @@ fabric reset stage bypassed                 the stage forces the bus outputs onl
                                             tells the two apart
 reset value of one reservation flag         the flag is cleared when a slot is filled, so the value is never
 (device link 1)                             read
-preference of bank 6 (device link 4)        the link still prefers bank 6 in cycles in which its target does
-                                            not grant, so only the rotation order changes
+preference of bank 6 (device link 4)        in a cycle in which its target bank does not grant, the link
+                                            never prefers bank 6, so it prefers no bank where bank 6 was the
+                                            only choice; this changes only which link takes a read slot of
+                                            bank 6, for which the Interface gives no share
 SRAM enable held on in bank 6, way 1        extra reads in idle cycles, which no compare uses
 =========================================== ================================================================
 
 No survivor of the fourth run changes a result that the Interface specifies
 at the ports.
 
-On the current RTL, where the slave's registers leave the fabric reset on
-the pin, and the current bench, the mutant check gives the figures below.
+On the current RTL and the current bench, with the read-slot rounds of
+section 8, the mutant check (``signoff run signoff/bir_slice.toml -D
+variant=VARIANT --only mutants``) gives the figures below.
 
 ========== =============== =============== ============================================
 Revision   All modules     Control logic   Survivors over all modules
 ========== =============== =============== ============================================
-``base``   27 of 30        19 of 20        slot not pending, fabric reset stage
-                                           bypassed, preference of bank 6
-``blk``    25 of 30        19 of 20        form slot gate, slot not pending, fabric
-                                           reset stage bypassed, reservation flag
-                                           reset value, preference of bank 6
+``base``   28 of 30        19 of 20        fabric reset stage bypassed, preference of
+                                           bank 6
+``blk``    27 of 30        19 of 20        fabric reset stage bypassed, reservation
+                                           flag reset value, preference of bank 6
 ========== =============== =============== ============================================
 
 The control-logic survivor of both is the SRAM enable of bank 6, way 1. The
-survivors are those of the tables in this section. ``blk`` misses its bar of
-26 by the fabric reset stage, which no input within the Interface's reset
-rules can catch (reason above).
+survivors are those of the tables in this section, with the reasons given
+there. Both revisions meet their bars.
 
 The ``blk`` revision draws its own mutants, because its RTL holds the two Blk
 units. Its full sign-off run (R16) caught 21 of 30 over all modules, below the
@@ -670,8 +671,8 @@ ports. The two survivors that cost read slots are caught by the read-slot
 rounds of ``latency`` (section 8), whose bound comes from the
 Microarchitecture document. Each change was made by hand in a copy of the
 RTL, in that one link and slot only, and failed the run with the default
-seed and with all-ones initial values. The mutant check has not been run
-again on this bench.
+seed and with all-ones initial values. The mutant check on this bench caught
+both (figures above).
 
 Coverage
 --------
