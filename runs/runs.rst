@@ -83,6 +83,11 @@ R28    d716048      blk       detail rt   -52.6     -3,786    -6.8    --        
 R28    d716048      blk       ECO Vt swap -35.3     -40       -6.8    --         0       13,788 syn   ``r28_base_eco.rst``
 R28    d716048      base      ECO route   -34.4     -343      -2.9    --         0       12,919 syn   ``r28_base_eco.rst``
 R28    d716048      base      ECO Vt swap +6.1      0         +0.8    --         0       12,919 syn   ``r28_base_eco.rst``
+R29    fa710cb      blk       placement   +1.4      0         --      0 (est.)   --      13,648 syn   ``r29_blk_mended.rst``
+R29    fa710cb      blk       clock tree  +8.0      0         -162.2  --         --      13,648 syn   ``r29_blk_mended.rst``
+R29    fa710cb      blk       global rt   +4.9      0         +14.6   0          --      13,648 syn   ``r29_blk_mended.rst``
+R29    fa710cb      blk       detail rt   -63.9     -4,869    -8.2    --         0       13,648 syn   ``r29_blk_mended.rst``
+R29    fa710cb      blk       ECO Vt swap -45.9     -593      +0.7    --         0       13,648 syn   ``r29_blk_mended.rst``
 ====== ============ ========= =========== ========= ========= ======= ========== ======= ============ ===========================
 
 "working" marks a run on an uncommitted working copy of the RTL, which cannot
@@ -99,9 +104,9 @@ deck's V1 enclosure markers on a database written after an extraction.
 buffers on placement estimates and every other net extracted (R26), and
 "stopped" a route that ended before its first pass (R26: DRT-0222). From C09 on, hold is repaired
 at the global route, so a clock-tree row gives hold before any repair. C12, a probe of the global route without repair, gives
-setup and hold before repair too. R28's detailed-route row of blk and
-ECO-route row of base are the Vt-swap stage's reading of the route's
-extraction before its swaps.
+setup and hold before repair too. The detailed-route rows of blk in R28
+and R29 and R28's ECO-route row of base are the Vt-swap stage's reading
+of the route's extraction before its swaps.
 
 The long stages' wall time and peak memory are given below, from C09 on
 (8 threads unless stated; detailed routes 12). "GRT-0116": the stage
@@ -110,6 +115,8 @@ router did not count (``GRT-0115``). "OOM": stopped
 by the system for memory; "+": still growing when stopped. "(s)": from the
 files' times, with the other revision's stages running beside it
 (from synthesis on an empty build folder for "to global route").
+R29's first two rows are from the files' times too, with ``make ci`` and
+``make bench`` running beside them.
 
 ====== ======== ==================== ======================== =============
 Run    Revision Stage                Wall time                Peak memory
@@ -196,6 +203,11 @@ R28    blk      Vt-swap ECO, finish  about 810 s (s)          --
 R28    blk      sign-off, -j 3       about 6,200 s            --
 R28    base     slew ECO route, full 6,887 s                  39.5 GB
 R28    base     sign-off, -j 12      about 3,130 s (PASS)     --
+R29    blk      to scan hold         1,910 s                  --
+R29    blk      global-route stage   2,159 s                  --
+R29    blk      detailed route       7,389 s                  43.3 GB
+R29    blk      Vt-swap ECO, finish  about 650 s (s)          --
+R29    blk      sign-off, -j 12      2,518 s (OPEN)           --
 ====== ======== ==================== ======================== =============
 
 The testbench figures of the RTL are listed below.
@@ -207,4 +219,6 @@ Commit       Revision  Lookups per cycle Answer latency   Runs passing
 eea30be      base      4.22              8                12 of 12 (sign-off bench)
 601af60      base      4.203             8                12 of 12
 601af60      blk       4.200             8                12 of 12
+e7b403f      base      4.203             8                12 of 12
+e7b403f      blk       4.160             8                12 of 12
 ============ ========= ================= ================ =======================
