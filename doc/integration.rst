@@ -238,15 +238,16 @@ The specification's limit of 3% static drop per rail covers the chip grid
 and the block together, because their drops add. The chip's share is 3%
 less the block's own drop at these feed points.
 
-Base's figures are on the grid with channel straps (Floorplan document,
-power grid), and blk's on the grid before them. The hand-off views built so
-far come from R15 (base) and R16 (blk).
+Both revisions' figures are on the grid with channel straps (Floorplan
+document, power grid), from the full sign-off runs of the current RTL.
+The hand-off views built so far are of the frozen RTL (base: R23; blk:
+R16); none has been written from the current RTL.
 
 ================ =========================================================
 Rail             Block's own drop at the feed points
 ================ =========================================================
-VDD              base 1.72% (full sign-off run R17), blk 2.77% (R16)
-VSS              base 2.33% (R17), blk 3.69%, over the 3% limit (R16)
+VDD              base 1.79% (full sign-off run R28), blk 2.56% (R29)
+VSS              base 2.64% (R28), blk 2.40% (R29)
 ================ =========================================================
 
 Keep-out

@@ -12,31 +12,34 @@ and `blk` (block back-invalidates), which share one outline and pin placement.
 
 ![Final base revision of the current RTL, run R28 (slew ECO with clock repeaters, full route without markers, Vt-swap ECO)](runs/img/r28_base_final.jpg)
 
-![Final blk revision of the current RTL, run R28 (detailed route without markers, Vt-swap ECO only)](runs/img/r28_blk_final.jpg)
+![Final blk revision of the current RTL, run R29 (detailed route without markers, Vt-swap ECO only)](runs/img/r29_blk_final.jpg)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement. Status is plain: **met**, **missed**, or **not run**. R27 and
-R28 are the runs of the current RTL; every run before them is of the
-frozen RTL (RTL freeze, below).
+measurement. Status is plain: **met**, **missed**, or **not run**. The
+current RTL is that of commit fa710cb. Its base netlist is equal byte for
+byte to that of RTL d716048, so base's runs R27 and R28 are of the current
+RTL; blk's run of the current RTL is R29. R27 and R28's blk figures are of
+RTL d716048, and every run before R27 is of the frozen RTL (RTL freeze,
+below).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | base WNS +4.0 ps, blk +3.2 ps, TNS 0 | R27 (RTL d716048, flow 5d9f5e5) | met |
-| Core clock at SS, after the clock tree | 1.0 ns | base setup WNS +11.4 ps (TNS 0) on placement estimates, hold -78.1 ps at FF before its repair at the global route; blk -12.2 ps (TNS -12.2 ps) | R27 | met on base; blk repaired at the global route |
+| Core clock at SS, placed | 1.0 ns (WNS >= -50 ps at placement) | base WNS +4.0 ps (R27), blk +1.4 ps (R29), TNS 0 | R27 (RTL d716048, flow 5d9f5e5), R29 (RTL fa710cb) | met |
+| Core clock at SS, after the clock tree | 1.0 ns | base setup WNS +11.4 ps (TNS 0) on placement estimates, hold -78.1 ps at FF before its repair at the global route (R27); blk +8.0 ps (TNS 0), hold -162.2 ps before its repair (R29) | R27, R29 | met |
 | Clock skew after the tree, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on estimates: registers 364.1 to 546.0 ps at SS (181.9 ps), port registers -26.5 to +47.6 ps from the mean; the balancing still leaves more branches beyond its tolerance after each pass (19, 51, 110, 162) | R17 | met on estimates; judged on routed wires below |
-| Core clock at SS, global route | 1.0 ns | base setup WNS +10.9 ps (TNS 0), hold at FF +11.2 ps with 8,868 hold buffers (1,459 hold endpoints before repair); blk +10.1 ps (TNS 0), hold +4.2 ps with 8,093 hold buffers (1,691 endpoints). Neither needed a split round, and both end with no pin over 272 ps. blk's setup was -58.4 ps after its hold repair and +3.3 ps after the setup repair that follows it | R27 (RTL d716048, flow 5d9f5e5) | met |
-| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps); 40 ps on the global route | current RTL, sign-off's extraction: base (R28, final) within 47.1 ps of the mean at SS (0 of 2,539 over; worst `g_rx[15].u_link_rx.g_slot[5].fields[49]_reg`, behind a slot clock gate that a clock repeater delays by about 5 ps), 34.3 ps at TT, 27.6 ps at FF; blk (R28) within 45.4 ps at SS. Frozen RTL: base 33.3 ps (R23) | R28 | met on both |
-| SRAM clock on its bank's branch, early | lead on the bank's registers | every SRAM ahead of its bank on the global route: base by 1.9 to 51.2 ps, blk by 21.8 to 41.7 ps | R27 (`route_global_clocks.rpt`) | met at the global route |
-| Lookups per cycle, workload | >= 4.0 | 4.203 on base and 4.200 on blk (RTL); 4.22 on the final netlist of R17, before the RTL change | `make bench`, 601af60 | met (RTL) |
-| Go or hold answer latency | <= 8 cycles | 8 | `make bench`, 601af60 | met (RTL) |
-| Testbench runs on RTL | all pass | 12 of 12 on base and on blk, 13.3 s and 18.1 s together | `make bench`, 601af60 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | base: 27 of 30 and 19 of 20; blk: 25 of 30 and 19 of 20. The survivor that takes blk under the bar bypasses the fabric reset stage, which no reset within the Interface's minimum low time can tell apart (Verification document, mutants) | `signoff run --only mutants`, RTL d716048, bench 601af60 | met on base; missed on blk |
+| Core clock at SS, global route | 1.0 ns | base setup WNS +10.9 ps (TNS 0), hold at FF +11.2 ps with 8,868 hold buffers (1,459 hold endpoints before repair) (R27); blk +4.9 ps (TNS 0), hold +14.6 ps with 7,633 hold buffers (1,585 endpoints) (R29). Both end with no pin over 272 ps | R27 (RTL d716048, flow 5d9f5e5), R29 (RTL fa710cb, flow of R28) | met |
+| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps); 40 ps on the global route | current RTL, sign-off's extraction: base (R28, final) within 47.1 ps of the mean at SS (0 of 2,539 over; worst `g_rx[15].u_link_rx.g_slot[5].fields[49]_reg`, behind a slot clock gate that a clock repeater delays by about 5 ps), 34.3 ps at TT, 27.6 ps at FF; the project's `make check_clocks` reads 51.8 ps there on the flow's extraction and fails. blk (R29) 70.7 ps at SS (21 of 2,541 over; worst `g_rx[12].u_link_rx.pin_header[15]_reg`), 52.7 ps at TT (20 over), 42.8 ps at FF, after its global-route stage had read +68.1 ps. RTL d716048's blk (R28): 45.4 ps at SS. Frozen RTL: base 33.3 ps (R23) | R28 (base), R29 (blk) | met on base by sign-off, missed by the project's check; missed on blk |
+| SRAM clock on its bank's branch, early | lead on the bank's registers | every SRAM ahead of its bank on the global route: base by 1.9 to 51.2 ps (R27), blk by 15.6 to 51.2 ps (R29) | R27, R29 (`route_global_clocks.rpt`) | met at the global route |
+| Lookups per cycle, workload | >= 4.0 | 4.203 on base and 4.160 on blk (RTL); sign-off's bench on blk's RTL 4.244 (R29); 4.22 on the final netlist of R17, before the RTL changes | `make bench`, e7b403f (RTL fa710cb) | met (RTL) |
+| Go or hold answer latency | <= 8 cycles | 8 on both revisions | `make bench`, e7b403f | met (RTL) |
+| Testbench runs on RTL | all pass | 12 of 12 on base and on blk, 17.5 s and 21.7 s together (beside a placement run) | `make bench`, e7b403f | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | base: 28 of 30 and 19 of 20; blk: 27 of 30 and 19 of 20 (survivors listed with their reasons in the Verification document, mutants) | `signoff run --only mutants,bench,coverage` on a3bb4c4 (RTL fa710cb), both revisions; blk's full sign-off of R29 gives the same 27 of 30 | met |
 | Coverage | listed misses | 99.9% of lines, 98.7% of branches | full sign-off run on R17 | met (5 points listed in the verification document) |
 | Cells, base | about 48,000 | 94,316 synthesized (`synth_summary.json`) | R27, RTL d716048 | missed (sizing kept at 8 banks, see specification section 4) |
-| Cells, blk | about 52,000 | 101,808 synthesized (`synth_summary.json`) | R27, RTL d716048 | missed (as base) |
-| Clock trees, blk | as base | current RTL, routed and extracted (sign-off, R28 before its clock repeaters): port registers within 45.4 ps of the mean at SS (0 of 2,542 over); clock slew at TT 63.3 ps at 14 of 17,580 pins against 60 ps. Frozen RTL (R16): port registers up to 152.0 ps from the mean | R28 | missed (clock slew at TT) |
+| Cells, blk | about 52,000 | 101,022 synthesized (`synth_summary.json`) | R29, RTL fa710cb | missed (as base) |
+| Clock trees, blk | as base | current RTL, routed and extracted (sign-off, R29, before any clock repeater): port registers 70.7 ps from the mean at SS (above); clock slew at TT 62.4 ps at 9 of 17,580 pins against 60 ps. Frozen RTL (R16): port registers up to 152.0 ps from the mean | R29 | missed (port registers, clock slew at TT) |
 | SRAM macros | 16 | 16 | P05 | met |
 | Utilization, base | 44% | 43.7% at the floorplan, 52.8% on the final database (repeaters, repair and hold buffers) | R17 (`make check_floorplan`) | met at the floorplan |
 | Utilization, blk | about 48% | 46.6% at the floorplan, 51.3% placed | C09 (`make check_floorplan`) | met |
@@ -47,17 +50,17 @@ frozen RTL (RTL freeze, below).
 | Scan shift through every chain | all chains at their length | 16 of 16 chains on the final netlist of R17's base (1,331 shift cycles, 267 s) | `make scan_shift`, R17 base | met |
 | No unknown control output after reset | none | none on the final netlist of R17's base | `make reset_sim`, R17 base | met |
 | SRAM power | at least 3 mW each with the limits' top-up | 2.83 to 2.85 mW each from Liberty on the workload (power/instances.tsv), 3.03 to 3.05 mW with the 0.2 mW top-up | sign-off power, full run on R08, c2f4262 | met |
-| Static IR drop | <= 3% per rail | current RTL: base VSS 2.64% (18.5 mV) and VDD 1.79% (12.5 mV), both at `sram_clock_buffer_3` (R28, final); blk VDD 2.43% (17.0 mV) and VSS 2.03% (14.2 mV) (R28) | full sign-off runs of R28 | met on both |
-| Detailed routing, ECO, GDS | no DRC marker | current RTL: base's slew ECO (200 buffers and 4 clock repeaters on R27's route) routed in full with no marker (1 h 55 min, 39.5 GB), then the Vt-swap ECO (152 swaps); blk's route of R27's global route has no marker after 8 passes (1 h 55 min, 43.2 GB), followed by the Vt-swap ECO alone (976 swaps). Sign-off's drc, lvs and routing pass on both | R28 | met |
-| Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | current RTL, sign-off: base setup +6.1 ps at SS, hold +0.8 ps at FF (the receive-link path that the Vt-swap stage's hold round mended), +11.0 ps at SS; blk setup -35.3 ps at SS (3 endpoints, TNS -40.0 ps, bank 2's SRAM read data) with hold met (+2.0 ps at FF), after its Vt-swap ECO alone | R28 | met on base; missed on blk |
-| Slew and capacitance, routed | Liberty's and the SDC's limits | current RTL, sign-off: base 0 pins over 320 ps in both modes at every corner (worst 294.3 ps at SS); clock slew at TT 50.9 ps against 60 ps (R27 before the clock repeaters: 74.7 ps at 15 pins). blk before its slew ECO: 84 pins over 320 ps at SS, 192 at FF (worst 367.5 ps), clock slew at TT 63.3 ps at 14 pins | R28 | met on base; missed on blk |
+| Static IR drop | <= 3% per rail | current RTL: base VSS 2.64% (18.5 mV) and VDD 1.79% (12.5 mV), both at `sram_clock_buffer_3` (R28, final); blk VDD 2.56% (17.9 mV) and VSS 2.40% (16.8 mV) (R29) | full sign-off runs of R28 (base) and R29 (blk) | met on both |
+| Detailed routing, ECO, GDS | no DRC marker | current RTL: base's slew ECO (200 buffers and 4 clock repeaters on R27's route) routed in full with no marker (1 h 55 min, 39.5 GB), then the Vt-swap ECO (152 swaps) (R28); blk's route of its global route has no marker after 8 passes (2 h 3 min, 43.3 GB), followed by the Vt-swap ECO alone (843 swaps) (R29). Sign-off's drc, lvs and routing pass on both | R28 (base), R29 (blk) | met |
+| Core clock at SS and hold at FF, routed and extracted | 1.0 ns, no negative slack in any mode or corner | current RTL, sign-off: base setup +6.1 ps at SS, hold +0.8 ps at FF (the receive-link path that the Vt-swap stage's hold round mended), +11.0 ps at SS (R28); blk setup -45.9 ps at SS (34 of 36,540 endpoints, TNS -593.3 ps, from bank 6's `report_final_reg` to host link 2's request registers, with the launch clock 120 ps after the capture clock), +175.7 ps at TT, hold met (+2.2 ps at FF), after its Vt-swap ECO alone (R29) | R28 (base), R29 (blk) | met on base; missed on blk |
+| Slew and capacitance, routed | Liberty's and the SDC's limits | current RTL, sign-off: base 0 pins over 320 ps in both modes at every corner (worst 294.3 ps at SS); clock slew at TT 50.9 ps against 60 ps (R28). blk before its slew ECO: 19 pins over 320 ps at SS and FF, 18 at TT (worst 353.9 ps at SS, drivers without a faster variant), clock slew at TT 62.4 ps at 9 pins (R29) | R28 (base), R29 (blk) | met on base; missed on blk |
 | Final netlist against the RTL (sign-off rtl) | every output, register and SRAM input equal | every item passes on the final netlist of R17; equiv, structure and gatesim pass too | full sign-off run on R17 | met |
-| Outline and pins of both revisions | identical | `make compare_revisions` on the final databases of R17 (base) and R16 (blk): REVISIONS MATCH (2,826 pins with 2,985 shapes, 16 macros, one blockage and seven obstructions each, 0 differences); its failing case (one pin moved by a track) fails as it must | R17, CI | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | current RTL: base **SIGNOFF PASS** (R28, `-j 12`, about 3,130 s, 28 checks passed); blk **SIGNOFF FAIL** (R28, `-j 3`, about 6,200 s): 23 passed, ir failed only on a stale pending row (both drops pass; the row is removed), slack, clocks, electrical and mutants open with the figures above. `runs/signoff.csv` holds both revisions' R28 figures | full sign-off runs of R28 (RTL d716048; flow 8f51b63 for base, 4fb9840 for blk) | met on base; missed on blk |
+| Outline and pins of both revisions | identical | `make compare_revisions` on the final databases of R17 (base) and R16 (blk): REVISIONS MATCH (2,826 pins with 2,985 shapes, 16 macros, one blockage and seven obstructions each, 0 differences); on blk's final database of R29 against base's placed database of `make ci` at e7b403f (base's final database of R28 is no longer in the build folder): REVISIONS MATCH, 0 differences; its failing case (one pin moved by a track) fails as it must | R17, R29, CI | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS on both revisions | current RTL: base **SIGNOFF PASS** (R28, `-j 12`, about 3,130 s, 28 checks passed); blk **SIGNOFF OPEN** (R29, `-j 12`, 2,518 s): 25 passed, slack, clocks and electrical open with the figures above, each on `signoff/pending`. `runs/signoff.csv` holds base's R28 and blk's R29 figures | full sign-off runs of R28 (base: RTL d716048, whose base netlist equals fa710cb's; flow 8f51b63) and R29 (blk: RTL fa710cb, flow c2a9d79) | met on base; missed on blk |
 
 Base is **signed off** on the current RTL (SIGNOFF PASS, R28: RTL
 d716048, flow 8f51b63, figures from sign-off's report of that run). blk
-is **not signed off** (R28: SIGNOFF FAIL). `signoff/pending` lists every
+is **not signed off** (R29: SIGNOFF OPEN, RTL fa710cb, flow c2a9d79). `signoff/pending` lists every
 open item with its reason.
 
 ## What is closed and what is open
@@ -137,50 +140,78 @@ Also closed since the first full pass:
   round; `make test_eco_split` covers a clock repeater on the wrong net as
   well, seen to fail as it must.
 
+Also closed on the current RTL:
+
+- blk's Blk forms (fa710cb): a form that waits for a credit that its host
+  withholds no longer stops the forms of its device link to other hosts;
+  the bench's `credits` run holds the case, and it fails on the RTL before
+  the change. Base's synthesized netlist is unchanged by it.
+- The mutant check meets its bar on both revisions (base 28 of 30, blk 27
+  of 30, 19 of 20 in control logic on each), with the read-slot rounds of
+  the bench's `latency` run.
+- blk is laid out again on the current RTL (R29): placed, clock trees and
+  global route with setup and hold met, a detailed route with no marker,
+  and 25 of sign-off's checks pass on it, drc, lvs, routing, ir, rtl,
+  equiv, gatesim, bench, coverage and mutants among them, with hold met at
+  every corner (R29: SIGNOFF OPEN, the rest listed below).
+
 Open, in the order they will be worked:
 
-1. blk on the current RTL is not signed off (R28: SIGNOFF FAIL). Its
-   detailed route has no marker and sign-off's drc, lvs, routing, ir,
-   hold and port-register skew pass, but it has had only the Vt-swap ECO:
-   setup -35.3 ps at SS (3 endpoints, bank 2's SRAM read data, every cell
-   on them SLVT already), clock slew at TT 63.3 ps at 14 pins and data
-   slew over 320 ps at 84 pins at SS (192 at FF). Its slew ECO with 292
-   buffers and 14 clock repeaters is decided and needs its full route
-   (about two hours at 40 GB), then the Vt-swap ECO with its hold round
-   and a sign-off run. Its mutant check misses its bar by one survivor
-   that no legal reset can catch (25 of 30, `signoff/pending`).
+1. blk on the current RTL is not signed off (R29: SIGNOFF OPEN, every
+   miss on `signoff/pending`). It has had only the Vt-swap ECO on its detailed route: setup
+   -45.9 ps at SS (34 of 36,540 endpoints, TNS -593.3 ps, from bank 6's
+   `report_final_reg` to the request registers of host link 2, whose launch
+   clock arrives 120 ps after the capture clock, with every cell between
+   them SLVT already), data slew over 320 ps at 19 pins at SS (drivers with
+   no faster variant), clock slew at TT 62.4 ps at 9 pins, and port
+   registers 70.7 ps from their mean at SS (21 over the 50 ps rule; the
+   global-route stage read +68.1 ps and went on, with its port-register
+   trim short of 3 late branches that have no earlier tap). Its slew ECO
+   (227 buffers and 11 clock repeaters, decided on R29's route) needs its
+   full route (about two hours at 40 GB), then the Vt-swap ECO and a
+   sign-off run. The port-register skew and the skew on the worst setup
+   paths are the clock tree's, which neither ECO changes: they need the
+   trim to reach the late branches, or the stage to stop on them, and a
+   new layout.
 2. The clock repeaters move the clock gates behind them: on base the
    repeater of `clknet_leaf_26_core_clk` (a net at 55.1 ps, under the
    rule) delayed three slot gates of receive link 12 by 15.7 ps and took
    hold there to -2.9 ps at FF after the route, which the Vt-swap stage's
    new hold round mended (R28). The stage does not yet weigh hold before
    it places a repeater.
-3. The global route's estimates are optimistic for the detailed route:
+3. The project's clock check (`make check_clocks`) fails on base's final
+   database of R28: the port registers reach +51.8 ps above the mean at SS
+   on the flow's extraction, against the 50 ps rule, where sign-off's own
+   extraction reads 47.1 ps and passes (R29's record).
+4. The global route's estimates are optimistic for the detailed route:
    on base the long nets' slew comes out about 1.3 times higher and setup
-   57 ps lower after it (R26, R27). The margin is not yet calibrated to
-   the extraction, so every route still needs the slew ECO's second full
-   route.
-4. Hold buffers: 8,868 on base and 8,093 on blk (R27): the misses before
-   repair are local skew of up to about 100 ps at FF, so each endpoint
-   takes a chain.
-5. Size: 94,316 synthesized cells against the plan's 48,000 (the receive
-   links and banks are about twice their plan, Microarchitecture document).
-6. `make signoff` has not run end to end, and no release is tagged. One
-   revision takes about 1 h 20 min to its global route, two detailed
-   routes of about two hours at 40 GB each (the route and the slew ECO's
-   route, one at a time for memory) and a sign-off run of about 45 min, so
-   both revisions take more than eight hours on one machine.
-7. The stamps of base's slew ECO stage were written again by hand once in
-   R28, for a change to a comment of `flow/eco_clock.tcl` after the stage
-   had run; base's Vt-swap stage will run again in the next `make`, since
-   its check now follows the hold round (its failing case, `make
-   test_eco_vt`, stops a repair that sizes cells up after this change, as
-   it must).
+   57 ps lower after it (R26, R27), and on blk setup 69 ps lower (R29:
+   +4.9 ps at the global route, -63.9 ps on the route's extraction). The
+   margin is not yet calibrated to the extraction, so every route still
+   needs the slew ECO's second full route.
+5. Hold buffers: 8,868 on base (R27) and 7,633 on blk (R29): the misses
+   before repair are local skew of up to about 100 ps at FF, so each
+   endpoint takes a chain.
+6. Size: 94,316 synthesized cells on base and 101,022 on blk against the
+   plan's 48,000 and 52,000 (the receive links and banks are about twice
+   their plan, Microarchitecture document).
+7. `make signoff` has not run end to end, no release is tagged, and no
+   hand-off views of the current RTL are written (`make views`; the latest
+   are of the frozen RTL: base R23, blk R16). One
+   revision takes about 1 h to its global route, two detailed routes of
+   about two hours at 40 GB each (the route and the slew ECO's route, one
+   at a time for memory) and a sign-off run of about one hour, so both
+   revisions take more than eight hours on one machine.
+8. Base's final database of R28 is no longer in the build folder (the
+   machine was replaced during R29). Its sign-off record stands, and the
+   next `make VARIANT=base` rebuilds it from synthesis with the current
+   flow, whose Vt-swap stage now checks its swaps after the hold round
+   (c2a9d79); that rebuild has not been run.
 
 ## RTL freeze
 
-The RTL was frozen at commit 5cb9c17 and changed since in two commits,
-each for a defect that a bench case now shows on the frozen RTL:
+The RTL was frozen at commit 5cb9c17 and changed since in three commits,
+each for a defect that a bench case now shows on the RTL before it:
 
 - aeae7b3: a device link reserved a BISnp credit for a younger BISnp of a
   set while the older one of its set waited for it, and the link stopped.
@@ -190,10 +221,19 @@ each for a defect that a bench case now shows on the frozen RTL:
   `ahb_hresetn` rises was answered OKAY and dropped. The slave's registers
   now leave reset on the pin, which the fabric releases synchronously, and
   `ahb_hresetn` is timed as an `ahb_hclk` input.
+- fa710cb (blk only): a BISnp Blk form took ownership of its device link
+  before it held its host's BISnp credit, and while it waited for a credit
+  that its host withheld, every other form of that link, to any host,
+  waited with it. A form now requests its credit while it waits, and owns
+  the link only once it holds it. The bench's `credits` run holds the case
+  (a form to a host that withholds its only credit, then a form to another
+  host that must arrive within 60 cycles). The change lies under
+  `BIR_BLOCK_BI`: base's synthesized netlist of fa710cb is equal byte for
+  byte to that of d716048, so base's layout of R28 stands.
 
 Every layout figure before R27 is of the frozen RTL, including base's
 first signed-off database (R23); base's sign-off of R28 is of the current
-RTL. From here on an RTL change needs a reason from
+RTL, and blk's of R29. From here on an RTL change needs a reason from
 a report, a review or a failing test, named in its commit. Coverage runs
 in CI (`make ci`).
 
