@@ -175,9 +175,18 @@ The port registers are a miss that R28's blk did not have (45.4 ps at SS).
 The global-route stage's own clock report had read them at +68.1 ps at SS
 and marked them FAIL (above): the port-register trim's fourth round still
 found 5 branches beyond its 25 ps tolerance, 3 of them without an earlier
-tap, and the stage goes on to the route with such branches. The worst
-register is receive link 12's ``pin_header[15]``; which branches the
-other 20 lie on was not read. Like the setup
+tap, and the stage goes on to the route with such branches.
+
+``make VARIANT=blk check_clocks`` on the final database (the flow's
+extraction) fails on the same registers, at +76.3 ps at slow (-36.2 ps
+below the mean; +39.8 ps at fast), with the registers spread from 350.1
+to 610.1 ps at slow and every SRAM 14.2 to 35.6 ps ahead of its bank.
+A listing of the port registers over +45 ps on that extraction (a script
+outside the repository, on the same database and SPEF) found 20 on one
+leaf net, ``clknet_leaf_209_core_clk_regs``, all of them
+``g_rx[12].u_link_rx.pin_header`` registers at +73.7 to +76.3 ps, and
+one more, ``g_bank[1].u_bank.g_result[0].stored[87]_reg``, at +52.9 ps
+behind ``clkbuf_wire_307``. Like the setup
 miss, whose launch register's clock arrives 120 ps after its capture
 register's, it is the clock tree's placement of late branches, which the
 slew ECO and the Vt-swap stage do not change; the next layout of blk needs

@@ -30,7 +30,7 @@ below).
 | Core clock at SS, after the clock tree | 1.0 ns | base setup WNS +11.4 ps (TNS 0) on placement estimates, hold -78.1 ps at FF before its repair at the global route (R27); blk +8.0 ps (TNS 0), hold -162.2 ps before its repair (R29) | R27, R29 | met |
 | Clock skew after the tree, core clock | port registers within sign-off's rule (5% of the period, 50 ps) | base on estimates: registers 364.1 to 546.0 ps at SS (181.9 ps), port registers -26.5 to +47.6 ps from the mean; the balancing still leaves more branches beyond its tolerance after each pass (19, 51, 110, 162) | R17 | met on estimates; judged on routed wires below |
 | Core clock at SS, global route | 1.0 ns | base setup WNS +10.9 ps (TNS 0), hold at FF +11.2 ps with 8,868 hold buffers (1,459 hold endpoints before repair) (R27); blk +4.9 ps (TNS 0), hold +14.6 ps with 7,633 hold buffers (1,585 endpoints) (R29). Both end with no pin over 272 ps | R27 (RTL d716048, flow 5d9f5e5), R29 (RTL fa710cb, flow of R28) | met |
-| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps); 40 ps on the global route | current RTL, sign-off's extraction: base (R28, final) within 47.1 ps of the mean at SS (0 of 2,539 over; worst `g_rx[15].u_link_rx.g_slot[5].fields[49]_reg`, behind a slot clock gate that a clock repeater delays by about 5 ps), 34.3 ps at TT, 27.6 ps at FF; the project's `make check_clocks` reads 51.8 ps there on the flow's extraction and fails. blk (R29) 70.7 ps at SS (21 of 2,541 over; worst `g_rx[12].u_link_rx.pin_header[15]_reg`), 52.7 ps at TT (20 over), 42.8 ps at FF, after its global-route stage had read +68.1 ps. RTL d716048's blk (R28): 45.4 ps at SS. Frozen RTL: base 33.3 ps (R23) | R28 (base), R29 (blk) | met on base by sign-off, missed by the project's check; missed on blk |
+| Clock skew on routed wires, core clock | port registers within sign-off's rule (5% of the period, 50 ps); 40 ps on the global route | current RTL, sign-off's extraction: base (R28, final) within 47.1 ps of the mean at SS (0 of 2,539 over; worst `g_rx[15].u_link_rx.g_slot[5].fields[49]_reg`, behind a slot clock gate that a clock repeater delays by about 5 ps), 34.3 ps at TT, 27.6 ps at FF; the project's `make check_clocks` reads 51.8 ps there on the flow's extraction and fails. blk (R29) 70.7 ps at SS (21 of 2,541 over; worst `g_rx[12].u_link_rx.pin_header[15]_reg`), 52.7 ps at TT (20 over), 42.8 ps at FF, after its global-route stage had read +68.1 ps; `make check_clocks` reads +76.3 ps. RTL d716048's blk (R28): 45.4 ps at SS. Frozen RTL: base 33.3 ps (R23) | R28 (base), R29 (blk) | met on base by sign-off, missed by the project's check; missed on blk |
 | SRAM clock on its bank's branch, early | lead on the bank's registers | every SRAM ahead of its bank on the global route: base by 1.9 to 51.2 ps (R27), blk by 15.6 to 51.2 ps (R29) | R27, R29 (`route_global_clocks.rpt`) | met at the global route |
 | Lookups per cycle, workload | >= 4.0 | 4.203 on base and 4.160 on blk (RTL); sign-off's bench on blk's RTL 4.244 (R29); 4.22 on the final netlist of R17, before the RTL changes | `make bench`, e7b403f (RTL fa710cb) | met (RTL) |
 | Go or hold answer latency | <= 8 cycles | 8 on both revisions | `make bench`, e7b403f | met (RTL) |
@@ -164,9 +164,11 @@ Open, in the order they will be worked:
    clock arrives 120 ps after the capture clock, with every cell between
    them SLVT already), data slew over 320 ps at 19 pins at SS (drivers with
    no faster variant), clock slew at TT 62.4 ps at 9 pins, and port
-   registers 70.7 ps from their mean at SS (21 over the 50 ps rule; the
-   global-route stage read +68.1 ps and went on, with its port-register
-   trim short of 3 late branches that have no earlier tap). Its slew ECO
+   registers 70.7 ps from their mean at SS (21 over the 50 ps rule, 20 of
+   them receive link 12's `pin_header` registers on one leaf net,
+   `clknet_leaf_209_core_clk_regs`; the global-route stage read +68.1 ps
+   and went on, with its port-register trim short of 3 late branches that
+   have no earlier tap). Its slew ECO
    (227 buffers and 11 clock repeaters, decided on R29's route) needs its
    full route (about two hours at 40 GB), then the Vt-swap ECO and a
    sign-off run. The port-register skew and the skew on the worst setup
@@ -179,10 +181,11 @@ Open, in the order they will be worked:
    hold there to -2.9 ps at FF after the route, which the Vt-swap stage's
    new hold round mended (R28). The stage does not yet weigh hold before
    it places a repeater.
-3. The project's clock check (`make check_clocks`) fails on base's final
-   database of R28: the port registers reach +51.8 ps above the mean at SS
-   on the flow's extraction, against the 50 ps rule, where sign-off's own
-   extraction reads 47.1 ps and passes (R29's record).
+3. The project's clock check (`make check_clocks`) fails on both final
+   databases: on base's of R28 the port registers reach +51.8 ps above the
+   mean at SS on the flow's extraction, against the 50 ps rule, where
+   sign-off's own extraction reads 47.1 ps and passes; on blk's of R29
+   they reach +76.3 ps (sign-off: 70.7 ps, item 1) (R29's record).
 4. The global route's estimates are optimistic for the detailed route:
    on base the long nets' slew comes out about 1.3 times higher and setup
    57 ps lower after it (R26, R27), and on blk setup 69 ps lower (R29:
