@@ -3851,6 +3851,54 @@ module bir_slice_tb;
     reg_expect(REG_STATUS, 32'h1, "STATUS after the walk");
   endtask
 
+  // A core reset right after lookups: the walk leaves set 0 free. Every host
+  // allocates a line in every bank, all at once, so that every bank fills
+  // both read slots and ends with a held write (Microarchitecture, write
+  // slot). Each line of bank b has its own tag and lies in sets 1 to 8. After
+  // the reset, every host asks set 0 of every bank for the tag of each of its
+  // lines, one host at a time, and every REQ must see GO: no entry from
+  // before the reset is left in set 0 (Microarchitecture, reset walk).
+  task automatic reset_after_allocations();
+    bit [20:0] upper [8][8];
+    int        dev [8][8];
+    bit [11:0] tag [8][8];
+    bit [33:0] line [8][8];
+    for (int h = 0; h < 8; h++) begin
+      for (int j = 0; j < 8; j++) begin
+        int b;
+        b = (h + j) % 8;
+        dev[b][h] = (b + 2 * h + 1) % 8;
+        upper[b][h] = owned_upper(1300 + 8 * b + h, dev[b][h], ldid_for(h, dev[b][h]));
+        line[b][h] = make_line(2'd0, 3'(b), 8'(1 + h), upper[b][h]);
+        tag[b][h] = send_req(h, line[b][h], dev[b][h]);
+      end
+    end
+    for (int h = 0; h < 8; h++)
+      for (int b = 0; b < 8; b++)
+        expect_seen(h, 0, OP_GO, line[b][h], tag[b][h], "allocation before a core reset");
+    wait_quiet("allocations before a core reset");
+
+    assert_core_reset();
+    forget_traffic();
+    wait_cycles(16);
+    release_core();
+    program_routes();
+
+    for (int h = 0; h < 8; h++) begin
+      for (int b = 0; b < 8; b++) begin
+        line[b][h] = make_line(2'd0, 3'(b), 8'd0, upper[b][h]);
+        tag[b][h] = send_req(h, line[b][h], dev[b][h]);
+      end
+      for (int b = 0; b < 8; b++)
+        expect_seen(h, 0, OP_GO, line[b][h], tag[b][h],
+                    $sformatf("set 0 of bank %0d after a core reset, tag of a line allocated before it", b));
+      for (int b = 0; b < 8; b++) send_cmp(dev[b][h], line[b][h], tag[b][h]);
+      wait_quiet("set 0 after a core reset");
+    end
+    check_errors("set 0 after a core reset");
+    check_counters("set 0 after a core reset", 0, 1);
+  endtask
+
   task automatic test_core_reset();
     bit [33:0] held [8];
     bit [11:0] held_tag [8];
@@ -3918,6 +3966,7 @@ module bir_slice_tb;
     reg_expect(REG_CONTROL, 32'h0, "CONTROL after a core reset");
     reg_expect(REG_ROUTE + 16'h40, 32'h0, "ROUTE after a core reset");
     case_short_walk();
+    reset_after_allocations();
 
     // AHB outcome at each edge after core_rst_n falls and rises
     for (int k = 1; k <= 6; k++) reset_window(k, 0);
