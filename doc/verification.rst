@@ -234,8 +234,11 @@ Run              What it does and checks                                        
 ``core_reset``   core reset in mid-traffic with twelve sets full of live entries; junk  R1, R3, S3
                  headers and credits while the links are down; link_up falls at once;
                  headers in the first allowed cycle to lines and sets that were live
-                 before the reset; case 10; then eight more resets with an AHB transfer
-                 at edges 1 to 6 after the fall and after the rise of ``core_rst_n``
+                 before the reset; case 10; a core reset right after every host
+                 allocated a line in every bank, all at once, then from each host a REQ
+                 to set 0 of every bank with the tag of each of those lines, each
+                 answered GO; then eight more resets with an AHB transfer at edges 1 to
+                 6 after the fall and after the rise of ``core_rst_n``
 ``fabric_reset`` six fabric resets in mid-traffic, each cutting a register transfer in  R3
                  its handshake; the cut write lands whole or not at all; a read or a
                  write at exactly the third edge after ``ahb_hresetn`` rises; then ten
@@ -514,6 +517,10 @@ The twelve runs take 13.3 s together in ``base`` and 18.1 s in ``blk``
 (``make bench``, with the long flows running beside it), which the sign-off
 rule limits to 40 s. ``credits`` and ``fabric_reset`` also passed in both
 revisions with seeds 1 to 3 and zero, all-ones and random initial values.
+The ``core_reset`` row and these totals are of the bench before the
+reset-after-allocations case of ``core_reset``. With it, ``make bench`` on an
+otherwise idle machine ran ``core_reset`` in 0.4 s in ``base`` and 0.5 s in
+``blk``, and the twelve runs in 6.8 s and 10.0 s.
 
 Mutants
 -------
@@ -620,6 +627,22 @@ Revision   All modules     Control logic   Survivors over all modules
 The control-logic survivor of both is the SRAM enable of bank 6, way 1. The
 survivors are those of the tables in this section, with the reasons given
 there. Both revisions meet their bars.
+
+A change made by hand outside the draw, a reset value of 1 for the held-write
+flag of every bank (``held_valid`` in ``bir_bank``), keeps the held write on
+through the reset and the first cycle of the walk. The walk then writes the
+held entry of the bank's last lookup into set 0 of the held way, and no later
+set of the walk overwrites it. After a power-up the held entry keeps its
+initial value, and with the change every other run of the bench passes from
+zero and from all-ones initial values. The case of ``core_reset`` that resets
+right after every host allocated a line in every bank leaves a known entry
+there. It fails the change in both revisions with a HOLD where GO is due, for
+the tag of such a line in set 0 (of bank 0 with the default seed), with the
+default seed and with seeds 1 to 4 and zero, all-ones and random initial
+values. The RTL without the change passes the same runs. The mutant check
+with this bench (``signoff run signoff/bir_slice.toml -D variant=VARIANT
+--only lock,design,bench,mutants,coverage``) passes in both revisions with
+the figures and survivors of the table above.
 
 The ``blk`` revision draws its own mutants, because its RTL holds the two Blk
 units. Its full sign-off run (R16) caught 21 of 30 over all modules, below the

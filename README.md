@@ -34,8 +34,8 @@ below).
 | SRAM clock on its bank's branch, early | lead on the bank's registers | every SRAM ahead of its bank on the global route: base by 1.9 to 51.2 ps (R27), blk by 15.6 to 51.2 ps (R29) | R27, R29 (`route_global_clocks.rpt`) | met at the global route |
 | Lookups per cycle, workload | >= 4.0 | 4.203 on base and 4.160 on blk (RTL); sign-off's bench on blk's RTL 4.244 (R29); 4.22 on the final netlist of R17, before the RTL changes | `make bench`, e7b403f (RTL fa710cb) | met (RTL) |
 | Go or hold answer latency | <= 8 cycles | 8 on both revisions | `make bench`, e7b403f | met (RTL) |
-| Testbench runs on RTL | all pass | 12 of 12 on base and on blk, 17.5 s and 21.7 s together (beside a placement run) | `make bench`, e7b403f | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | base: 28 of 30 and 19 of 20; blk: 27 of 30 and 19 of 20 (survivors listed with their reasons in the Verification document, mutants) | `signoff run --only mutants,bench,coverage` on a3bb4c4 (RTL fa710cb), both revisions; blk's full sign-off of R29 gives the same 27 of 30 | met |
+| Testbench runs on RTL | all pass | 12 of 12 on base and on blk, 6.8 s and 10.0 s together (idle machine) | `make bench`, cee1cdf | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | base: 28 of 30 and 19 of 20; blk: 27 of 30 and 19 of 20 (survivors listed with their reasons in the Verification document, mutants) | `signoff run --only mutants,bench,coverage` on a3bb4c4 (RTL fa710cb), both revisions, and `--only lock,design,bench,mutants,coverage` on cee1cdf, the same figures and survivors; blk's full sign-off of R29 gives the same 27 of 30 | met |
 | Coverage | listed misses | 99.9% of lines, 98.7% of branches | full sign-off run on R17 | met (5 points listed in the verification document) |
 | Cells, base | about 48,000 | 94,316 synthesized (`synth_summary.json`) | R27, RTL d716048 | missed (sizing kept at 8 banks, see specification section 4) |
 | Cells, blk | about 52,000 | 101,022 synthesized (`synth_summary.json`) | R29, RTL fa710cb | missed (as base) |
@@ -149,6 +149,12 @@ Also closed on the current RTL:
 - The mutant check meets its bar on both revisions (base 28 of 30, blk 27
   of 30, 19 of 20 in control logic on each), with the read-slot rounds of
   the bench's `latency` run.
+- The bench's `core_reset` run resets the core right after every host
+  allocated a line in every bank, and then checks set 0 of every bank with
+  the tags of those lines (cee1cdf). A held-write flag of the banks that
+  leaves reset at 1, made by hand in a copy of the RTL, fails it on both
+  revisions; every other run passes with that change (Verification
+  document, mutants).
 - blk is laid out again on the current RTL (R29): placed, clock trees and
   global route with setup and hold met, a detailed route with no marker,
   and 25 of sign-off's checks pass on it, drc, lvs, routing, ir, rtl,
